@@ -1,0 +1,187 @@
+Yssingeaux-LRF design review
+============================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. A second review of the plan
+followed with the same brief. Each finding below has the failing case that
+shows it, its severity, the fix carried into the specification (or the reason
+for none) and the bench run, model or flow run that covers it. Bench runs are
+named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The control group, one beat late against group 0, frames beats 1 to 3
+       of a flit with beat 0 of the next, and a wrong word is delivered as
+       valid.
+     - high
+     - Training at each enable. Each receive group measures the offset
+       between its data marker and its frame-valid marker and delays the
+       earlier by up to the skew limit, before the deserializer
+       (specification, Training).
+     - bench ``skew`` (control group skewed alone, late and early)
+   * - DR-2
+     - Neighbouring schedule entries name one group (groups 0 to 6 in
+       fallback: ``0..7, 7``). Two flits are dealt into one free slot and the
+       merger pops one head twice. Also ``[0..7, 0]``, ``[g, g]`` and
+       ``W = 1``.
+     - high
+     - The second of two entries that name one group needs room for two
+       flits (distributor) or two flits present (merger) (specification,
+       Schedule).
+     - Murphi pipeline model; bench ``fallback`` with the four schedules
+   * - DR-3
+     - A fabric reset on one die in mid-traffic leaves the far distributor at
+       entry 5 and this merger at entry 0, so flits come out misordered and
+       the part-sent flit is delivered.
+     - high
+     - Link state on the bonds: every bond high while down, a receiver that
+       sees a frame-valid lane high in two consecutive cycles drops partial
+       flits, empties its FIFOs, returns to entry 0 and waits for training;
+       training carries the map checksum; enables reset to disabled
+       (specification, Link state).
+     - Murphi message model; bench ``resets``
+   * - DR-4
+     - A third failed control bond took the whole direction down with all
+       144 data bonds healthy.
+     - high
+     - Surviving control bonds serve the lowest-numbered groups; every other
+       group runs in fallback with its frame-valid lane on its ninth
+       surviving bond, or is down (specification, Group modes).
+     - bench ``ctrl_loss`` (rates 1.875 and 1.75)
+   * - DR-5
+     - With one bump row, one rail's end bump sits 75 um in from the west
+       edge, fed from one side, about 2.0% against the strip's 1.8% share.
+     - high
+     - Strip at least 70 um high with two checkerboard bump rows, so each
+       rail has a bump every 50 um and near each end (physical design,
+       Power grid).
+     - strip IR run with the bump feed points only
+   * - DR-6
+     - Port registers may sit 50 ps either side of the mean while the tree
+       meets 80 ps (tile) or 100 ps (strip), failing the 44 ps bar of
+       sign-off.
+     - medium
+     - Port registers within 44 ps of their clock's mean at every corner is
+       a tree target at both levels (physical design, Clock structure).
+     - sign-off clocks check at both levels
+   * - DR-7
+     - A tile 20 ps late at FF fails hold on ``bond_rx`` with a minimum
+       input delay of 0, and only re-hardening the tile mends it.
+     - medium
+     - Tile bond budgets tightened by 20 ps at both ends; the strip's trunk
+       holds each tile's mean within 20 ps of the strip's (constraints,
+       Port budgets).
+     - flat timing at SS and FF; strip port budgets
+   * - DR-8
+     - The asynchronously asserted synchronizer output fed thousands of
+       synchronous-reset inputs with no timing relation, so one edge could
+       reset part of a register.
+     - medium
+     - A register stage after each synchronizer and a registered tree, so
+       reset asserts and releases on clock edges; clock gates forced on in
+       reset; the minimum reset lengths count these cycles (specification,
+       Resets).
+     - bench ``resets`` at the minimum length from a random start
+   * - DR-9
+     - The host port had no ready, so words sent in the first cycles after
+       the ring reset were dropped and the third was parsed as a header.
+     - medium
+     - ``ring_in_ready``, low in reset and until 16 cycles after release and
+       while an access is pending (interface reference, Host port protocol).
+     - bench ``ring`` with an access in the first cycle after each reset
+   * - DR-10
+     - Scan chain 7 mixed ``ring_clk`` and ``clk`` flip-flops with no lockup
+       latch, and the two clocks were unrelated in shift.
+     - medium
+     - A lockup latch at each clock change and at each scan output; in shift
+       both clocks come from one tester source and are timed together
+       (constraints, Modes).
+     - shift-mode sign-off; scan shift simulation through every chain
+   * - DR-11
+     - The cell ceilings are twice the estimates and sign-off allows 1.5
+       times the ceiling, so a tile of three times the estimate would pass.
+     - medium
+     - Not adopted. Synthesis settings alone move the count by half, so the
+       ceiling stays at twice the estimate; ``DESKEW_DEPTH`` aims at the
+       planned size and measured counts are reported against it.
+     - cell counts against the plan in the table of runs
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - With 12 credits held by an idle stop, ``rst_n`` alone only held
+       ``flit_tx_credit`` low. The stop could send 12 flits into a port in
+       reset, and after release the credit count was either doubled or lost.
+     - high
+     - ``flit_tx_ready``, low in reset and whenever the direction does not
+       run. The stop clears its credits while it is low; the tile grants 12
+       after it rises (specification, Credits).
+     - bench ``resets`` and ``credits``; Murphi message model
+   * - DR-13
+     - A receiver reset alone and enabled again while the far transmitter
+       kept running started merging at entry 0 against a transmitter at
+       entry 5.
+     - high
+     - Enabling a receiver enters wait down: it ignores its input until it
+       has seen a link-down and a complete training (specification, Link
+       state).
+     - bench ``resets``; Murphi message model
+   * - DR-14
+     - The virus, each flit the complement of the group's previous one,
+       toggles each bond in at most three beats of four, and a constant lane
+       in one beat of four, so the north edge was signed off at too low a
+       current.
+     - high
+     - The virus sends ``F, F`` and ``~F, ~F`` in alternate cycles with
+       ``F = 0xFFFF0000FFFF0000``, so every healthy group always sends the
+       same flit and each bond toggles every beat (verification, Virus).
+     - bench ``virus``; the power check of both levels
+   * - DR-15
+     - A loopback far die cannot see an error shared by the distributor and
+       the merger (for example a descending second pass) or by transmit and
+       receive steering, and fallback had no bit order.
+     - high
+     - The bench's far die is an independent model written from the
+       specification; fallback beat ``k`` carries flit bits ``8k+7`` to
+       ``8k`` (specification, Beat format).
+     - every bench run
+   * - DR-16
+     - The control bonds could never carry the bond test: disabled they are
+       high, enabled they carry frame-valid.
+     - medium
+     - A bond-test state, entered only while the direction is disabled, in
+       which every bond carries PRBS and receivers ignore link state; it is
+       left through down, with every bond high, before training
+       (specification, Link state).
+     - bench ``bond_test``
+   * - DR-17
+     - With all control bonds failed, a far reset was signalled only on the
+       dead control bonds, and two groups starting in one beat could drive
+       two control bonds high and look like a reset.
+     - medium
+     - Link-down drives every bond high, so it reaches the frame-valid lanes
+       on ninth bonds too; detection needs one frame-valid lane high in two
+       consecutive cycles, which traffic and training never produce
+       (specification, Link state).
+     - bench ``ctrl_loss`` with all control bonds failed and a far reset
