@@ -311,7 +311,9 @@ window, and the tile output register.
 ~~~~~~~~~~~
 
 PRBS generators for the nine transmit groups and checkers for the 154
-receive bonds, with sticky flags and group counts.
+receive bonds, with sticky flags and group counts. The checkers of each
+receive group run on their own clock gate, which is open while any bond of
+the group is checked, for one cycle after, and for a clear.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +326,10 @@ receive bonds, with sticky flags and group counts.
      - in
      - 1
      -
+   * - ``test_enable``
+     - in
+     - 1
+     - test enable of the group clock gates (``scan_en``)
    * - ``prbs``
      - out
      - 154
