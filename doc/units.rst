@@ -456,7 +456,44 @@ Strip
 
 One instance under each tile: one register stage on ``flit_tx_valid``,
 ``flit_tx_data``, ``flit_tx_credit``, ``flit_tx_ready``, ``flit_rx_valid``
-and ``flit_rx_data``, cleared by the strip's fabric reset.
+and ``flit_rx_data``, cleared by the strip's fabric reset. The ``mesh_*``
+ports face the strip's ports and the ``tile_*`` ports face the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     -
+   * - ``mesh_tx_valid``, ``mesh_tx_data``
+     - in
+     - 2, 128
+     - from the strip's transmit flit port
+   * - ``mesh_tx_credit``, ``mesh_tx_ready``
+     - out
+     - 2, 1
+     - to the strip's transmit flit port
+   * - ``mesh_rx_valid``, ``mesh_rx_data``
+     - out
+     - 2, 128
+     - to the strip's receive flit port
+   * - ``tile_tx_valid``, ``tile_tx_data``
+     - out
+     - 2, 128
+     - to the tile
+   * - ``tile_tx_credit``, ``tile_tx_ready``
+     - in
+     - 2, 1
+     - from the tile
+   * - ``tile_rx_valid``, ``tile_rx_data``
+     - in
+     - 2, 128
+     - from the tile
 
 ``lrf_ring_root``
 ~~~~~~~~~~~~~~~~~
