@@ -1,0 +1,74 @@
+include = "signoff/lrf_tile.limits.toml"
+design = "designs/lrf_tile.json"
+
+[files]
+synth = "build/lrf_tile/synth.v"
+def = "build/lrf_tile/final.def"
+gds = "build/lrf_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lrf_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrf_tile.shift.sdc"]
+
+# partition budgets, derived in the constraints reference
+[[timing.port]]
+name = ["bond_*"]
+modes = ["func"]
+input_ns = [-0.020, 0.371]
+output_ns = [-0.020, 0.371]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = ["flit_*"]
+modes = ["func"]
+input_ns = [-0.040, 0.170]
+output_ns = [-0.070, 0.100]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [-0.100, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the synchronizers pass the resets straight through, and the tester drives them in step with the shift clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.ack", "node_reset"]
+modes = ["func"]
+gated_by = ["node_reset", "node_ring_reset"]
+reason = "the ring node's request and acknowledge, and the fabric reset as the ring side sees it, each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.take_write", "u_ring_node.take_addr", "u_ring_node.take_wdata", "u_ring_node.ack_rdata", "u_ring_node.ack_error"]
+modes = ["func"]
+reason = "the access is held in ring_clk registers while the request is high, and the read data and error in clk registers while the acknowledge is high. Each side loads them under its synchronized handshake"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace plain ones after the floorplan, and the chains are stitched by location after global placement"
+
+[power]
+workload = "test=virus"
