@@ -20,6 +20,58 @@ lef = "build/lrf_tile/lrf_tile.lef"
 gds = "build/lrf_tile/final.gds"
 lib = { slow = "build/lrf_tile/lrf_tile_SS.lib", typical = "build/lrf_tile/lrf_tile_TT.lib", fast = "build/lrf_tile/lrf_tile_FF.lib" }
 
+# the specification's budgets in both modes, with drivers and loads
+[[timing.port]]
+name = ["bond_*"]
+input_ns = [0.0, 0.311]
+output_ns = [0.0, 0.311]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["flit_*"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.6644]
+output_ns = [0.0, 0.2544]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.22]
+output_ns = [0.0, 4.81]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n", "scan_en", "test_mode"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

@@ -17,7 +17,6 @@ sdc = ["constraints/lrf_tile.shift.sdc"]
 # partition budgets, derived in the constraints reference
 [[timing.port]]
 name = ["bond_*"]
-modes = ["func"]
 input_ns = [-0.020, 0.371]
 output_ns = [-0.020, 0.371]
 driver = "BUFx4_ASAP7_75t_L"
@@ -25,7 +24,6 @@ load_ff = 2
 
 [[timing.port]]
 name = ["flit_*"]
-modes = ["func"]
 input_ns = [-0.040, 0.170]
 output_ns = [-0.070, 0.100]
 driver = "BUFx4_ASAP7_75t_L"
@@ -38,6 +36,44 @@ input_ns = [-0.100, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [-0.100, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [-0.100, 0.7044]
+output_ns = [0.0, 0.2944]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [-0.100, 5.26]
+output_ns = [0.0, 4.85]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [-0.020, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n", "scan_en", "test_mode"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_L"
 
 [[crossing]]
 scheme = "reset"
