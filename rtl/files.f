@@ -5,6 +5,10 @@ rtl/lrf_clock_gate.sv
 rtl/lrf_sched.sv
 rtl/lrf_tx_dist.sv
 rtl/lrf_tx_group.sv
+rtl/lrf_rx_steer.sv
+rtl/lrf_rx_train.sv
+rtl/lrf_rx_deser.sv
+rtl/lrf_rx_fifo.sv
 rtl/lrf_rx_group.sv
 rtl/lrf_rx_merge.sv
 rtl/lrf_btu.sv

@@ -6,14 +6,14 @@ module ICGx1_ASAP7_75t_R (
 );
 
   // Only the unit benches use this model. Sign-off takes the cell from the kit's Liberty.
-  logic open_latch;
+  // The enable is taken at the falling edge, which equals the cell's latch while every enable
+  // settles in the first half of the cycle, and keeps the simulator's scheduling simple.
+  logic open_gate;
 
-  always_latch begin
-    if (!CLK) begin
-      open_latch = ENA | SE;
-    end
+  always_ff @(negedge CLK) begin
+    open_gate <= ENA | SE;
   end
 
-  assign GCLK = CLK & open_latch;
+  assign GCLK = CLK & open_gate;
 
 endmodule
