@@ -1,0 +1,28 @@
+export DESIGN_NAME = lrf_tile
+export DESIGN_NICKNAME = lrf_tile
+export PLATFORM = asap7
+
+# slow corner; LVT flops and clock cells, SLVT for logic, RVT only for the RTL's clock gates
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+
+# outline fixed from the first synthesis, 4:1 at 52%
+export DIE_AREA = 0 0 237.168 61.02
+export CORE_AREA = 1.08 1.08 236.088 59.94
+export FOOTPRINT_TCL = $(LRF_ROOT)/flow/scripts/floorplan.tcl
+export PDN_TCL = $(LRF_ROOT)/flow/scripts/pdn_tile.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan: swap after the floorplan, stitch after global placement
+export POST_FLOORPLAN_TCL = $(LRF_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_FIRST_PORT = 0
+export SCAN_HEAD_CLOCK = ring_clk
+export SCAN_EXCLUDE = *_sync.*
+
+# placement
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/placed.tcl
