@@ -8,6 +8,10 @@
     "rtl/lrf_sched.sv",
     "rtl/lrf_tx_dist.sv",
     "rtl/lrf_tx_group.sv",
+    "rtl/lrf_rx_steer.sv",
+    "rtl/lrf_rx_train.sv",
+    "rtl/lrf_rx_deser.sv",
+    "rtl/lrf_rx_fifo.sv",
     "rtl/lrf_rx_group.sv",
     "rtl/lrf_rx_merge.sv",
     "rtl/lrf_btu.sv",
@@ -47,6 +51,13 @@
       "rtl/lrf_ring_root.sv",
       "rtl/lrf_seq.sv",
       "rtl/lrf_strip.sv",
+      "tb/lrf_bench_pkg.sv",
+      "tb/lrf_bond_channel.sv",
+      "tb/lrf_far_transmitter.sv",
+      "tb/lrf_far_receiver.sv",
+      "tb/lrf_flit_scoreboard.sv",
+      "tb/lrf_mesh_stop.sv",
+      "tb/lrf_ring_host.sv",
       "tb/lrf_strip_tb.sv"
     ],
     "inc": [],
