@@ -89,16 +89,21 @@ reason = "in test_mode the synchronizers pass the resets straight through, and t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.ack", "node_reset"]
+from = ["u_ring_node.request$*", "u_ring_node.ack$*", "node_reset$*"]
 modes = ["func"]
-gated_by = ["node_reset", "node_ring_reset"]
+gated_by = ["node_reset$*", "node_ring_reset$*"]
 reason = "the ring node's request and acknowledge, and the fabric reset as the ring side sees it, each pass a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.take_write", "u_ring_node.take_addr", "u_ring_node.take_wdata", "u_ring_node.ack_rdata", "u_ring_node.ack_error"]
+from = ["u_ring_node.take_write$*", "u_ring_node.take_addr*", "u_ring_node.take_wdata*", "u_ring_node.ack_rdata*", "u_ring_node.ack_error$*"]
 modes = ["func"]
 reason = "the access is held in ring_clk registers while the request is high, and the read data and error in clk registers while the acknowledge is high. Each side loads them under its synchronized handshake"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold shift data across the clock change in chain 7 and at each scan output"
 
 [[inserted]]
 hold = { scan_en = 0 }
