@@ -1,0 +1,313 @@
+Yssingeaux-LRF constraints
+==========================
+
+The tile and the strip are each timed in two modes, functional (``func``) and
+scan shift (``shift``), from one constraint file for each level and mode in
+``constraints/``. The files use ps and fF, the units of the ASAP7 libraries.
+Sign-off reads them from the project's root, and the flow reads the functional
+file of its level.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``, middle of the south edge
+     - 888.8 ps
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``, beside ``clk``
+     - 5000 ps, asynchronous to ``clk``
+     - 10 ns, timed together with ``clk``
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis. In the shift mode both are held at 1, and the tester drives both
+clocks at 100 MHz from one source, so paths between them are timed as between
+two phases of one clock. Every clock takes an uncertainty of 27 ps for setup
+and 8 ps for hold, in both modes. Cell and net delays are derated by 5% early
+and late (0.95 and 1.05) at every corner.
+
+Once the clock tree is built (``clock_tree_built`` set to 1 before the file
+is read), every clock is propagated and each port delay counts from the
+register nearest the mean clock arrival of its clock. The flow reads the
+file again after the tree for this reason. A port delay that already has a
+reference pin can't be replaced in the same session, so the file is read at
+most once after the tree.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's port registers.
+A positive minimum delay demands that the data change no earlier than that
+time after the clock. A negative one lets the data change that much before
+it.
+
+Strip
+~~~~~
+
+The strip's budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input min, max
+     - output min, max
+   * - ``bond_*``
+     - ``clk``
+     - 0, 311 ps
+     - 0, 311 ps
+   * - ``flit_*``
+     - ``clk``
+     - 0, 445 ps
+     - 0, 445 ps
+   * - ``ring_in_*``, ``ring_out_*`` (host port)
+     - ``ring_clk``
+     - 0, 2.0 ns
+     - 0, 2.0 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (``ring_clk`` for chains 7 and 9)
+     - 0, T/2 + 220 ps
+     - 0, T/2 - 190 ps
+   * - ``rst_n``, ``ring_rst_n`` in ``shift``
+     - ``clk``, ``ring_clk``
+     - 0, 2.0 ns
+     -
+
+Here T is the period of the port's clock in the mode. The specification
+gives no scan budget, so the strip's scan budgets follow from the tile's at
+chains 0 to 7 (see below), less 40 ps for the strip's port buffer and wire.
+
+Tile
+~~~~
+
+The tile is a partition of the strip, and its budgets are derived from the
+strip's budgets and from the logic on the far side of each port. The figures
+below are the ASAP7 LVT cells at SS 0.63 V with the 5% late derate, and at FF
+with the early derate for minimum delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - origin
+   * - strip port buffer and wire
+     - 40 ps
+     - ``BUFx4`` into 3 fF, 35 ps at SS, and a few micrometres of wire in the north band
+   * - offset between the tile's clock and the strip's
+     - 20 ps
+     - the trunk holds each tile's mean arrival within 20 ps of the strip's
+   * - spine register and wire, clock to tile pin
+     - 100 ps
+     - ``SDFHx1`` into 8 fF, 96 ps at SS
+   * - spine register clock to output at FF
+     - 24 ps
+     -
+   * - spine register setup at SS, hold at FF
+     - 31 ps, 5 ps
+     -
+   * - wire from a tile pin to the spine
+     - 5 ps
+     - the spine lies under the tile's flit pins
+   * - flat skew between a spine register and the tile's mean
+     - 64 ps
+     - spine registers within 44 ps of the strip's mean (5% of the period), plus the 20 ps above
+   * - flat skew between registers of two tiles
+     - 100 ps
+     - the specification's skew across the strip
+   * - a tile's own share of a ring period
+     - 2.0 ns
+     - on each side of a port between two tiles
+   * - lockup latch to scan output
+     - 150 ps
+     - latch clock offset from the mean, its clock to output at SS, derate, buffer and wire
+
+The bond budgets are the strip's, less the strip's port buffer and wire, and
+tightened by a further 20 ps at both ends for the offset between the tile's
+clock and the strip's. The maximum is 311 + 40 + 20 = 371 ps. The minimum is
+0 - 20 = -20 ps, because the port buffer's own minimum delay is not relied on.
+
+The flit ports face a spine register. An input arrives at most 100 + 64 =
+164 ps after the tile's mean clock, rounded to 170 ps, and at the earliest
+24 - 64 = -40 ps. An output must reach the spine register 5 + 31 + 64 =
+100 ps before the next edge, and change no earlier than 5 + 64 = 69 ps after
+the tile's edge, rounded to 70 ps.
+
+Ring ports face another tile, the ring root (``ring_in`` of tile 0) or the
+strip's wire back to the root (``ring_out`` of tile 7). Each tile may spend
+2.0 ns on its side of such a port, so a budget is T - 2.0 ns on both inputs
+and outputs. The two shares leave 1.0 ns of the 5 ns period for the channel
+wire, the skew between tiles and the uncertainty. An input may change up to
+the 100 ps of skew between tiles before the tile's edge, and an output
+changes no earlier than the tile's edge.
+
+Every scan chain ends in a lockup latch that opens at the falling edge of the
+last flip-flop's clock. A scan output therefore arrives by T/2 + 150 ps, and
+the next tile's scan input by T/2 + 150 + 10 + 100 = T/2 + 260 ps, with 10 ps
+for the channel wire and 100 ps of skew between tiles. Minimum delays are
+those of the ring ports. The chains whose head flip-flops are on ``ring_clk``
+(chain 7 of the tile, chains 7 and 9 of the strip) take their scan input
+against ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input min, max
+     - output min, max
+   * - ``bond_*``
+     - ``clk``
+     - -20, 371 ps
+     - -20, 371 ps
+   * - ``flit_*``
+     - ``clk``
+     - -40, 170 ps
+     - -70, 100 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - -100 ps, T - 2.0 ns
+     - 0, T - 2.0 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (``ring_clk`` for chain 7)
+     - -100 ps, T/2 + 260 ps
+     - 0, T/2 - 150 ps
+   * - ``rst_n``, ``ring_rst_n`` in ``shift``
+     - ``clk``, ``ring_clk``
+     - -20 ps, 2.0 ns
+     -
+
+The tile's sign-off configuration holds these budgets, in ns, for both modes.
+They are the project's and not part of the locked limits.
+
+Drivers and loads
+-----------------
+
+Every input is driven by a kit buffer of drive 8 at most, and every output
+drives at least 2 fF. Loads are the pin and the wire that a port drives, at
+0.17 fF for each micrometre of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - driver
+     - tile load
+     - strip load
+   * - ``clk``, ``ring_clk``
+     - ``BUFx8_ASAP7_75t_L``
+     -
+     -
+   * - every other input
+     - ``BUFx4_ASAP7_75t_L``
+     -
+     -
+   * - bond outputs
+     -
+     - 2 fF (strip port buffer)
+     - 5 fF (bond I/O cell)
+   * - flit outputs
+     -
+     - 8 fF (spine register and 40 um)
+     - 10 fF (mesh stop)
+   * - ring and scan outputs
+     -
+     - 4 fF (next tile, channel)
+     - 10 fF (host, tester)
+
+Exceptions
+----------
+
+Each exception stands in the constraint files with its reason right above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - levels, modes
+     - reason
+   * - ``scan_en``, ``test_mode`` at 0
+     - both, ``func``
+     - scan shift, the reset bypass and the receive bond clamp are off in functional operation
+   * - ``scan_en``, ``test_mode`` at 1
+     - both, ``shift``
+     - every scan flip-flop takes its scan input and the resets bypass their synchronizers
+   * - ``set_max_delay 2000 -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``
+     - both, ``func``
+     - the resets assert asynchronously into their synchronizers, and 2 ns is well inside the 30 ns minimum reset
+   * - the same bound to ``u_tile_*/rst_n`` and ``u_tile_*/ring_rst_n``
+     - strip, ``func``
+     - each tile's reset pins lead to its own synchronizers
+   * - ``set_false_path -hold`` from the resets
+     - both, ``func``
+     - the release of a reset is synchronized, so it has no hold relation to either clock
+   * - ``set_max_delay 888.8 -ignore_clock_latency`` between ``clk`` and ``ring_clk``, both ways
+     - both, ``func``
+     - the ring node's handshake, the fabric reset seen by the ring side and the clock changes in the scan chains cross through two-stage synchronizers, held registers or lockup latches, and are bounded to one fabric cycle
+   * - ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both ways
+     - both, ``func``
+     - the clocks are asynchronous
+
+Resets are given an input delay of 0 in the functional mode only so that every
+input has one. Their bound is the maximum delay. In the shift mode the resets
+bypass their synchronizers and are timed as plain inputs from the tester.
+
+Clock-domain crossings
+----------------------
+
+The sign-off configurations list each crossing with its scheme. The resets
+are of scheme ``reset`` in the functional mode and ``other`` in the shift
+mode, where ``test_mode`` passes them straight through the synchronizers. In
+the tile the ring node's ``request`` and ``ack``, and ``node_reset`` into the
+ring side, each pass a two-stage synchronizer. The access that the ring side
+holds (``take_write``, ``take_addr``, ``take_wdata``) and the answer that the
+fabric side holds (``ack_rdata``, ``ack_error``) are qualified by them.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed level and its flow settings to
+the floorplan and scan targets. It fails on a missing input or a line of the
+DEF or the settings that it can't parse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - tile
+     - strip
+   * - outline
+     - 4:1 within 0.2, long edge east-west
+     - at least 70 um high
+   * - utilization, cells and taps over the rows
+     - 52% within 4 points
+     -
+   * - north edge
+     - bond ports on M5
+     - bond ports on M5
+   * - south edge
+     - flit ports on M5, clocks and resets
+     - flit ports on M5, clocks and resets
+   * - west edge
+     - ``ring_in_*``, ``scan_in``, ``scan_en``, ``test_mode``, on M4 or M6
+     - host port (``ring_in_*``, ``ring_out_*``), ``scan_in``, ``scan_en``, ``test_mode``, on M4 or M6
+   * - east edge
+     - ``ring_out_*``, ``scan_out``, on M4 or M6
+     - ``scan_out``, on M4 or M6
+   * - routing layers
+     - signals to M6, supply to M6
+     - signals to M7, supply to M9
+   * - macros
+     - none
+     - ``u_tile_0`` to ``u_tile_7`` upright, west to east in one row, channels at most 10 um, north band at least 1.08 um
+   * - scan chains
+     - 8, each from ``scan_in[k]`` to ``scan_out[k]``, every scan flip-flop on one
+     - 10, chains 0 to 7 through all eight tiles
