@@ -88,12 +88,16 @@ set_max_delay 2000 -ignore_clock_latency -to [get_pins {u_tile_*/rst_n u_tile_*/
 # A reset has no hold relation to either clock, because its release is synchronized.
 set_false_path -hold -from $resets
 
-# Scan chains that change clock between tiles or inside the strip cross through lockup latches. Each such path is
-# bounded to one fabric cycle from the launching register.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# The same crossings in the other direction, bounded alike.
+# Chain 7 changes from the clk lockup latch at one tile's scan output to the ring_clk head flip-flops of the next tile.
+# Each such path is bounded to one fabric cycle from the latch.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The two clocks are asynchronous, so the crossings have no hold relation.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# The same in the other direction.
+# The two clocks are asynchronous, so these paths have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Chain 9 changes from its ring_clk head flip-flops to clk through a lockup latch, which exists once the chain is stitched.
+if {[llength [get_cells -quiet scan_lockup_*_clock]]} {
+    # The change of clock in chain 9, bounded to one fabric cycle from the lockup latch.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    # The two clocks are asynchronous, so this path has no hold relation.
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}

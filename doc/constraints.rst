@@ -256,6 +256,14 @@ Each exception stands in the constraint files with its reason right above it.
      - both, ``func``
      - the clocks are asynchronous
 
+The strip's own logic has no crossing between the clocks. Its only ones are
+the changes of clock in the scan chains, from the ``clk`` lockup latch at a
+tile's ``scan_out[7]`` to the ``ring_clk`` head of the next tile's chain 7,
+and inside chain 9 from its ``ring_clk`` head to ``clk``. The latter exists
+only once the chains are stitched, so the strip bounds it only where a lockup
+latch of a clock change (``scan_lockup_*_clock``) is present, and an exception
+never stands without a path to match.
+
 Resets are given an input delay of 0 in the functional mode only so that every
 input has one. Their bound is the maximum delay. In the shift mode the resets
 bypass their synchronizers and are timed as plain inputs from the tester.
