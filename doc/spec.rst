@@ -496,3 +496,10 @@ ns); the ``clk`` side of a handshake follows within 3 ``clk`` cycles. A write
 that is in its handshake when either reset asserts may or may not take
 effect. No port accepts a transfer while the logic behind it is in reset:
 ``flit_tx_ready`` and ``ring_in_ready`` are low, the receiver is disabled.
+
+A reset reaches the ports behind it by the fourth rising edge of their clock
+after its pin falls, because the synchronizer asserts at once and the
+register stage, the two tree stages and the port's own register follow. The
+strip's ``ring_in_ready`` is low from the fourth ``ring_clk`` edge after
+``ring_rst_n`` falls. At both levels ``flit_tx_ready`` is low and every
+transmit bond is high from the fourth ``clk`` edge after ``rst_n`` falls.
