@@ -70,11 +70,11 @@ set_output_delay {*}$ring -max 2000 $host_outputs
 set_output_delay {*}$ring -min 0 $host_outputs
 
 # scan chains
-set_input_delay {*}$fabric -max [expr {$clk_period / 2 + 220}] $fabric_scan_inputs
+set_input_delay {*}$fabric -max [expr {$clk_period / 2 + 270}] $fabric_scan_inputs
 set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
-set_input_delay {*}$ring -max [expr {$ring_period / 2 + 220}] $ring_scan_inputs
+set_input_delay {*}$ring -max [expr {$ring_period / 2 + 270}] $ring_scan_inputs
 set_input_delay {*}$ring -min 0 $ring_scan_inputs
-set_output_delay {*}$fabric -max [expr {$clk_period / 2 - 190}] $scan_outputs
+set_output_delay {*}$fabric -max [expr {$clk_period / 2 - 240}] $scan_outputs
 set_output_delay {*}$fabric -min 0 $scan_outputs
 
 # resets

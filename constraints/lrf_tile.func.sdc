@@ -70,11 +70,11 @@ set_output_delay {*}$ring -max [expr {$ring_period - 2000}] $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan chains
-set_input_delay {*}$fabric -max [expr {$clk_period / 2 + 260}] $fabric_scan_inputs
+set_input_delay {*}$fabric -max [expr {$clk_period / 2 + 310}] $fabric_scan_inputs
 set_input_delay {*}$fabric -min -100 $fabric_scan_inputs
-set_input_delay {*}$ring -max [expr {$ring_period / 2 + 260}] $ring_scan_inputs
+set_input_delay {*}$ring -max [expr {$ring_period / 2 + 310}] $ring_scan_inputs
 set_input_delay {*}$ring -min -100 $ring_scan_inputs
-set_output_delay {*}$fabric -max [expr {$clk_period / 2 - 150}] $scan_outputs
+set_output_delay {*}$fabric -max [expr {$clk_period / 2 - 200}] $scan_outputs
 set_output_delay {*}$fabric -min 0 $scan_outputs
 
 # resets

@@ -74,8 +74,8 @@ The strip's budgets are the specification's.
      - 0, 2.0 ns
    * - ``scan_in``, ``scan_out``
      - ``clk`` (``ring_clk`` for chains 7 and 9)
-     - 0, T/2 + 220 ps
-     - 0, T/2 - 190 ps
+     - 0, T/2 + 270 ps
+     - 0, T/2 - 240 ps
    * - ``rst_n``, ``ring_rst_n`` in ``shift``
      - ``clk``, ``ring_clk``
      - 0, 2.0 ns
@@ -127,8 +127,8 @@ with the early derate for minimum delays.
      - 2.0 ns
      - on each side of a port between two tiles
    * - lockup latch to scan output
-     - 150 ps
-     - latch clock offset from the mean, its clock to output at SS, derate, buffer and wire
+     - 200 ps
+     - latch clock to output and the scan output buffer, 78 ps at SS on the placed tile, with the latch's clock offset from the mean and the wire
 
 The bond budgets are the strip's, less the strip's port buffer and wire, and
 tightened by a further 20 ps at both ends for the offset between the tile's
@@ -150,9 +150,11 @@ the 100 ps of skew between tiles before the tile's edge, and an output
 changes no earlier than the tile's edge.
 
 Every scan chain ends in a lockup latch that opens at the falling edge of the
-last flip-flop's clock. A scan output therefore arrives by T/2 + 150 ps, and
-the next tile's scan input by T/2 + 150 + 10 + 100 = T/2 + 260 ps, with 10 ps
-for the channel wire and 100 ps of skew between tiles. Minimum delays are
+last flip-flop's clock. A scan output therefore arrives by T/2 + 200 ps, and
+the next tile's scan input by T/2 + 200 + 10 + 100 = T/2 + 310 ps, with 10 ps
+for the channel wire and 100 ps of skew between tiles. In the functional mode
+this leaves the receiving tile 107 ps from ``scan_in`` to the first
+flip-flop, which sits beside the pin because chains are stitched west to east. Minimum delays are
 those of the ring ports. The chains whose head flip-flops are on ``ring_clk``
 (chain 7 of the tile, chains 7 and 9 of the strip) take their scan input
 against ``ring_clk``.
@@ -178,8 +180,8 @@ against ``ring_clk``.
      - 0, T - 2.0 ns
    * - ``scan_in``, ``scan_out``
      - ``clk`` (``ring_clk`` for chain 7)
-     - -100 ps, T/2 + 260 ps
-     - 0, T/2 - 150 ps
+     - -100 ps, T/2 + 310 ps
+     - 0, T/2 - 200 ps
    * - ``rst_n``, ``ring_rst_n`` in ``shift``
      - ``clk``, ``ring_clk``
      - -20 ps, 2.0 ns

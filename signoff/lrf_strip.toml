@@ -45,16 +45,16 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.6644]
-output_ns = [0.0, 0.2544]
+input_ns = [0.0, 0.7144]
+output_ns = [0.0, 0.2044]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 5.22]
-output_ns = [0.0, 4.81]
+input_ns = [0.0, 5.27]
+output_ns = [0.0, 4.76]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

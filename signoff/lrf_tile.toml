@@ -48,16 +48,16 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.100, 0.7044]
-output_ns = [0.0, 0.2944]
+input_ns = [-0.100, 0.7544]
+output_ns = [0.0, 0.2444]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [-0.100, 5.26]
-output_ns = [0.0, 4.85]
+input_ns = [-0.100, 5.31]
+output_ns = [0.0, 4.80]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
