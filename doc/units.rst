@@ -448,6 +448,33 @@ synchronizer with asynchronous assertion, two stages and the test bypass.
 The register stage and the distribution tree after it are plain registers in
 the level's top module.
 
+Tile clock gates
+~~~~~~~~~~~~~~~~
+
+``lrf_tile`` gives every transmit group, every receive group and the register
+file a clock gate of its own, with ``scan_en`` as the test enable. A
+direction's groups keep their clock for 7 cycles after the direction goes
+idle, so that they drive their bonds high, empty their buffers and settle
+their outputs before the gate closes. Each enable is also forced on by the
+unit's own reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - open while
+   * - transmit groups and the transmit control group
+     - ``tx_enable`` or ``tx_bond_test`` is set or the transmit state is not
+       down, and for 7 cycles after
+   * - receive groups and the receive control group
+     - ``rx_enable`` or ``rx_bond_test`` is set or the receive state is not
+       disabled, and for 7 cycles after
+   * - register file
+     - an access, the cycle of its answer, and any sticky event
+   * - checkers of one receive group, inside ``lrf_btu``
+     - a bond of the group is checked, the cycle after the last check falls,
+       and a flag or count clear of the group
+
 Strip
 -----
 
