@@ -363,7 +363,9 @@ Colliding requests
      - the root alternates between the host and the sequencer, one access at
        a time; the order between them is free
    * - a write of ``SEQ_CTRL.start`` while the sequencer is busy
-     - ignored; the running sequence goes on
+     - the start is ignored and the running sequence goes on with the tile
+       mask that it started with; the written tile mask is kept for the next
+       start
    * - ``BT_FLAGS`` write-one-to-clear in the same cycle as a new error on
        that bond
      - the flag stays set

@@ -114,7 +114,9 @@ Group modes
 Let ``n`` be the number of failed bonds of a data group and ``c`` the number
 of failed control bonds. The control group has ``s = 10 - c`` surviving bonds
 and ``k = min(8, s)`` control lanes. Control lane ``j`` (for ``j < k``) carries
-the frame-valid lane of data group ``j``.
+the frame-valid lane of data group ``j``. When data group ``j`` is down,
+control lane ``j`` stays low. It is still a lane, so its bond carries no bond
+test pattern and is not checked.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +162,10 @@ Beat format
 In a healthy group, beat ``k`` (0 to 3) of a flit carries flit bits
 ``16k+15`` to ``16k``, bit ``16k+i`` on lane ``i``. In fallback, beat ``k``
 (0 to 7) carries flit bits ``8k+7`` to ``8k``, bit ``8k+i`` on lane ``i``.
-The frame-valid lane is high on beat 0 and low on every other beat. Beats of
+The frame-valid lane is high on beat 0 and low on every other beat. A receiver
+drops a flit whose frame-valid lane is high on any other beat, because only a
+transmitter that goes down in mid-flit drives it so, and its last beats would
+be all ones. Beats of
 one flit are sent in consecutive cycles. Between flits a group may idle, with
 its data lanes and frame-valid lane low.
 
@@ -223,7 +228,10 @@ flit, empties its deskew FIFOs, returns its merger to entry 0, sets the
 sticky bit ``link_down`` and ignores its input until it has completed
 training. Because the transmitter drives every bond high, this holds for a
 group whose frame-valid lane is on its ninth bond, and for a control group
-with any number of failed bonds.
+with any number of failed bonds. Only a link-down seen while the direction
+runs sets ``link_down``. The link-down that a receiver waits for in wait down,
+and the all-high bonds that it sees in wait marker until the far transmitter
+starts training, do not set it.
 
 A receive direction is in one of five states.
 
@@ -399,7 +407,9 @@ A checked bond is in error in a cycle where it breaks the recurrence or shows
 its seventh zero in a row. Errors are ignored for the first 8 cycles after a
 bond becomes checked. A bond is checked in bond test (every bond) and, while
 the direction trains or runs, when it carries no lane and is not failed in
-the receive map. Each error sets the bond's sticky flag and adds one,
+the receive map. A receive direction trains from the first training marker
+that any of its groups sees, so the all-high bonds of a far transmitter that
+is down are not checked. Each error sets the bond's sticky flag and adds one,
 saturating, to the error count of its group (one count per cycle with any
 error in the group).
 
