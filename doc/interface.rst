@@ -238,15 +238,18 @@ word transfers in a cycle with ``ring_in_valid`` and ``ring_in_ready`` high.
 After the data word the root holds ``ring_in_ready`` low until it has sent
 the response frame on ``ring_out_*``. The response is a response or error
 response header followed by the data word. The data word of a write request
-is the value written; that of a read request is ignored.
+is the value written; that of a read request is ignored. The response header
+has hop count 0 and the tag and address of the host's request header. A
+header of a response kind from the host gets an error response.
 
 Tile registers
 --------------
 
 Registers are 16 bits wide and addressed by word. Fields not listed read 0
 and ignore writes. A read or write of an address not listed gets an error
-response. All registers are in the ``clk`` domain and are cleared by the
-fabric reset.
+response. A write to a read-only register is ignored and gets a response.
+The data word of a write response and of an error response is 0. All
+registers are in the ``clk`` domain and are cleared by the fabric reset.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +309,7 @@ Strip registers
 ---------------
 
 Addressed with hop count 15. They are in the ``ring_clk`` domain and cleared
-by the ring reset.
+by the ring reset. Access rules are those of the tile registers.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +369,13 @@ Colliding requests
      - the start is ignored and the running sequence goes on with the tile
        mask that it started with; the written tile mask is kept for the next
        start
+   * - a write of ``SEQ_DWELL`` while the sequencer is busy
+     - the new value applies from the next tile's dwell
+   * - a late response after a timeout, and another frame, at one ring node
+     - the other frame is dropped if its header arrives under the late
+       response; its requester gets an error response at the timeout
+   * - a request for a tile whose ring node still holds a timed-out access
+     - dropped; the requester gets an error response at the timeout
    * - ``BT_FLAGS`` write-one-to-clear in the same cycle as a new error on
        that bond
      - the flag stays set

@@ -440,7 +440,16 @@ position on the ring and need no identity pins. A node never stalls the
 ring. The root issues one request at a time and waits for its response before
 issuing the next, so a node can always send its response when it is ready.
 The response carries the address and tag of the request, hop count 0, and
-the read data (0 for a write).
+the read data (0 for a write and for an error response).
+
+A node forwards each frame whole or drops it whole. After a timeout, the
+late response of a slow tile can meet the root's next frame. A node
+therefore starts its response only in a cycle in which no frame passes it,
+and drops a frame whose header arrives under the response's data word. A
+request for a node that still holds an earlier access is dropped as well.
+Either frame then ends in its own timeout. A request with a hop count of 8
+to 14 passes every tile and returns to the root, which answers it with an
+error response.
 
 A tile's registers live in its ``clk`` domain. The node passes each access
 through one four-phase request and acknowledge handshake into ``clk``, with
@@ -449,7 +458,8 @@ is high. A request that reaches a tile whose fabric domain is in reset, or
 whose fabric domain enters reset during the handshake, gets an error
 response. The root answers the host with an error response when no response
 returns within 256 ``ring_clk`` cycles, and drops a later response whose tag
-does not match.
+does not match. The root sets the tag of each request that it sends on the
+ring and inverts it for the next.
 
 The root joins the host port and the test sequencer onto the ring. It issues
 no frame until 16 ``ring_clk`` cycles after its own ring reset has been
@@ -467,6 +477,13 @@ the same group's receive-map pair, then clears the bond-test bits. A failed
 bond, or one whose far transmitter sends no pattern, is thereby marked failed
 in the receive map. The sequencer reports done, and any error response that
 it received, in ``SEQ_STATUS``.
+
+The tiles are taken in ascending order. The dwell is counted from the
+response to the last flag clear of a tile to the first flag read, with the
+value of ``SEQ_DWELL`` at that response. An error response ends the work on
+its tile. The sequencer then clears the tile's bond-test bits if it had set
+them, and goes on with the next tile. A tile with an enable set refuses the
+bond-test write, so it is left unchanged.
 
 Resets
 ------

@@ -527,15 +527,70 @@ ports face the strip's ports and the ``tile_*`` ports face the tile.
 
 Host port, arbitration between the host and the sequencer, the strip's own
 registers, the response timeout and tag check, the start-up hold of 16
-cycles. Ports: ``ring_clk``, ``ring_rst``, the host port, ``ring_out_*`` to
-``u_tile_0`` and ``ring_in_*`` from ``u_tile_7``, and a request port for the
-sequencer (``seq_req``, ``seq_write``, ``seq_hop``, ``seq_addr``,
-``seq_wdata``, ``seq_done``, ``seq_rdata``, ``seq_error``), plus the strip
-register fields (``seq_start``, ``seq_mask``, ``seq_dwell``, ``seq_busy``,
-``seq_finished``, ``seq_failed``).
+cycles. The host port carries the strip's ring port names with ``host_`` in
+place of ``ring_``, so that ``ring_out_*`` leads to ``u_tile_0`` and
+``ring_in_*`` comes from ``u_tile_7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``ring_clk``, ``ring_rst``
+     - in
+     - 1
+     -
+   * - ``host_in_valid``, ``host_in_data``
+     - in
+     - 1, 16
+     - the strip's ``ring_in_valid`` and ``ring_in_data``
+   * - ``host_in_ready``
+     - out
+     - 1
+     - the strip's ``ring_in_ready``
+   * - ``host_out_valid``, ``host_out_data``
+     - out
+     - 1, 16
+     - the strip's ``ring_out_valid`` and ``ring_out_data``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - to ``u_tile_0``, registered
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - from ``u_tile_7``
+   * - ``seq_req``, ``seq_write``, ``seq_hop``, ``seq_addr``, ``seq_wdata``
+     - in
+     - 1, 1, 4, 9, 16
+     - sequencer request
+   * - ``seq_done``, ``seq_rdata``, ``seq_error``
+     - out
+     - 1, 16, 1
+     - answer to the sequencer
+   * - ``seq_start``
+     - out
+     - 1
+     - pulse for a write of ``SEQ_CTRL.start`` while idle
+   * - ``seq_mask``, ``seq_dwell``
+     - out
+     - 8, 16
+     - tile mask of ``SEQ_CTRL`` and ``SEQ_DWELL``
+   * - ``seq_busy``, ``seq_finished``, ``seq_failed``
+     - in
+     - 1 each
+     - ``SEQ_STATUS`` busy, done and error
+
+The sequencer holds ``seq_req`` and the request fields until the cycle of
+``seq_done``, a one-cycle pulse in which ``seq_rdata`` and ``seq_error`` are
+valid. Its next request may follow in the next cycle.
 
 ``lrf_seq``
 ~~~~~~~~~~~
 
 The test sequencer of the specification, in ``ring_clk``, on the root's
-request port.
+request port. Its ports are ``ring_clk``, ``ring_rst`` and the ``seq_*``
+ports of ``lrf_ring_root``, with the same names and widths in the opposite
+direction.
