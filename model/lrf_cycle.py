@@ -59,6 +59,8 @@ class ReceiveGroup:
 
     def restart(self):
         self.state = "search"
+        self.down_seen = False
+        self.arm_count = 0
         self.data_mark = None
         self.fv_mark = None
         self.mark = None
@@ -74,17 +76,20 @@ class Link:
     """One direction, from the transmit tile of one die over the bonds to the receive tile of the other.
 
     ``skew`` delays each data group's bonds and ``ctrl_skew`` the control
-    group's, in whole cycles. ``search_rule`` is ``"restart"`` when every
-    cycle with a link-down restarts the marker search of every group, or
-    ``"entry"`` when the search runs from entering wait marker and a later
-    link-down only flushes.
+    group's, in whole cycles. ``search_rule`` is ``"armed"`` for the
+    specification's rule (a group searches for its frame-valid marker only
+    after its own frame-valid lane has shown the link-down and for its data
+    marker from L cycles later, and a link-down after any group has found its
+    marker returns the receiver to wait down), or ``"entry"`` for a search
+    that runs from entering wait marker, with a later link-down only flushing.
     """
 
     def __init__(self, tx_map=0, rx_map=None, depth=3, skew=None, ctrl_skew=0,
                  offer=None, seed=1, check_limit=True, duplicate_rule=True,
-                 search_rule="restart", down_cycles=DOWN_CYCLES):
+                 search_rule="armed", down_cycles=DOWN_CYCLES):
         self.depth = depth
         self.limit = skew_limit(depth) if check_limit else HISTORY - 1
+        self.arm_delay = skew_limit(depth)
         self.skew = list(skew or [0] * GROUPS)
         self.ctrl_skew = ctrl_skew
         self.duplicate_rule = duplicate_rule
@@ -329,9 +334,17 @@ class Link:
         """Marker search and checksum of one group in wait marker. Returns an error name or None."""
         group = self.rx_groups[g]
         if group.state == "search":
-            if group.data_mark is None and data == ones and group.previous_data == 0:
+            data_armed = fv_armed = True
+            if self.search_rule == "armed":
+                if fv and group.previous_fv:
+                    group.down_seen = True
+                fv_armed = group.down_seen
+                data_armed = group.down_seen and group.arm_count >= self.arm_delay
+                if group.down_seen:
+                    group.arm_count += 1
+            if data_armed and group.data_mark is None and data == ones and group.previous_data == 0:
                 group.data_mark = self.cycle
-            if group.fv_mark is None and fv and not group.previous_fv:
+            if fv_armed and group.fv_mark is None and fv and not group.previous_fv:
                 group.fv_mark = self.cycle
             if group.data_mark is not None and group.fv_mark is not None:
                 offset = group.data_mark - group.fv_mark
@@ -386,16 +399,19 @@ class Link:
         if state != RX_DISABLED and down:
             if state == RX_RUN:
                 error = "link down"
-            elif state == RX_WAIT_DOWN or self.search_rule == "restart":
+            elif state == RX_WAIT_DOWN:
                 self._flush()
                 state = RX_WAIT_MARK
+            elif self.search_rule == "armed":
+                if self.first_mark is not None:
+                    error = "link down"
             else:
                 for group in self.rx_groups:
                     group.fifo.clear()
                     group.collect = None
                     group.deser = None
                 self.merge_pointer = 0
-        searching = state == RX_WAIT_MARK and (not down or self.search_rule == "entry")
+        searching = state == RX_WAIT_MARK and not error
         if state == RX_RUN and not error:
             output = self._merge()
         if state == RX_RUN and not error or searching:

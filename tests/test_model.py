@@ -250,8 +250,8 @@ def retrain(search_rule, lag, down_cycles=16, ctrl_lag=0, depth=4):
 
 
 @pytest.mark.parametrize("lag", [0, 4, 8])
-def test_retrain_restarts_search(lag):
-    link = retrain("restart", lag)
+def test_retrain_after_link_down(lag):
+    link = retrain("armed", lag)
     assert link.rx_state == "run"
     assert [event[0] for event in link.errors()] == ["link down"]
 
@@ -262,6 +262,8 @@ def test_retrain_with_search_from_entry_fails():
 
 
 def test_retrain_needs_minimum_down():
-    assert retrain("restart", 0, down_cycles=2).rx_state == "wait down"
-    assert retrain("restart", 4, down_cycles=4, depth=3).rx_state == "wait down"
-    assert retrain("restart", 4, down_cycles=16, depth=3).rx_state == "run"
+    assert retrain("armed", 0, down_cycles=2).rx_state == "wait down"
+    assert retrain("armed", 0, down_cycles=9, ctrl_lag=8).rx_state != "run"
+    for lag in range(9):
+        assert retrain("armed", 0, ctrl_lag=lag).rx_state == "run"
+        assert retrain("armed", lag).rx_state == "run"
