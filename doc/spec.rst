@@ -221,6 +221,12 @@ A transmit direction is in one of four states.
      - ``tx_bond_test`` set while ``tx_enable`` is low
      - PRBS on every bond, control bonds included
 
+The transmitter stays down for at least 16 cycles each time it enters down,
+whatever ``tx_enable`` does meanwhile. Every receive group therefore sees the
+link-down before any group sees a training marker, at any skew up to the
+limit, and a running receiver that the link-down sends to wait down still
+sees it there.
+
 Traffic never holds a frame-valid lane high in two consecutive beats. A
 receiver that sees a frame-valid lane of any group that is not down high in
 two consecutive cycles takes the link as down. It drops any part-received
@@ -255,10 +261,12 @@ Setting ``rx_enable`` enters wait down. A receiver therefore accepts nothing
 from a transmitter that was already running when the receiver was enabled,
 and joins only after the far transmitter has gone down and trained again.
 The host enables a link in this order: far transmitter disabled, receiver
-enabled, far transmitter enabled. Any receive error (checksum mismatch,
-training skew beyond the limit, deskew FIFO overflow, a link-down while
-running) returns the receiver to wait down after the flush, so the host only
-needs to disable and enable the far transmitter to recover.
+enabled, far transmitter enabled. Each step is a ring access that completes
+before the next is issued, so the receiver sees the far transmitter held
+down before it trains. Any receive error (checksum mismatch, training skew
+beyond the limit, deskew FIFO overflow, a link-down while running) returns
+the receiver to wait down after the flush, so the host only needs to disable
+and enable the far transmitter to recover.
 
 Training
 ~~~~~~~~
@@ -291,18 +299,24 @@ The first flit may start at ``t = 32``, on entry 0 of the schedule. Flits
 offered to the transmit flit port are accepted only from then on (see
 ``flit_tx_ready``).
 
-In wait marker, each receive group looks for the data marker (all its data
-lanes 1 in a cycle after a cycle with all of them 0) and the frame-valid
-marker (its frame-valid lane 1 after a cycle at 0). The offset between the two
-is ``d = t_data - t_fv``. If ``|d| <= L`` the group delays the earlier of the
-two by ``|d|`` cycles, ahead of the deserializer, for as long as the
-direction runs. It then reads the checksum from the aligned frame-valid lane
-at marker + ``2 + 2i`` and compares it with the checksum of its own receive
-map. A group whose offset exceeds ``L``, whose checksum differs, or whose
+In wait marker, each receive group looks for the frame-valid marker (its
+frame-valid lane 1 after a cycle at 0) only after its own frame-valid lane has
+shown the link-down, and for the data marker (all its data lanes 1 in a cycle
+after a cycle with all of them 0) only from ``L`` cycles after that. Until
+then a late group, or data lanes later than their frame-valid lane, can still
+carry the end of the traffic or of an abandoned training, or the rising edge
+of the link-down itself, and none of these may be taken for a marker. The
+offset between the two markers is ``d = t_data - t_fv``. If ``|d| <= L`` the
+group delays the earlier of the two by ``|d|`` cycles, ahead of the
+deserializer, for as long as the direction runs. It then reads the checksum
+from the aligned frame-valid lane at marker + ``2 + 2i`` and compares it with
+the checksum of its own receive map. A group whose offset exceeds ``L``, whose checksum differs, or whose
 marker arrives more than ``L`` cycles after the first marker of any group,
-fails training. Every group that is not down must train before the direction
-runs. Deserializing in each group starts with the first frame-valid beat
-after its checksum.
+fails training. A link-down seen in wait marker after any group has found its
+markers means that the far transmitter has started again, and returns the
+receiver to wait down, from which it joins the next training. Every group
+that is not down must train before the direction runs. Deserializing in each
+group starts with the first frame-valid beat after its checksum.
 
 Skew limit and deskew depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
