@@ -281,6 +281,25 @@ ring side, each pass a two-stage synchronizer. The access that the ring side
 holds (``take_write``, ``take_addr``, ``take_wdata``) and the answer that the
 fabric side holds (``ack_rdata``, ``ack_error``) are qualified by them.
 
+At the strip the tiles are macros, so the raw resets reach the tiles' reset
+pins and chain 7 passes from one tile's ``scan_out[7]`` on ``clk`` to the
+next tile's ``scan_in[7]`` on ``ring_clk``. Both are listed as scheme
+``other``, because each tile's own sign-off checks its synchronizers and the
+scan path carries data only in shift. The lockup latches (``scan_lockup_*``)
+are the only latches of either level.
+
+Supply feed points
+------------------
+
+The strip's supply is judged from its bumps alone. Each rail has a bump every
+50 um along the strip, in two rows 50 um apart about the strip's middle, the
+first 25 um from the west edge, VDD and VSS in a checkerboard with VDD at the
+south-west corner. The 20 um pad of each bump lands on the M9 strap of its
+rail beneath it, and the sign-off configuration feeds that strap at five
+points spread over the pad's length, kept to the strap where the pad passes
+its end. ``scripts/bump_points.py`` writes the points from the placed strip's
+outline and straps, and they are written again whenever either moves.
+
 Floorplan check
 ---------------
 
