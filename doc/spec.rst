@@ -312,9 +312,10 @@ deserializer, for as long as the direction runs. It then reads the checksum
 from the aligned frame-valid lane at marker + ``2 + 2i`` and compares it with
 the checksum of its own receive map. A group whose offset exceeds ``L``,
 whose checksum differs, or whose marker arrives more than ``L`` cycles after
-the first marker of any group, fails training. A link-down seen in wait marker after any group has found its
-markers means that the far transmitter has started again, and returns the
-receiver to wait down, from which it joins the next training. Every group
+the first marker of any group, fails training. A link-down seen in wait
+marker after any group has found its markers means that the far transmitter
+has started again, and returns the receiver to wait down, from which it joins
+the next training. Every group
 that is not down must train before the direction runs. Deserializing in each
 group starts with the first frame-valid beat after its checksum.
 
