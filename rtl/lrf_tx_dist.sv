@@ -32,21 +32,29 @@ module lrf_tx_dist
   endfunction
 
   // link state
-  // Training starts in the second cycle of tx_enable. The group clocks start
-  // with tx_enable, and the groups take two of their cycles to register the
-  // mask and the lane-to-bond selects after a map change.
+  // Down lasts at least DOWN_CYCLES cycles, so that every receive group sees
+  // the link-down before any group sees a marker. Training starts in the
+  // second cycle of tx_enable, because the group clocks start with tx_enable
+  // and the groups take two of their cycles to register the mask and the
+  // lane-to-bond selects after a map change.
+  localparam int DOWN_CYCLES = 16;
+
   logic [1:0] state;
   logic [1:0] state_next;
   logic [4:0] train_cycle;
+  logic [3:0] down_cycle;
+  logic down_done;
   logic enable_held;
+
+  assign down_done = down_cycle == 4'(DOWN_CYCLES - 1);
 
   always_comb begin
     state_next = state;
     case (state)
       TX_DOWN: begin
-        if (tx_bond_test && !tx_enable) begin
+        if (down_done && tx_bond_test && !tx_enable) begin
           state_next = TX_BOND_TEST;
-        end else if (tx_enable && enable_held && !tx_bond_test && weight != 5'd0) begin
+        end else if (down_done && tx_enable && enable_held && !tx_bond_test && weight != 5'd0) begin
           state_next = TX_TRAIN;
         end
       end
@@ -74,10 +82,16 @@ module lrf_tx_dist
     if (rst) begin
       state <= TX_DOWN;
       train_cycle <= '0;
+      down_cycle <= '0;
       enable_held <= 1'b0;
     end else begin
       state <= state_next;
       train_cycle <= (state == TX_TRAIN) ? train_cycle + 5'd1 : 5'd0;
+      if (state != TX_DOWN) begin
+        down_cycle <= '0;
+      end else if (!down_done) begin
+        down_cycle <= down_cycle + 4'd1;
+      end
       enable_held <= tx_enable;
     end
   end

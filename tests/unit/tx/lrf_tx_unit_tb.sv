@@ -336,12 +336,21 @@ module lrf_tx_unit_tb;
     port_valid_before <= port_valid;
   end
 
-  // training length and numbering
+  // training length and numbering, time spent down
   int training = 0;
   int trainings = 0;
+  int down_time = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
+      if (tx_state == TX_DOWN) begin
+        down_time++;
+      end else begin
+        if (down_time != 0 && down_time < 16) begin
+          fail($sformatf("down for only %0d cycles", down_time));
+        end
+        down_time = 0;
+      end
       if (tx_state == TX_TRAIN) begin
         if (int'(train_count) != training) begin
           fail($sformatf("train_count %0d in training cycle %0d", train_count, training));
@@ -731,6 +740,8 @@ module lrf_tx_unit_tb;
 
     // bond test, then down
     set_map('0);
+    bring_up();
+    take_down();
     @(negedge clk);
     tx_bond_test <= 1'b1;
     wait_cycles(30);
@@ -756,7 +767,6 @@ module lrf_tx_unit_tb;
     send_style = SEND_ROGUE;
     wait_cycles(6);
     send_style = SEND_IDLE;
-    wait_cycles(20);
     if (stop_credits != 0) begin
       fail("stop kept credits while ready was low");
     end
