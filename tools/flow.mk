@@ -37,16 +37,19 @@ ifeq ($(LEVEL),lrf_tile)
 SYNTH_PARAMETERS := -parameter DESKEW_DEPTH=$(DESKEW_DEPTH)
 SYNTH_BLACKBOXES :=
 SYNTH_EXTRA_LIBS :=
+FLOORPLAN_INPUTS :=
 FLOORPLAN_ARGS = tile --die $(TILE_DIE)
 else
 SYNTH_PARAMETERS :=
 SYNTH_BLACKBOXES := -blackbox lrf_tile
 SYNTH_EXTRA_LIBS := $(CURDIR)/$(BUILD)/lrf_tile/lrf_tile_SS.lib
-FLOORPLAN_ARGS = strip --tile-lef $(BUILD)/lrf_tile/lrf_tile.lef
+FLOORPLAN_INPUTS := $(BUILD)/lrf_tile/lrf_tile.lef
+FLOORPLAN_ARGS = strip --die $(STRIP_DIE) --tile-lef $(BUILD)/lrf_tile/lrf_tile.lef
 endif
-TILE_DIE = $(shell sed -n 's/^export DIE_AREA *= *0 0 //p' flow/lrf_tile/config.mk)
+TILE_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_tile/config.mk)
+STRIP_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_strip/config.mk)
 
-.PHONY: synth floorplan place abstract eqcheck picture timing check-sdc
+.PHONY: synth floorplan place abstract eqcheck picture check ci-flow check-sdc restart
 
 # synthesis
 synth: $(LEVEL_DIR)/synth.v
@@ -65,7 +68,7 @@ check-sdc:
 	@test -f $(SDC) || (echo "missing constraints $(SDC); give SDC=FILE"; exit 1)
 
 # floorplan data for the layout, from the netlist
-$(WORK)/floorplan.tcl: $(LEVEL_DIR)/synth.v flow/floorplan.py flow/$(LEVEL)/config.mk
+$(WORK)/floorplan.tcl: $(LEVEL_DIR)/synth.v flow/floorplan.py flow/$(LEVEL)/config.mk $(FLOORPLAN_INPUTS)
 	mkdir -p $(WORK)
 	python3 flow/floorplan.py $(FLOORPLAN_ARGS) --netlist $< --top $(LEVEL) --lef $(CELL_LEFS) --out $@ \
 	  | tee $(LEVEL_DIR)/floorplan.txt
@@ -78,7 +81,7 @@ $(RESULTS)/1_2_yosys.v: $(LEVEL_DIR)/synth.v $(WORK)/floorplan.tcl $(SDC)
 	rm -f $(RESULTS)/1_synth.odb
 
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SDC_FILE=$(SDC_PATH) SYNTH_NETLIST_FILES=$(CURDIR)/$(LEVEL_DIR)/synth.v \
+  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SDC_FILE=$(SDC_PATH) LRF_SDC=$(SDC_PATH) SYNTH_NETLIST_FILES=$(CURDIR)/$(LEVEL_DIR)/synth.v \
   FLOORPLAN_DATA=$(WORK)/floorplan.tcl LRF_ROOT=$(CURDIR) LRF_OUT=$(CURDIR)/$(LEVEL_DIR) SCAN_FLOP_VT=$(FLOP_VT) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -110,6 +113,7 @@ endif
 
 eqcheck:
 	test -f $(EQ_NETLIST)
+	@test -z "$$(find $(RTL_FILES) -newer $(LEVEL_DIR)/synth.v)" || (echo "the RTL is newer than $(LEVEL_DIR)/synth.v: make place first"; exit 1)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(LEVEL) $(foreach lib,$(SS_LIBS),--lib $(lib)) $(REF_ARGS) --remove-port scan_out \
@@ -122,3 +126,47 @@ eqcheck:
 	if grep -qE "^(x|undriven|full_case|parallel_case) " $(EQ_DIR)/in/ref.findings; then \
 	  cat tools/eqcheck/after_reset.yaml >> $(EQ_DIR)/job.yaml; else cat tools/eqcheck/paired.yaml >> $(EQ_DIR)/job.yaml; fi
 	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
+
+# views of the placed tile for the strip, one corner a session; the constraints lose their
+# driving cells, which the model would count into every arc
+corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*.lib*)))
+
+abstract: $(foreach corner,SS TT FF,$(LEVEL_DIR)/$(LEVEL)_$(corner).lib)
+
+$(LEVEL_DIR)/abstract.sdc: $(SDC)
+	grep -v "^ *set_driving_cell" $(SDC) > $@
+
+$(LEVEL_DIR)/$(LEVEL)_%.lib: $(LEVEL_DIR)/placed.def $(LEVEL_DIR)/abstract.sdc flow/scripts/abstract.tcl
+	ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(call corner_libs,$*)" ABSTRACT_DB=$(RESULTS)/3_place.odb \
+	ABSTRACT_SDC=$(LEVEL_DIR)/abstract.sdc ABSTRACT_RC=$(PLATFORM_DIR)/setRC.tcl LRF_OUT=$(CURDIR)/$(LEVEL_DIR) \
+	$(LAYOUT) -exit flow/scripts/abstract.tcl > $(LEVEL_DIR)/abstract_$*.log 2>&1 || (tail $(LEVEL_DIR)/abstract_$*.log; exit 1)
+
+$(LEVEL_DIR)/$(LEVEL).lef: $(LEVEL_DIR)/$(LEVEL)_SS.lib
+
+# layout pictures; the layout tool draws none, so OpenROAD reads the placed DEF
+PICTURE_LEFS = $(CELL_LEFS) $(if $(filter lrf_strip,$(LEVEL)),$(CURDIR)/$(BUILD)/lrf_tile/lrf_tile.lef)
+
+picture: $(LEVEL_DIR)/placed.def
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LEVEL_DIR)/placed.def PICTURE_WIDTH=1600 \
+	PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_placed.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
+ifeq ($(LEVEL),lrf_strip)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LEVEL_DIR)/placed.def PICTURE_WIDTH=2400 PICTURE_AREA="0 0 300 75.06" \
+	PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_west.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
+endif
+
+# checks of a placed level: constraints that match nothing, unconstrained endpoints, an illegal
+# placement, an unconnected supply
+check: $(RESULTS)/3_place.odb
+	CHECK_LIBS="$(SS_LIBS) $(SYNTH_EXTRA_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb LRF_SDC=$(SDC_PATH) \
+	$(LAYOUT) -exit flow/scripts/checks.tcl > $(LEVEL_DIR)/checks.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|checks of)" $(LEVEL_DIR)/checks.log; exit $$status
+
+# the flow for every landing: the tile from synthesis through placement, its checks, the
+# floorplan and scan targets, and the equivalence of the placed netlist
+ci-flow:
+	$(MAKE) synth place LEVEL=lrf_tile FROM=1_synth
+	$(MAKE) check LEVEL=lrf_tile
+	python3 scripts/check_floorplan.py tile --def $(BUILD)/lrf_tile/placed.def --config flow/lrf_tile/config.mk
+	$(MAKE) eqcheck LEVEL=lrf_tile
