@@ -265,14 +265,15 @@ def strip(args):
     ports = read_ports(args.netlist, args.top)
     (tile_width, tile_height), tile_pins = read_lef_pins(args.tile_lef, "lrf_tile")
     tiles = 8
-    channel = snap_down(args.channel, SITE_WIDTH)
-    row_width = tiles * tile_width + (tiles - 1) * channel
-    die_width = math.ceil((row_width + 2 * args.edge) / args.bump_pitch) * args.bump_pitch
-    edge = snap_down((die_width - row_width) / 2, SITE_WIDTH)
-    die_height = max(args.height, tile_height + args.north + args.south_min)
-    die_height = snap(die_height, ROW_HEIGHT)
+    die_width, die_height = args.die
     margin = args.margin
-    tile_y = snap_down(die_height - margin - args.north - tile_height, ROW_HEIGHT) + margin % ROW_HEIGHT
+    channel = snap_down(args.channel, SITE_WIDTH)
+    edge = snap_down((die_width - tiles * tile_width - (tiles - 1) * channel) / 2, SITE_WIDTH)
+    tile_y = snap_down(die_height - margin - args.north - tile_height, ROW_HEIGHT)
+    south_band = tile_y - margin
+    if edge < args.edge or die_height < args.height or south_band < args.south_min:
+        sys.exit(f"floorplan: strip {die_width} x {die_height} leaves an edge of {edge:.3f} um "
+                 f"and a south band of {south_band:.2f} um")
     tile_x = [round(edge + t * (tile_width + channel), 4) for t in range(tiles)]
 
     pins = Pins()
@@ -290,9 +291,9 @@ def strip(args):
                 edge_y = die_height if name.startswith("bond_") else 0.0
                 pins.place(strip_pin, layer, tile_x[t] + x, edge_y, True)
 
-    # clocks at the middle of the south edge, resets at its west end
-    pins.edge_row(["clk", "ring_clk"], "M5", die_width / 2, 0.48, 0.0)
-    pins.edge_row(["rst_n", "ring_rst_n"], "M5", edge / 2, 0.48, 0.0)
+    # Clocks and resets enter at the middle of the south edge, between tiles 3 and 4. At the
+    # west end the resets would have to cross the whole strip to tile 7 within their bound.
+    pins.edge_row(["rst_n", "clk", "ring_clk", "ring_rst_n"], "M5", die_width / 2, 0.48, 0.0)
 
     # host port on M4 at the west end of the south band
     host = (
@@ -332,12 +333,14 @@ def strip(args):
         out.write(f"set floorplan_tile_y {tile_y:.4f}\n")
         out.write(f"set floorplan_tile_x {{{' '.join(f'{x:.4f}' for x in tile_x)}}}\n")
         out.write(f"set floorplan_tile_size {{{tile_width} {tile_height}}}\n")
+        out.write(f"set floorplan_channel {channel:.4f}\n")
         out.write(f"set floorplan_bumps {{{' '.join('{' + f'{n} {x:.2f} {y:.2f}' + '}' for n, x, y in bumps)}}}\n")
         out.write("proc floorplan_place_pins {} {\n")
         for line in pins.lines:
             out.write(f"  {line}\n")
         out.write("}\n")
-    print(f"strip {die_width:.3f} x {die_height:.3f} um, tiles at y {tile_y:.3f}, channel {channel:.3f} um, edge {edge:.3f} um")
+    print(f"strip {die_width:.3f} x {die_height:.3f} um, tiles at y {tile_y:.3f}, channel {channel:.3f} um, "
+          f"edge {edge:.3f} um, south band {south_band:.2f} um, north band {args.north:.2f} um")
     print(f"bumps {len(bumps)} in two rows at y {rows[0]:.1f} and {rows[1]:.1f}")
 
 
@@ -363,7 +366,7 @@ def main():
     parser.add_argument("--edge", type=float, default=4.0)
     parser.add_argument("--height", type=float, default=70.0)
     parser.add_argument("--north", type=float, default=4.32)
-    parser.add_argument("--south-min", type=float, default=10.0)
+    parser.add_argument("--south-min", type=float, default=6.0)
     parser.add_argument("--bump-pitch", type=float, default=50.0)
     args = parser.parse_args()
     if args.level == "tile":

@@ -22,7 +22,10 @@ export SCAN_FIRST_PORT = 0
 export SCAN_HEAD_CLOCK = ring_clk
 export SCAN_EXCLUDE = *_sync.*
 
-# placement
+# placement, with the port registers held at their pins
+export PRE_GLOBAL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/guides.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+export PRE_RESIZE_TCL = $(LRF_ROOT)/flow/scripts/constraints.tcl
+export PRE_DETAIL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/placed.tcl

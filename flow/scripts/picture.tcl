@@ -4,7 +4,11 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # cells and pins over the supply straps, no signal wiring
-save_image -width $::env(PICTURE_WIDTH) \
+set area {}
+if { [info exists ::env(PICTURE_AREA)] } {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$area \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   -display_option {Layers/M1 false} \

@@ -23,10 +23,15 @@ set area 0.0
 set counts [dict create L 0 SL 0 R 0]
 set flops 0
 set latches 0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if { [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name] } {
+    continue
+  }
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + [$master getWidth] * [$master getHeight] }]
     continue
   }
   incr cells
@@ -42,14 +47,16 @@ foreach inst [$block getInsts] {
 }
 set dbu [$block getDbUnitsPerMicron]
 set area [expr { $area / $dbu / $dbu }]
+set macro_area [expr { $macro_area / $dbu / $dbu }]
 set core [$block getCoreArea]
-set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
+set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu - $macro_area }]
 set report [open $out/placed_cells.rpt w]
 puts $report "cells $cells"
 puts $report "flops $flops"
 puts $report "lockup latches $latches"
 puts $report "cell area [format %.1f $area] um2"
-puts $report "core area [format %.1f $core_area] um2"
+puts $report "macro area [format %.1f $macro_area] um2"
+puts $report "core area outside macros [format %.1f $core_area] um2"
 puts $report "utilization [format %.1f [expr { 100 * $area / $core_area }]]%"
 dict for {vt count} $counts {
   puts $report "Vt $vt $count ([format %.1f [expr { 100.0 * $count / $cells }]]%)"

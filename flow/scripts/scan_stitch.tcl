@@ -55,6 +55,16 @@ proc center { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# a place in the core beside a port's pin
+proc beside_port { name } {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - 300, ([$box yMin] + [$box yMax]) / 2)) }]
+  return [list $x $y]
+}
+
 proc add_cell { master name near } {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation {*}$near
@@ -143,7 +153,7 @@ for { set k 0 } { $k < $chains } { incr k } {
   set chain [lindex $order $k]
   set first [lindex [lindex $chain 0] 0]
   set input [port_net "scan_in\[$port\]"]
-  set buffer [add_cell $buffer_master "scan_in_buffer_$port" [lrange [lindex $chain 0] 1 2]]
+  set buffer [add_cell $buffer_master "scan_in_buffer_$port" [beside_port "scan_in\[$port\]"]]
   [$buffer findITerm A] connect $input
   set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
   [$buffer findITerm Y] connect $previous
@@ -173,10 +183,13 @@ for { set k 0 } { $k < $chains } { incr k } {
   [$latch findITerm CLK] connect $previous_clock
   set latched [odb::dbNet_create $block "scan_lockup_${port}_out_q"]
   [$latch findITerm Q] connect $latched
-  set buffer [add_cell $buffer_master "scan_out_buffer_$port" $previous_place]
+  set buffer [add_cell $buffer_master "scan_out_buffer_$port" [beside_port "scan_out\[$port\]"]]
   [$buffer findITerm A] connect $latched
   [$buffer findITerm Y] connect [port_net "scan_out\[$port\]"]
   incr latches
   utl::info FLW 904 "Scan chain $port: [llength $chain] flops, from [$first getName] west to east."
 }
 utl::info FLW 905 "Scan: $total flops in $chains chains, [llength $head] on $head_clock, $latches lockup latches."
+
+# the new latches and buffers onto the supply
+global_connect

@@ -1,0 +1,183 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with the constraints of
+its level, unless the row says otherwise. Timing at placement has ideal clocks, so hold is
+repaired only after the clock tree. Overflow is the placer's final density overflow. Nothing
+has been routed yet, so no run has a DRC count. Area is the area of standard cells without
+taps, outside the tiles at the strip. Cells count the same way; synthesis rows count the
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - XOR networks as written
+     - tile
+     - synthesis
+     - -106 (estimate)
+     -
+     -
+     -
+     -
+     - 6,549.6
+     - 44,617
+     - ``tile_synth_checksum.rst``
+   * - XOR networks as trees
+     - tile
+     - synthesis
+     - +4 (estimate)
+     -
+     -
+     -
+     -
+     - 6,403.1
+     - 43,862
+     - ``tile_synth_checksum.rst``
+   * - depth 2, 3 and 4
+     - tile
+     - synthesis
+     - 0, +1, +2 (estimate)
+     -
+     -
+     -
+     -
+     - 5,789.1, 6,456.8, 7,149.0
+     - 39,617, 44,207, 49,235
+     - ``tile_deskew_depth.rst``
+   * - first placement, draft constraints
+     - tile
+     - detailed placement
+     - +33.3
+     - 0
+     - +25.8
+     - 0.099
+     -
+     - 7,419.6
+     - 46,705
+     - ``tile_columns.rst``
+   * - bond pins in column order only
+     - tile
+     - detailed placement
+     - +32.7
+     - 0
+     - -92.0
+     - 0.098
+     -
+     - 7,472.3
+     - 46,582
+     - ``tile_columns.rst``
+   * - column regions
+     - tile
+     - global placement, failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tile_columns.rst``
+   * - port registers held
+     - tile
+     - detailed placement
+     - +36.1
+     - 0
+     - -92.1
+     - 0.098
+     -
+     - 7,495.1
+     - 46,936
+     - ``tile_columns.rst``
+   * - stitched cells off the supply
+     - tile
+     - checks, failed
+     - +36.1
+     - 0
+     - -92.1
+     - 0.098
+     -
+     - 7,495.1
+     - 46,936
+     - ``tile_checks.rst``
+   * - as handed over (``make ci-flow``)
+     - tile
+     - detailed placement, checks, equivalence
+     - +48.9
+     - 0
+     - -92.9
+     - 0.098
+     -
+     - 7,501.8
+     - 47,010
+     -
+   * - placer alone
+     - strip
+     - detailed placement
+     - -86.3
+     - -86.3
+     - +19.3
+     -
+     -
+     -
+     - 13,576
+     - ``strip_reset_tree.rst``
+   * - reset tree held, stage at the west end
+     - strip
+     - detailed placement
+     - -108.0
+     - -108.0
+     - +21.7
+     -
+     -
+     -
+     -
+     - ``strip_reset_tree.rst``
+   * - resets at the middle
+     - strip
+     - detailed placement
+     - -192.6
+     - -682.1
+     - +17.4
+     -
+     -
+     -
+     -
+     - ``strip_reset_tree.rst``
+   * - constraints read at the floorplan only
+     - strip
+     - detailed placement
+     - -194.4
+     - -194.4
+     - +20.6
+     -
+     -
+     -
+     -
+     - ``strip_reset_tree.rst``
+   * - as handed over
+     - strip
+     - detailed placement, checks, equivalence
+     - +10.4
+     - 0
+     - +28.6
+     - 0.100
+     -
+     - 1,711.9
+     - 13,359
+     -
+
+The handed-over tile has 10,775 flip-flops in eight chains, 2.5% of its cells in SLVT and
+54.2% utilization. Its worst path at placement runs through the transmit schedule decoder.
+The handed-over strip has 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed
+netlists, scan stitched and ``scan_en`` held at 0, were proved equal to the RTL.

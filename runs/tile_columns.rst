@@ -1,0 +1,50 @@
+Tile placement: group columns
+=============================
+
+The plan puts each data group in a column under its bond pins. With the bond pins in column
+order and nothing else, the placed tile met setup with 32.7 ps to spare, but the groups did not
+form columns. The registers of each unit, by their names, lay as follows (x in um, medians).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - column
+     - x of its registers
+   * - transmit group 0
+     - 1.1 to 28.5
+     - 13.9
+   * - transmit group 4
+     - 126.2 to 153.7
+     - 81.6
+   * - transmit group 7
+     - 208.6 to 236.1
+     - 59.2
+   * - receive group 0
+     - 1.1 to 28.5
+     - 195.9
+   * - receive group 7
+     - 208.6 to 236.1
+     - 183.0
+   * - distributor
+     - middle
+     - 37.3
+   * - merger
+     - middle
+     - 195.8
+
+The deal bus of the distributor reaches every transmit group and the merger reads every
+deskew FIFO, so the placer gathers the transmit groups round the distributor in the west half
+and the receive groups round the merger in the east half.
+
+A second run held each group's registers in a region over its column. Global placement
+stopped at once::
+
+   [ERROR GPL-0303] Region top-level has no free row area for its instances.
+
+The placer keeps every cell outside a group out of the groups' regions, and the gates of the
+netlist carry no unit name, so whole columns can't be regions. A third run held only the port
+registers: the 308 bond registers in the top four rows of their column and the 263 flit
+registers in the bottom eight rows under the flit pins. It met setup with 36.1 ps to spare,
+against 32.7 without, and keeps the wrapper cells in column order at their pins. The tile
+stays so. The rest of its logic is placed freely.
