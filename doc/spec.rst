@@ -349,7 +349,7 @@ same cycle. After that it returns one credit for every flit that leaves the
 queue. Each set bit of ``flit_tx_credit`` is one credit. The stop may set a
 bit of ``flit_tx_valid`` only for a flit for which it holds a credit. Lane 0
 of the port (``flit_tx_valid[0]``, ``flit_tx_data[63:0]``) is older than lane
-1 when both are valid.
+1 when both are valid. A single flit may arrive on either lane.
 
 ``flit_tx_ready`` stays low for at least 8 cycles whenever it falls, so that
 every flit sent before the stop saw it fall has arrived and been dropped
