@@ -178,7 +178,7 @@ bonds, steering the frame-valid lanes of the data groups onto them.
    * - ``fv_next``
      - out
      - 1
-     - frame-valid of the beat that the bond register loads at this edge (data only)
+     - the group's frame-valid lane as the bond register loads it at this edge, training pattern included, low in a group that is down (data only)
 
 ``lrf_rx_group``
 ~~~~~~~~~~~~~~~~
