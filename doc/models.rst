@@ -342,7 +342,7 @@ Results
      - result
    * - pipeline model
      - 2,385,434
-     - 115 s
+     - 109 s
      - no error
    * - message model
      - 8,254,832
