@@ -192,7 +192,7 @@ Power grid
      - M9
      - 1.6
      - 50 a pair
-     - VDD 3.6 to 2.0 um west and VSS 2.0 to 3.6 um east of each bump column
+     - VSS 3.6 to 2.0 um west and VDD 2.0 to 3.6 um east of each bump column
 
 The bumps are 50 um apart in two rows at y 12.53 and 62.53, centred on the strip's height,
 the first column 25 um from the west edge. The rails alternate in a checkerboard, so each rail
