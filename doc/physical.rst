@@ -31,8 +31,8 @@ The outline was fixed from the first synthesis of the integrated tile at ``DESKE
 The netlist held 6,450 um\ :sup:`2` of cells, 7,220 um\ :sup:`2` once every flip-flop is
 counted as its scan twin. At 52% this needs 13,890 um\ :sup:`2` of core, which at 4:1 gives a
 core of 235.008 x 58.86 um (4,352 sites by 218 rows). A margin of 1.08 um on every side makes
-the die 237.168 x 61.02 um. The plan's 190 x 48 um assumed 25,000 cells, and the tile has
-about 44,000. Later netlists are held to this outline.
+the die 237.168 x 61.02 um. The specification's estimate of 25,000 cells a tile would have
+given about 190 x 48 um; the tile has about 44,000. Later netlists are held to this outline.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ Strip bond ports stand straight above the tile bond pins and strip flit ports st
 the tile flit pins, on the same layers. The host port is on M4 at the west end of the south
 band. Scan chains 0 to 7 enter and leave level with the tiles' chains, and chains 8 and 9 in
 the south band. Clocks and resets enter at the middle of the south edge, between tiles 3 and
-4. The plan put the reset synchronizers at the west end, but from there the fabric reset tree
+4. The reset synchronizers were first placed at the west end, but from there the fabric reset tree
 (a stage and two levels of branches) could not reach tile 7 in its two clocks, and the
 asynchronous reset ports could not reach tile 7 within their 2 ns bound. The fabric reset
 stage is held beside its synchronizer at the entry, each branch halfway to its farthest tile

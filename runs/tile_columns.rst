@@ -1,7 +1,7 @@
 Tile placement: group columns
 =============================
 
-The plan puts each data group in a column under its bond pins. With the bond pins in column
+Each data group was meant to lie in a column under its bond pins. With the bond pins in column
 order and nothing else, the placed tile met setup with 32.7 ps to spare, but the groups did not
 form columns. The registers of each unit, by their names, lay as follows (x in um, medians).
 

@@ -2,7 +2,7 @@ Tile size by deskew depth
 =========================
 
 The tile was synthesized at each allowed ``DESKEW_DEPTH`` with the same script and
-constraints, on the RTL of one moment. The plan counts 25,000 cells a tile.
+constraints, on the RTL of one moment. The specification estimates 25,000 cells a tile.
 
 .. list-table::
    :header-rows: 1
@@ -34,4 +34,4 @@ an enable takes a multiplexer and an inverter, since the kit's flip-flops have n
 enable nor a true output. Depth 3 stays, as planned; depth 4 would come within 2% of the
 tile's locked ceiling of 50,000.
 
-The strip's own logic is 7,259 cells (2,351 registers) against the planned 13,000.
+The strip's own logic is 7,259 cells (2,351 registers) against the estimated 13,000.
