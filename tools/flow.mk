@@ -49,7 +49,7 @@ endif
 TILE_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_tile/config.mk)
 STRIP_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_strip/config.mk)
 
-.PHONY: synth floorplan place abstract eqcheck picture check ci-flow check-sdc restart
+.PHONY: synth floorplan place abstract eqcheck picture check-placed ci-flow check-sdc restart
 
 # synthesis
 synth: $(LEVEL_DIR)/synth.v
@@ -158,7 +158,7 @@ endif
 
 # checks of a placed level: constraints that match nothing, unconstrained endpoints, an illegal
 # placement, an unconnected supply
-check: $(RESULTS)/3_place.odb
+check-placed: $(RESULTS)/3_place.odb
 	CHECK_LIBS="$(SS_LIBS) $(SYNTH_EXTRA_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb LRF_SDC=$(SDC_PATH) \
 	$(LAYOUT) -exit flow/scripts/checks.tcl > $(LEVEL_DIR)/checks.log 2>&1; status=$$?; \
 	grep -E "^(FAIL|checks of)" $(LEVEL_DIR)/checks.log; exit $$status
@@ -167,6 +167,6 @@ check: $(RESULTS)/3_place.odb
 # floorplan and scan targets, and the equivalence of the placed netlist
 ci-flow:
 	$(MAKE) synth place LEVEL=lrf_tile FROM=1_synth
-	$(MAKE) check LEVEL=lrf_tile
+	$(MAKE) check-placed LEVEL=lrf_tile
 	python3 scripts/check_floorplan.py tile --def $(BUILD)/lrf_tile/placed.def --config flow/lrf_tile/config.mk
 	$(MAKE) eqcheck LEVEL=lrf_tile

@@ -45,14 +45,14 @@ $(SIM_DIR)/poppy.f: rtl/files.f tb/files.f
 	echo $(SIM_CELLS) >> $@
 	cat tb/files.f >> $@
 
-# the same runs in four states
+# the same runs in four states; the simulator's own warnings go to a file of their own
 sim-poppy: $(SIM_DIR)/poppy.f
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/poppy_$$run.log; \
 	  start=$$(date +%s%N); \
-	  poppy sim -f $(SIM_DIR)/poppy.f --top $(SIM_TOP) --seed $(POPPY_SEED) --timescale 1ns/1ps \
-	    --cache $(SIM_DIR)/poppy_cache +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  poppy sim -f $(SIM_DIR)/poppy.f --top $(SIM_TOP) --seed $(POPPY_SEED) --threads $(SIM_THREADS) --timescale 1ns/1ps \
+	    --cache $(SIM_DIR)/poppy_cache +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2> $${log%.log}.err; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if $(call sim_verdict,$$log); then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	  printf '%-14s %-4s %6d ms  %s\n' $$run $$verdict $$ms "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
