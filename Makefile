@@ -7,7 +7,9 @@ all: tile-place strip-place
 include tools/flow.mk
 
 tile-place:
-	$(MAKE) place LEVEL=lrf_tile
+	$(MAKE) synth place LEVEL=lrf_tile
 
-strip-place:
-	$(MAKE) place LEVEL=lrf_strip
+# the strip reads the placed tile's views
+strip-place: tile-place
+	$(MAKE) abstract LEVEL=lrf_tile
+	$(MAKE) synth place LEVEL=lrf_strip

@@ -1,7 +1,7 @@
 Placed-level checks
 ===================
 
-``make check`` reads a placed level with the slow-corner libraries and its constraints and
+``make check-placed`` reads a placed level with the slow-corner libraries and its constraints and
 fails on a constraint that matches nothing, an unconstrained endpoint or unclocked register, an
 illegal placement, a supply pin off its net or a supply net whose shapes are not joined.
 
