@@ -208,7 +208,9 @@ collects 17 uA/um between M6 pins of its net, 0.06 mV at a pitch of 2.7 um, 0.24
 0.53 mV at 8.1. The tile's own drop is therefore about 0.7 mV (0.1%) in the middle band and
 under that in the north band, where the bond registers and serializers may draw three times
 the mean. M6 straps there take 25% of the M6 tracks, in the middle band 8%, where the flit
-buses run.
+buses run. The M5 straps keep one pitch, because a vertical strap crosses every band and the
+grid generator draws it over the whole core; the north band's density comes from its M6
+pairs, which cut each M5 segment there to 2.7 um.
 
 In the strip each rail's M8 covers a quarter of the height, 18.8 um of width. At about
 0.4 ohm a square this is 0.021 ohm/um east-west. The eight tiles draw 360 mA a rail at 1.25

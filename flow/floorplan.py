@@ -173,21 +173,25 @@ def tile(args):
     pins = Pins()
 
     # bond pins in column order, control group between groups 3 and 4
-    columns = [("data", g) for g in range(4)] + [("ctrl", 0)] + [("data", g) for g in range(4, 8)]
+    groups = 8
+    bonds = ports["bond_tx_data"][1] // groups
+    columns = [list(range(g * bonds, (g + 1) * bonds)) for g in range(groups)]
+    columns.insert(groups // 2, None)
     slots = []
-    for kind, group in columns:
-        if kind == "data":
-            for bond in range(18):
-                slots.append(f"bond_tx_data[{18 * group + bond}]")
-                slots.append(f"bond_rx_data[{18 * group + bond}]")
+    widths = []
+    for column in columns:
+        if column is None:
+            tx, rx = bits(ports, "bond_tx_ctrl"), bits(ports, "bond_rx_ctrl")
         else:
-            for bond in range(10):
-                slots.append(f"bond_tx_ctrl[{bond}]")
-                slots.append(f"bond_rx_ctrl[{bond}]")
+            tx = [f"bond_tx_data[{b}]" for b in column]
+            rx = [f"bond_rx_data[{b}]" for b in column]
+        for pair in zip(tx, rx):
+            slots.extend(pair)
+        widths.append(len(tx) + len(rx))
     slot_pitch = core_width / len(slots)
     column_edges = [core[0]]
-    for kind, _ in columns:
-        column_edges.append(column_edges[-1] + slot_pitch * (36 if kind == "data" else 20))
+    for width in widths:
+        column_edges.append(column_edges[-1] + slot_pitch * width)
     for i, name in enumerate(slots):
         x = on_track("M5", core[0] + slot_pitch * (i + 0.5))
         pins.place(name, "M5", x, die_height, True)
@@ -228,7 +232,6 @@ def tile(args):
         out.write(f"# made by flow/floorplan.py from {args.netlist}\n")
         out.write(f"set floorplan_core {{{' '.join(f'{v:.4f}' for v in core)}}}\n")
         out.write(f"set floorplan_columns {{{' '.join(f'{v:.4f}' for v in column_edges)}}}\n")
-        out.write(f"set floorplan_north {grid['north']:.4f}\n")
         out.write(f"set floorplan_south {grid['south']:.4f}\n")
         out.write(f"set floorplan_m6_stripes {{{' '.join('{' + ' '.join(str(v) for v in band) + '}' for band in grid['stripes'])}}}\n")
         out.write("proc floorplan_place_pins {} {\n")
@@ -328,12 +331,10 @@ def strip(args):
 
     with open(args.out, "w") as out:
         out.write(f"# made by flow/floorplan.py from {args.netlist} and {args.tile_lef}\n")
-        out.write(f"set floorplan_die {{0 0 {die_width:.4f} {die_height:.4f}}}\n")
         out.write(f"set floorplan_core {{{margin} {margin} {die_width - margin:.4f} {die_height - margin:.4f}}}\n")
         out.write(f"set floorplan_tile_y {tile_y:.4f}\n")
         out.write(f"set floorplan_tile_x {{{' '.join(f'{x:.4f}' for x in tile_x)}}}\n")
         out.write(f"set floorplan_tile_size {{{tile_width} {tile_height}}}\n")
-        out.write(f"set floorplan_channel {channel:.4f}\n")
         out.write(f"set floorplan_bumps {{{' '.join('{' + f'{n} {x:.2f} {y:.2f}' + '}' for n, x, y in bumps)}}}\n")
         out.write("proc floorplan_place_pins {} {\n")
         for line in pins.lines:
