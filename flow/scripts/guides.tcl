@@ -128,18 +128,11 @@ set tile_width [lindex $floorplan_tile_size 0]
 set west [expr { [lindex $floorplan_tile_x 0] / 2 }]
 
 proc hold_in_band { inst x name band_low band_high } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [$block findRegion $name]
-  if { $region == "NULL" } {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    set x0 [expr { round(($x - 5.0) * $dbu) }]
-    set x1 [expr { round(($x + 5.0) * $dbu) }]
-    odb::dbBox_create $region $x0 [expr { round($band_low * $dbu) }] $x1 [expr { round($band_high * $dbu) }]
-    odb::dbGroup_create $region $name
+  set group [[ord::get_db_block] findGroup $name]
+  if { $group == "NULL" } {
+    set group [add_region $name [expr { $x - 5.0 }] $band_low [expr { $x + 5.0 }] $band_high]
   }
-  [$block findGroup $name] addInst $inst
+  $group addInst $inst
 }
 
 # the tiles that a register's output reaches through buffers and inverters
