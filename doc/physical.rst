@@ -212,6 +212,12 @@ buses run. The M5 straps keep one pitch, because a vertical strap crosses every 
 grid generator draws it over the whole core; the north band's density comes from its M6
 pairs, which cut each M5 segment there to 2.7 um.
 
+A static analysis of the placed tile at the typical corner, fed at its M6 pins, with an
+activity of 0.25 on every net (36.8 mW), gave a mean drop of 0.75 mV on ``VDD``, as the
+estimate above. Its worst point, 21.4 mV, lies at the receive clock gates, which before the
+clock tree drive their group's few hundred clock pins alone, so the figure is repeated once
+the tree is built.
+
 In the strip each rail's M8 covers a quarter of the height, 18.8 um of width. At about
 0.4 ohm a square this is 0.021 ohm/um east-west. The eight tiles draw 360 mA a rail at 1.25
 times the virus power, 9 mA a bump, so M8 carries 0.18 mA/um between bumps 50 um apart and
