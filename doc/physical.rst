@@ -215,7 +215,7 @@ pairs, which cut each M5 segment there to 2.7 um.
 A static analysis of the placed tile at the typical corner, fed at its M6 pins, with an
 activity of 0.25 on every net (36.8 mW), gave a mean drop of 0.75 mV on ``VDD``, as the
 estimate above. Its worst point, 21.4 mV, lies at the receive clock gates, which before the
-clock tree drive their group's few hundred clock pins alone, so the figure is repeated once
+clock tree drive their group's several hundred clock pins alone, so the figure is repeated once
 the tree is built.
 
 In the strip each rail's M8 covers a quarter of the height, 18.8 um of width. At about
