@@ -48,3 +48,27 @@ registers: the 308 bond registers in the top four rows of their column and the 2
 registers in the bottom eight rows under the flit pins. It met setup with 36.1 ps to spare,
 against 32.7 without, and keeps the wrapper cells in column order at their pins. The tile
 stays so. The rest of its logic is placed freely.
+
+The transmit groups' bond registers of the east columns and the receive groups' of the west
+columns now reach their logic across the tile. A trial global route of the handed-over tile
+(M2 to M6, adjustment 0.25) shows that the tile routes all the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage
+   * - M2
+     - 20.1%
+   * - M3
+     - 30.7%
+   * - M4
+     - 40.7%
+   * - M5
+     - 23.0%
+   * - M6
+     - 38.1%
+   * - all
+     - 30.3%, one edge over by one track after the third extra iteration
+
+The clock tree and hold repair come after this trial and will add to M4 to M6.
