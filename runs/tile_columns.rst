@@ -69,6 +69,6 @@ columns now reach their logic across the tile. A trial global route of the hande
    * - M6
      - 38.1%
    * - all
-     - 30.3%, one edge over by one track after the third extra iteration
+     - 30.3%, with one edge over by one track at the end
 
 The clock tree and hold repair come after this trial and will add to M4 to M6.
