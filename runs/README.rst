@@ -181,3 +181,7 @@ The handed-over tile has 10,775 flip-flops in eight chains, 2.5% of its cells in
 54.2% utilization. Its worst path at placement runs through the transmit schedule decoder.
 The handed-over strip has 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed
 netlists, scan stitched and ``scan_en`` held at 0, were proved equal to the RTL.
+
+Trial global routes of both handed-over levels, outside the flow, used 30.3% of the tile's
+tracks on M2 to M6, with one edge over by one track, and 4.1% of the strip's on M2 to M7,
+with none.
