@@ -33,4 +33,4 @@ Each failure was also seen on a bad input, against the same placed tile.
 
 The equivalence check failed, as it should, on a copy of the placed netlist with one ``AND2``
 turned into an ``OR2`` (``NOT-EQUIVALENT``), and once on a netlist older than RTL that had
-changed since synthesis; ``make eqcheck`` now refuses a netlist older than the RTL.
+changed since synthesis; the equivalence target now refuses a netlist older than the RTL.
