@@ -28,11 +28,11 @@ Tile floorplan
 --------------
 
 The outline was fixed from the first synthesis of the integrated tile at ``DESKEW_DEPTH`` 3.
-The netlist held 6,450 um\ :sup:`2` of cells, 7,220 um\ :sup:`2` once every flip-flop is
-counted as its scan twin. At 52% this needs 13,890 um\ :sup:`2` of core, which at 4:1 gives a
-core of 235.008 x 58.86 um (4,352 sites by 218 rows). A margin of 1.08 um on every side makes
+The netlist held 6,403 um\ :sup:`2` of cells, 7,177 um\ :sup:`2` once every flip-flop is
+counted as its scan twin. At 52% this needs 13,800 um\ :sup:`2` of core, which at 4:1 gives a
+core of 235.008 x 58.86 um (4,352 sites by 218 rows, 13,833 um\ :sup:`2`). A margin of 1.08 um on every side makes
 the die 237.168 x 61.02 um. The specification's estimate of 25,000 cells a tile would have
-given about 190 x 48 um; the tile has about 44,000. Later netlists are held to this outline.
+given about 190 x 48 um, and the tile has about 44,000. Later netlists are held to this outline.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ given about 190 x 48 um; the tile has about 44,000. Later netlists are held to t
    * - ``bond_tx_*``, ``bond_rx_*``
      - north
      - M5
-     - column order, group 0 at the west, control group between groups 3 and 4; transmit and receive bit ``b`` of a group side by side
+     - column order, group 0 at the west, control group between groups 3 and 4, transmit and receive bit ``b`` of a group side by side
    * - ``flit_tx_*``, ``flit_tx_credit``, ``flit_tx_ready``
      - south
      - M5
@@ -92,7 +92,7 @@ Strip floorplan
      - derivation
    * - die
      - 2000 x 75.06 um
-     - eight tiles, seven channels and two ends; 40 bump pitches wide
+     - eight tiles, seven channels and two ends, 40 bump pitches wide
    * - tiles
      - 237.168 x 61.02 um at y 8.64
      - abutting rows of the strip, orientation R0
@@ -107,21 +107,21 @@ Strip floorplan
      - spine registers, flit port buffers, clock trunks, ring root, sequencer, ring reset synchronizer
    * - north band
      - 4.32 um (16 rows)
-     - bond port buffers; the bond pins are 4.32 um above the tile's
+     - bond port buffers, with the bond pins 4.32 um above the tile's
    * - margins
      - 1.08 um
      - as in the tile
 
 The height of 75.06 um meets the 70 um that two bump rows need and leaves the south band 28
-rows. The channels carry wires only: their rows are removed, since rows as short as a channel
-get no taps. The ends keep their rows beside the tiles.
+rows. The channels carry wires only, and their rows are removed, since rows as short as a
+channel get no taps. The ends keep their rows beside the tiles.
 
 Strip bond ports stand straight above the tile bond pins and strip flit ports straight below
 the tile flit pins, on the same layers. The host port is on M4 at the west end of the south
 band. Scan chains 0 to 7 enter and leave level with the tiles' chains, and chains 8 and 9 in
 the south band. Clocks and resets enter at the middle of the south edge, between tiles 3 and
-4. The reset synchronizers were first placed at the west end, but from there the fabric reset tree
-(a stage and two levels of branches) could not reach tile 7 in its two clocks, and the
+4. The reset synchronizers were first placed at the west end, but from there the fabric
+reset tree (a stage and two levels of branches) could not reach tile 7 in its two clocks, and the
 asynchronous reset ports could not reach tile 7 within their 2 ns bound. The fabric reset
 stage is held beside its synchronizer at the entry, each branch halfway to its farthest tile
 and each tile's reset register under its tile. The ring reset synchronizer and its stages stay
@@ -197,8 +197,8 @@ Power grid
 The bumps are 50 um apart in two rows at y 12.53 and 62.53, centred on the strip's height,
 the first column 25 um from the west edge. The rails alternate in a checkerboard, so each rail
 has 40 bumps and one every 50 um along the strip, and a bump near each end. The 20 um length
-of each bump's own M9 strap under its pad is a supply pin of the strip; these are the only
-feed points.
+of each bump's own M9 strap under its pad is a supply pin of the strip, and these are the
+only feed points.
 
 The limit of 3% at 1.25 times the virus power is 2.4% at the virus power, of which the tile
 holds 0.6% (4.2 mV) against its M6 pins. At 25 mW a tile draws 36 mA a rail, 45 mA at 1.25
@@ -209,7 +209,7 @@ collects 17 uA/um between M6 pins of its net, 0.06 mV at a pitch of 2.7 um, 0.24
 under that in the north band, where the bond registers and serializers may draw three times
 the mean. M6 straps there take 25% of the M6 tracks, in the middle band 8%, where the flit
 buses run. The M5 straps keep one pitch, because a vertical strap crosses every band and the
-grid generator draws it over the whole core; the north band's density comes from its M6
+grid generator draws it over the whole core. The north band's density comes from its M6
 pairs, which cut each M5 segment there to 2.7 um.
 
 A static analysis of the placed tile at the typical corner, fed at its M6 pins, with an

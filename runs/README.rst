@@ -5,7 +5,7 @@ Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with the 
 its level, unless the row says otherwise. Timing at placement has ideal clocks, so hold is
 repaired only after the clock tree. Overflow is the placer's final density overflow. Nothing
 has been routed yet, so no run has a DRC count. Area is the area of standard cells without
-taps, outside the tiles at the strip. Cells count the same way; synthesis rows count the
+taps, outside the tiles at the strip. Cells count the same way, and synthesis rows count the
 netlist.
 
 .. list-table::

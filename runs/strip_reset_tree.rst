@@ -20,7 +20,7 @@ farthest tile, each spine reset under its tile) cleared the tree, but the asynch
 ``rst_n`` then missed its 2 ns bound to tile 7 by 108 ps, from the port at the west end.
 
 The reset ports moved to the middle of the south edge beside the clocks. With the stage still
-at the west end, the stage to branch wire missed by 192.6 ps; with the stage held at the reset's
+at the west end, the stage to branch wire missed by 192.6 ps. With the stage held at the reset's
 entry, each branch is at most 930 um from the stage and from its farthest tile.
 
 .. list-table::

@@ -12,7 +12,7 @@ Its first run on the tile failed on the layout itself::
 
 The scan stitching creates 9 lockup latches and 16 port buffers after the power grid has
 connected every cell, so their 50 supply pins were open. The stitching now connects its cells
-to the supply; the check then passed. On the strip the supply nets had no terminals until the
+to the supply, and the check then passed. On the strip the supply nets had no terminals until the
 bump feed points became supply pins.
 
 Each failure was also seen on a bad input, against the same placed tile.
@@ -33,4 +33,4 @@ Each failure was also seen on a bad input, against the same placed tile.
 
 The equivalence check failed, as it should, on a copy of the placed netlist with one ``AND2``
 turned into an ``OR2`` (``NOT-EQUIVALENT``), and once on a netlist older than RTL that had
-changed since synthesis; the equivalence target now refuses a netlist older than the RTL.
+changed since synthesis. The equivalence target now refuses a netlist older than the RTL.

@@ -31,7 +31,7 @@ constraints, on the RTL of one moment. The specification estimates 25,000 cells 
 Each step of depth adds 64 flip-flops to each of the eight deskew FIFOs and their read
 multiplexers, about 5,000 cells. A third of the cells are flip-flops, and each flip-flop with
 an enable takes a multiplexer and an inverter, since the kit's flip-flops have neither an
-enable nor a true output. Depth 3 stays, as planned; depth 4 would come within 2% of the
+enable nor a true output. Depth 3 stays, as planned. Depth 4 would come within 2% of the
 tile's locked ceiling of 50,000.
 
 The strip's own logic is 7,259 cells (2,351 registers) against the estimated 13,000.
