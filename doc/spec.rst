@@ -310,14 +310,19 @@ offset between the two markers is ``d = t_data - t_fv``. If ``|d| <= L`` the
 group delays the earlier of the two by ``|d|`` cycles, ahead of the
 deserializer, for as long as the direction runs. It then reads the checksum
 from the aligned frame-valid lane at marker + ``2 + 2i`` and compares it with
-the checksum of its own receive map. A group whose offset exceeds ``L``,
-whose checksum differs, or whose marker arrives more than ``L`` cycles after
-the first marker of any group, fails training. A link-down seen in wait
-marker after any group has found its markers means that the far transmitter
-has started again, and returns the receiver to wait down, from which it joins
-the next training. Every group
-that is not down must train before the direction runs. Deserializing in each
-group starts with the first frame-valid beat after its checksum.
+the checksum of its own receive map. The marker of a group is the later of
+its two markers. A group whose offset exceeds ``L``, whose checksum differs,
+or whose marker arrives more than ``L`` cycles after the first marker of any
+group, fails training. A link-down seen in wait marker by a group that has
+found its markers means that the far transmitter has started again, and
+returns the receiver to wait down, from which it joins the next training. A
+group that has not found its markers is not counted, because a group later
+than the limit can still show the far transmitter's first link-down after
+another group's marker, and must fail on its skew instead. A frame-valid lane
+that is high in two consecutive cycles during the checksum is such a
+link-down and never a checksum error. Every group that is not down must
+train before the direction runs. Deserializing in each group starts with the
+first frame-valid beat after its checksum.
 
 Skew limit and deskew depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

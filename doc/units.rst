@@ -189,6 +189,13 @@ of ``DESKEW_DEPTH`` flits. The control group registers its bonds and steers
 them onto the eight frame-valid lanes, with the same pipeline depth as a data
 group's lanes.
 
+The steering selects are registered from ``mask`` in two stages, so they
+follow a map change two cycles later. ``marked`` rises in the cycle after the
+group has found both markers within the skew limits. ``train_error`` with
+``marked`` low is an alignment failure and with ``marked`` high a checksum
+failure. A flit that finds the deskew FIFO full is dropped and pulses
+``overflow``, even if the merger pops the FIFO in the same cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -223,7 +230,7 @@ group's lanes.
    * - ``check``
      - out
      - 18 or 10
-     - bonds that carry no lane and are not failed (for the bond test unit)
+     - bonds to check (for the bond test unit): every bond in bond test; in run, and in wait marker from ``first_mark`` on, the bonds that carry no lane and are not failed
    * - ``rx_state``
      - in
      - 3
@@ -231,7 +238,7 @@ group's lanes.
    * - ``flush``
      - in
      - 1
-     - empty the FIFO, drop partial flits, clear alignment
+     - empty the FIFO, drop partial flits, clear alignment and training; high in every state but wait marker and run
    * - ``checksum``
      - in
      - 8
@@ -262,6 +269,13 @@ group's lanes.
 
 Receive direction state machine, the merger with its registered schedule
 window, and the tile output register.
+
+``rx_state``, ``flush`` and the event pulses are registered, and
+``first_mark`` is the OR of the groups' ``marked``. The window holds the
+groups of entries ``p`` to ``p+3`` and is loaded with entries 0 to 3 in every
+cycle in which the direction does not run. ``ev_checksum`` and ``ev_align``
+come from ``train_error`` with ``marked`` high and low, and ``ev_link_down``
+only from a link-down in run.
 
 .. list-table::
    :header-rows: 1
