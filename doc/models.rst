@@ -136,9 +136,9 @@ pattern to overflow above it.
    :header-rows: 1
 
    * - map
-     - ``D = 2`` (``L = 0``)
-     - ``D = 3`` (``L = 4``)
-     - ``D = 4`` (``L = 8``)
+     - ``D = 2`` (``L = 2``)
+     - ``D = 3`` (``L = 6``)
+     - ``D = 4`` (``L = 10``)
    * - all healthy
      - 7 (group 0 late)
      - 11 (group 0 late)
@@ -168,11 +168,10 @@ pattern to overflow above it.
      - 7 (group 0 early)
      - 15 (group 0 late)
 
-A mixed map tolerates ``4 D - 5`` cycles and an all-healthy map ``4 D - 1``,
-so ``L = 4 (D - 2)`` holds with 3 cycles to spare. At ``L`` the fullest FIFO
-holds exactly ``D`` flits, whether or not a write into a full FIFO is allowed
-in a cycle in which the merger pops it, so the specification needs no rule
-on that point. The tests check every depth at ``L`` and see an overflow at
+A mixed map tolerates ``4 D - 5`` cycles and an all-healthy map ``4 D - 1``.
+The specification's limit ``L = 4 D - 6`` keeps one cycle below the first.
+The table was measured when the limit was still ``4 (D - 2)``; the
+tolerances do not depend on the limit. The tests check every depth at ``L`` and see an overflow at
 ``4 D - 4``.
 
 Training

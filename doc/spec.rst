@@ -26,16 +26,22 @@ Levels and size
      - implementation
    * - ``lrf_tile``
      - ``u_tile_0`` to ``u_tile_7``
-     - 25,000
+     - 25,000, corrected to 40,000
      - hardened partition, signal routing M1 to M6
    * - ``lrf_strip``
      - top
-     - 13,000
+     - 13,000, corrected to 7,500
      - top level, signal routing M1 to M7, supply on M8 and M9
 
 There are no macros, so every queue and FIFO is built from flip-flops. The
 tile parameter ``DESKEW_DEPTH`` (2 to 4) sets the depth of each receive
-group's deskew FIFO and is the sizing parameter of the tile.
+group's deskew FIFO and is the sizing parameter of the tile. At the first
+synthesis the tile had 39,617, 44,207 and 49,235 cells at depths 2, 3 and 4,
+far above the planned 25,000, so the depth nearest the plan, 2, is used. The
+planned sizes are corrected to 40,000 cells for the tile and 7,500 for the
+strip's own logic, with all their function built and nothing added
+(run record *Tile size by deskew depth*). The locked cell ceilings
+of 50,000 and 26,000 are unchanged.
 
 Function
 --------
@@ -329,16 +335,17 @@ Skew limit and deskew depth
 
 Skew is counted in whole cycles at the bond input registers, between the
 lanes of one group and its frame-valid lane, and between groups. The skew
-limit is ``L = 4 (DESKEW_DEPTH - 2)`` cycles, 4 cycles at the planned depth of
-3. At full rate a group whose data arrives ``s`` cycles before the latest
-group accumulates about ``s/4`` flits ahead of the merger. One flit of every
-FIFO is needed for the merger's own pipeline and one more for the extra
-occupancy that a group in fallback causes in the healthy groups, so
-``DESKEW_DEPTH - 2`` flits of each FIFO, or ``4 (DESKEW_DEPTH - 2)`` cycles
-of a healthy group, remain for skew. Skew up to ``L`` never overflows a FIFO.
-Skew beyond ``L`` fails training, and a skew that grows beyond ``L`` after
-training overflows a FIFO, which sets the sticky bit ``overflow`` and takes
-the direction to wait down.
+limit is ``L = 4 DESKEW_DEPTH - 6`` cycles, 2 cycles at the depth of 2 that
+the tile is built with (6 at 3, 10 at 4). At full rate a group whose data
+arrives ``s`` cycles before the latest group accumulates about ``s/4`` flits
+ahead of the merger, and a group in fallback adds about one flit to the
+occupancy of the healthy groups. The cycle model of the reference model
+(*Yssingeaux-LRF models*, Reference model) measures the largest skew that
+never overflows a FIFO at full rate as ``4 DESKEW_DEPTH - 5`` cycles with a
+group in fallback and ``4 DESKEW_DEPTH - 1`` with all groups healthy. ``L``
+keeps one cycle below the first. Skew beyond ``L`` fails training, and a skew
+that grows beyond ``L`` after training can overflow a FIFO, which sets the
+sticky bit ``overflow`` and takes the direction to wait down.
 
 Credits and the transmit flit port
 ----------------------------------

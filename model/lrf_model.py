@@ -226,4 +226,4 @@ def latency_rx():
 
 
 def skew_limit(depth):
-    return 4 * (depth - 2)
+    return 4 * depth - 6

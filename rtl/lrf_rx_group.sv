@@ -2,7 +2,7 @@ module lrf_rx_group
   import lrf_pkg::*;
 #(
   parameter int CONTROL = 0,
-  parameter int DESKEW_DEPTH = 3
+  parameter int DESKEW_DEPTH = 2
 ) (
   input  logic                                       clk,
   input  logic                                       rst,
@@ -32,7 +32,7 @@ module lrf_rx_group
 );
 
   localparam int WIDTH = (CONTROL != 0) ? CTRL_BONDS : BONDS;
-  localparam int SKEW = 4 * (DESKEW_DEPTH - 2);
+  localparam int SKEW = 4 * DESKEW_DEPTH - 6;
 
   // bond input register, the die's wrapper cells
   always_ff @(posedge clk) begin

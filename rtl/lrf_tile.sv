@@ -1,7 +1,7 @@
 module lrf_tile
   import lrf_pkg::*;
 #(
-  parameter int DESKEW_DEPTH = 3
+  parameter int DESKEW_DEPTH = 2
 ) (
   input  logic                   clk,
   input  logic                   ring_clk,

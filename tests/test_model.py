@@ -204,7 +204,7 @@ def test_skew_beyond_tolerance_overflows(depth):
 
 
 def test_training_rejects_skew_beyond_limit():
-    link = Link(depth=3, skew=[0, 0, 0, 5, 0, 0, 0, 0])
+    link = Link(depth=3, skew=[0, 0, 0, skew_limit(3) + 1, 0, 0, 0, 0])
     link.bring_up(200)
     assert link.rx_state == "wait down"
     assert link.errors()[0][0] == "align"

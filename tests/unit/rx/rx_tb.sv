@@ -4,7 +4,7 @@ module rx_tb;
   import lrf_pkg::*;
 
   parameter int DESKEW_DEPTH = 3;
-  localparam int SKEW = 4 * (DESKEW_DEPTH - 2);
+  localparam int SKEW = 4 * DESKEW_DEPTH - 6;
   localparam int HISTORY = 64;
 
   logic clk = 1'b0;
