@@ -1,10 +1,11 @@
 LEVEL ?= lrf_tile
 
-.PHONY: all tile-place strip-place
+.PHONY: all tile-place strip-place model test bench ci ci-bench ci-early
 
 all: tile-place strip-place
 
 include tools/flow.mk
+include tools/sim.mk
 
 tile-place:
 	$(MAKE) synth place LEVEL=lrf_tile
@@ -13,3 +14,28 @@ tile-place:
 strip-place: tile-place
 	$(MAKE) abstract LEVEL=lrf_tile
 	$(MAKE) synth place LEVEL=lrf_strip
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# fast tests of the models and the project's own checks
+test:
+	python3 -m pytest -q tests
+
+# the testbench in both simulators
+bench: sim-verilator sim-poppy
+
+# every landing: own tests, the bench, coverage and mutants at both levels, the tile through
+# placement with its proof, and the early sign-off of both levels
+ci: test ci-bench ci-flow ci-early
+
+ci-bench:
+	signoff run signoff/lrf_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_tile
+	signoff run signoff/lrf_strip.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_strip
+
+ci-early:
+	signoff run signoff/lrf_tile.toml --early $(BUILD)/lrf_tile/placed.def -j $(THREADS) --out $(BUILD)/signoff/ci_tile_early
+	$(MAKE) abstract LEVEL=lrf_tile
+	$(MAKE) synth LEVEL=lrf_strip
+	signoff run signoff/lrf_strip.toml --early $(BUILD)/lrf_strip/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_strip_early

@@ -6,7 +6,7 @@ package lrf_bench_pkg;
   localparam int CONTROL_GROUP = 8;
   localparam int CONTROL_BONDS = 10;
   localparam int MAP_BITS = 154;
-  localparam int SKEW_LIMIT = 4;
+  localparam int SKEW_LIMIT = 2;
   localparam int TRAIN_CYCLES = 32;
   localparam int TRAIN_MARKER = 8;
   localparam int DOWN_CYCLES_MIN = 16;

@@ -1037,26 +1037,26 @@ module lrf_strip_tb;
     clear_links();
 
     // at the limit on the receive side
-    set_skew(1, 0, 0, 0, 1, 2, 3, 4, 0, 1, 2);
-    set_skew(1, 1, 4, 0, 0, 0, 0, 0, 0, 0, 0);
-    set_skew(1, 2, 0, 4, 4, 4, 4, 4, 4, 4, 4);
+    set_skew(1, 0, 0, 0, 1, 2, SKEW_LIMIT - 1, SKEW_LIMIT, 0, 1, 2);
+    set_skew(1, 1, SKEW_LIMIT, 0, 0, 0, 0, 0, 0, 0, 0);
+    set_skew(1, 2, 0, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT);
     inject(1, 6, 2, first_bonds(4), STUCK_ONE);
-    set_skew(1, 6, 2, 4, 2, 0, 1, 3, 4, 0, 2);
+    set_skew(1, 6, 2, SKEW_LIMIT, 2, 0, 1, SKEW_LIMIT - 1, SKEW_LIMIT, 0, 2);
     inject(1, 7, CONTROL_GROUP, 18'h3FF, STUCK_ZERO);
-    set_skew(1, 7, 0, 0, 4, 1, 3, 2, 4, 0, 2);
+    set_skew(1, 7, 0, 0, SKEW_LIMIT, 1, SKEW_LIMIT - 1, 2, SKEW_LIMIT, 0, 2);
 
     // beyond it: a group late, the control group late, a group late with frame-valid on its ninth bond
-    set_skew(1, 3, 0, 0, 0, 0, 5, 0, 0, 0, 0);
-    set_skew(1, 4, 5, 0, 0, 0, 0, 0, 0, 0, 0);
+    set_skew(1, 3, 0, 0, 0, 0, SKEW_LIMIT + 1, 0, 0, 0, 0);
+    set_skew(1, 4, SKEW_LIMIT + 1, 0, 0, 0, 0, 0, 0, 0, 0);
     inject(1, 5, CONTROL_GROUP, 18'h3FF, RANDOM);
-    set_skew(1, 5, 0, 0, 0, 0, 5, 0, 0, 0, 0);
+    set_skew(1, 5, 0, 0, 0, 0, SKEW_LIMIT + 1, 0, 0, 0, 0);
 
     // at the limit on the transmit side
-    set_skew(0, 0, 4, 0, 0, 0, 0, 0, 0, 0, 0);
-    set_skew(0, 1, 0, 4, 4, 4, 4, 4, 4, 4, 4);
-    set_skew(0, 3, 2, 0, 4, 1, 3, 2, 4, 0, 2);
+    set_skew(0, 0, SKEW_LIMIT, 0, 0, 0, 0, 0, 0, 0, 0);
+    set_skew(0, 1, 0, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT);
+    set_skew(0, 3, 2, 0, SKEW_LIMIT, 1, SKEW_LIMIT - 1, 2, SKEW_LIMIT, 0, 2);
     inject(0, 5, CONTROL_GROUP, 18'h3FF, STUCK_ONE);
-    set_skew(0, 5, 7, 4, 0, 1, 2, 3, 4, 0, 1);
+    set_skew(0, 5, 7, SKEW_LIMIT, 0, 1, 2, SKEW_LIMIT - 1, SKEW_LIMIT, 0, 1);
     agree_maps();
 
     passing = 8'b1100_0111;
