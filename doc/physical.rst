@@ -27,12 +27,14 @@ unknown.
 Tile floorplan
 --------------
 
-The outline was fixed from the first synthesis of the integrated tile at ``DESKEW_DEPTH`` 3.
-The netlist held 6,403 um\ :sup:`2` of cells, 7,177 um\ :sup:`2` once every flip-flop is
-counted as its scan twin. At 52% this needs 13,800 um\ :sup:`2` of core, which at 4:1 gives a
-core of 235.008 x 58.86 um (4,352 sites by 218 rows, 13,833 um\ :sup:`2`). A margin of 1.08 um on every side makes
-the die 237.168 x 61.02 um. The specification's estimate of 25,000 cells a tile would have
-given about 190 x 48 um, and the tile has about 44,000. Later netlists are held to this outline.
+The outline was fixed from the synthesis of the tile at ``DESKEW_DEPTH`` 2. The netlist held
+6,021 um\ :sup:`2` of cells, 6,745 um\ :sup:`2` once every flip-flop is counted as its scan
+twin. At 52% this needs 12,971 um\ :sup:`2` of core. At 4:1 the core is 56.97 um high (211
+rows), and its width is rounded up to a multiple of 0.432 um, where the site and M5 track grids
+meet, giving a core of 228.096 x 56.97 um (4,224 sites by 211 rows, 12,995 um\ :sup:`2`). A
+margin of 1.08 um on every side makes the die 230.256 x 59.13 um. The first outline, 237.168 x
+61.02 um, came from the synthesis at depth 3 (7,177 um\ :sup:`2` with scan twins). The specification's estimate of 25,000 cells a tile would have given about 190 x 48 um,
+and the tile has about 41,000. Later netlists are held to this outline.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +72,8 @@ given about 190 x 48 um, and the tile has about 44,000. Later netlists are held 
      - M6
      - above the ring pins
 
-The 308 bond pins divide the core width into slots of 0.763 um, 36 for a data group and 20
-for the control group, so a data column is 27.46 um wide and the control column 15.26 um.
+The 308 bond pins divide the core width into slots of 0.741 um, 36 for a data group and 20
+for the control group, so a data column is 26.66 um wide and the control column 14.81 um.
 The bond port registers, which are the wrapper cells, are held in the top four rows of their
 column, and the flit port registers in the bottom eight rows under the flit pins, 20 um beyond
 the pins at each end. The floorplan hook finds both kinds by tracing each port through at most
@@ -202,17 +204,17 @@ only feed points.
 
 The limit of 3% at 1.25 times the virus power is 2.4% at the virus power, of which the tile
 holds 0.6% (4.2 mV) against its M6 pins. At 25 mW a tile draws 36 mA a rail, 45 mA at 1.25
-times, or 3.1 uA/um\ :sup:`2` over its 14,470 um\ :sup:`2`. Along an M2 rail (46 ohm/um) a row
-carries 0.84 uA/um between M5 straps 5.4 um apart, a drop of 0.14 mV. An M5 strap (3.9 ohm/um)
-collects 17 uA/um between M6 pins of its net, 0.06 mV at a pitch of 2.7 um, 0.24 mV at 5.4 and
-0.53 mV at 8.1. The tile's own drop is therefore about 0.7 mV (0.1%) in the middle band and
+times, or 3.3 uA/um\ :sup:`2` over its 13,615 um\ :sup:`2`. Along an M2 rail (46 ohm/um) a row
+carries 0.89 uA/um between M5 straps 5.4 um apart, a drop of 0.15 mV. An M5 strap (3.9 ohm/um)
+collects 18 uA/um between M6 pins of its net, 0.06 mV at a pitch of 2.7 um, 0.26 mV at 5.4 and
+0.58 mV at 8.1. The tile's own drop is therefore about 0.7 mV (0.1%) in the middle band and
 under that in the north band, where the bond registers and serializers may draw three times
 the mean. M6 straps there take 25% of the M6 tracks, in the middle band 8%, where the flit
 buses run. The M5 straps keep one pitch, because a vertical strap crosses every band and the
 grid generator draws it over the whole core. The north band's density comes from its M6
 pairs, which cut each M5 segment there to 2.7 um.
 
-A static analysis of the placed tile at the typical corner, fed at its M6 pins, with an
+A static analysis of the placed tile of depth 3 at the typical corner, fed at its M6 pins, with an
 activity of 0.25 on every net (36.8 mW), gave a mean drop of 0.75 mV on ``VDD``, as the
 estimate above. Its worst point, 21.4 mV, lies at the receive clock gates, which before the
 clock tree drive their group's several hundred clock pins alone, so the figure is repeated once

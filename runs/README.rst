@@ -121,6 +121,17 @@ netlist.
      - 7,501.8
      - 47,010
      -
+   * - depth 2 outline (``make ci-flow``)
+     - tile
+     - detailed placement, checks, equivalence
+     - -6.5
+     - -6.5
+     - -92.4
+     - 0.101
+     -
+     - 6,969.5
+     - 43,398
+     - ``tile_outline_depth2.rst``
    * - placer alone
      - strip
      - detailed placement
@@ -177,8 +188,10 @@ netlist.
      - 13,359
      -
 
-The handed-over tile has 10,775 flip-flops in eight chains, 2.5% of its cells in SLVT and
-54.2% utilization. Its worst path at placement runs through the transmit schedule decoder.
+The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
+SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
+decoder. At depth 2 the placed tile has 9,928 flip-flops, 1.7% SLVT and 53.6% utilization, and
+its worst path at placement runs through the receive schedule.
 The handed-over strip has 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed
 netlists, scan stitched and ``scan_en`` held at 0, were proved equal to the RTL.
 

@@ -6,9 +6,9 @@ export PLATFORM = asap7
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 
-# outline fixed from the first synthesis, 4:1 at 52%
-export DIE_AREA = 0 0 237.168 61.02
-export CORE_AREA = 1.08 1.08 236.088 59.94
+# outline fixed from the depth-2 synthesis, 4:1 at 52%
+export DIE_AREA = 0 0 230.256 59.13
+export CORE_AREA = 1.08 1.08 229.176 58.05
 export FOOTPRINT_TCL = $(LRF_ROOT)/flow/scripts/floorplan.tcl
 export PDN_TCL = $(LRF_ROOT)/flow/scripts/pdn_tile.tcl
 export MIN_ROUTING_LAYER = M2
