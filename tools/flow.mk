@@ -49,7 +49,7 @@ endif
 TILE_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_tile/config.mk)
 STRIP_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_strip/config.mk)
 
-.PHONY: synth floorplan place abstract eqcheck picture check-placed ci-flow check-sdc restart
+.PHONY: synth floorplan place cts grt route final gds abstract eqcheck picture check-placed ci-flow check-sdc restart
 
 # synthesis
 synth: $(LEVEL_DIR)/synth.v
@@ -99,6 +99,23 @@ floorplan: $(RESULTS)/1_2_yosys.v restart
 
 place: $(RESULTS)/1_2_yosys.v restart
 	$(LAYOUT_MAKE) place
+
+# later stages: the clock tree, global routing, detailed routing with fill cells, the final
+# report, and the GDS merged with the macros' own; the hand-off views go beside the netlist
+STAGES += 4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
+LAYOUT_LOGS = $(WORK)/logs/asap7/$(LEVEL)/base
+
+cts grt route: $(RESULTS)/1_2_yosys.v restart
+	$(LAYOUT_MAKE) $@
+
+final: $(RESULTS)/1_2_yosys.v restart
+	$(LAYOUT_MAKE) $(LAYOUT_LOGS)/6_report.log
+	cp $(RESULTS)/6_final.def $(LEVEL_DIR)/final.def
+	cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final.v
+
+gds: final
+	$(LAYOUT_MAKE) gds
+	cp $(RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds
 
 # equivalence of the placed netlist, scan stitched and scan_en held low, against the RTL; the
 # checker refuses paths through the build link, so it runs in the real folder. Where the RTL
