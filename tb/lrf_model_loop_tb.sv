@@ -153,8 +153,8 @@ module lrf_model_loop_tb;
     fail_bonds(0, 3, 2, 1);
     fail_bonds(0, CONTROL_GROUP, 2, 0);
     fail_bonds(1, 0, 1, 2);
-    skew[0] = {3'd4, 3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd0, 3'd1, 3'd2};
-    skew[1] = {3'd0, 3'd4, 3'd4, 3'd4, 3'd4, 3'd4, 3'd4, 3'd4, 3'd4};
+    skew[0] = {3'd2, 3'd0, 3'd1, 3'd2, 3'd0, 3'd1, 3'd2, 3'd0, 3'd1};
+    skew[1] = {3'd0, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
     scenario("repair and skew");
 
     for (int g = 1; g < 8; g++)
@@ -167,7 +167,7 @@ module lrf_model_loop_tb;
     fail_bonds(0, CONTROL_GROUP, 10, 1);
     fail_bonds(0, 2, 9, 0);
     fail_bonds(1, CONTROL_GROUP, 3, 0);
-    skew[0] = {3'd2, 3'd0, 3'd4, 3'd1, 3'd3, 3'd4, 3'd0, 3'd2, 3'd4};
+    skew[0] = {3'd7, 3'd0, 3'd2, 3'd1, 3'd0, 3'd2, 3'd0, 3'd2, 3'd1};
     scenario("control group lost");
 
     for (int g = 0; g < 7; g++)
