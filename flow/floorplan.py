@@ -270,14 +270,18 @@ def strip(args):
     tiles = 8
     die_width, die_height = args.die
     margin = args.margin
-    channel = snap_down(args.channel, SITE_WIDTH)
-    edge = snap_down((die_width - tiles * tile_width - (tiles - 1) * channel) / 2, SITE_WIDTH)
+    # Tiles stand on whole M5 pitches, so that their pins stay on the strip's tracks, and the
+    # west end on whole sites as well.
+    pitch = TRACKS["M5"][1]
+    common = math.lcm(round(pitch * 1000), round(SITE_WIDTH * 1000)) / 1000
+    channel = snap_down(args.channel, pitch)
+    edge = snap_down((die_width - tiles * tile_width - (tiles - 1) * channel) / 2, common)
     tile_y = snap_down(die_height - margin - args.north - tile_height, ROW_HEIGHT)
     south_band = tile_y - margin
     if edge < args.edge or die_height < args.height or south_band < args.south_min:
         sys.exit(f"floorplan: strip {die_width} x {die_height} leaves an edge of {edge:.3f} um "
                  f"and a south band of {south_band:.2f} um")
-    tile_x = [round(edge + t * (tile_width + channel), 4) for t in range(tiles)]
+    tile_x = [snap_down(edge + t * (tile_width + channel), pitch) for t in range(tiles)]
 
     pins = Pins()
 

@@ -7,14 +7,16 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # eight tiles in a row, channels under 10 um, north band of port buffers, two bump rows
-export DIE_AREA = 0 0 2000 75.06
-export CORE_AREA = 1.08 1.08 1998.92 73.98
-export ADDITIONAL_LEFS = $(LRF_ROOT)/build/lrf_tile/lrf_tile.lef
-export ADDITIONAL_LIBS = $(LRF_ROOT)/build/lrf_tile/lrf_tile_SS.lib
-# Cells may stand right against a tile; the bands are only a few rows high.
+export DIE_AREA = 0 0 1950 73.17
+export CORE_AREA = 1.08 1.08 1948.92 72.09
+TILE_VIEWS ?= $(LRF_ROOT)/build/lrf_tile
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/lrf_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/lrf_tile_SS.lib
+# Cells may stand right against a tile's side. The row along its north and south edges is cut,
+# since the rail there would lie on the tile's obstruction with no via to the straps.
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 0
+export MACRO_ROWS_HALO_Y = 0.27
 export FOOTPRINT_TCL = $(LRF_ROOT)/flow/scripts/floorplan.tcl
 export PDN_TCL = $(LRF_ROOT)/flow/scripts/pdn_strip.tcl
 export POST_PDN_TCL = $(LRF_ROOT)/flow/scripts/bumps.tcl
@@ -36,3 +38,28 @@ export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL = $(LRF_ROOT)/flow/scripts/constraints.tcl
 export PRE_DETAIL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/placed.tcl
+
+# clock tree in LVT, then the constraints again and repair at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/lrf_tile_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/lrf_tile_FF.lib
+export CLOCK_REPORT_LIBS = slow $(TILE_VIEWS)/lrf_tile_SS.lib fast $(TILE_VIEWS)/lrf_tile_FF.lib
+export PRE_CTS_TCL = $(LRF_ROOT)/flow/scripts/clock_trunk_strip.tcl
+export CLOCK_TRUNK_CLOCKS = ring_clk
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING = 100
+export CLOCK_BALANCE_TOLERANCE = 5
+# The tree builder grows the whole tree of clk and only the trees below the taps of ring_clk.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -clk_nets {clk $(foreach tile,0 1 2 3 4 5 6 7,clock_tap_ring_clk_$(tile))}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LRF_ROOT)/flow/scripts/cts_strip.tcl
+export HOLD_SLACK_MARGIN = 10
+export REPAIR_BUFFER_PERCENT = 100
+
+# routing, with the repair at global routing in the strip's own hook, then the final report with M8 and M9 given resistance for the grid analysis
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_strip.tcl
+export PRE_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_strip.tcl
+export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_report_strip.tcl
+export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds

@@ -36,6 +36,7 @@ if { [info exists floorplan_tile_x] } {
     set step [$site getWidth]
     odb::dbRow_destroy $row
     odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL [expr { ($west_end - $x0) / $step }] $step
-    odb::dbRow_create $block ${name}_east $site $east_end $y $orient HORIZONTAL [expr { ($x1 - $east_end) / $step }] $step
+    set east_x [expr { $x0 + (($east_end - $x0 + $step - 1) / $step) * $step }]
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL [expr { ($x1 - $east_x) / $step }] $step
   }
 }

@@ -1,0 +1,167 @@
+# Clock arrivals of the strip against its targets: skew across the strip, each tile's mean
+# arrival against the strip's, and the port registers against the mean. A tile's registers are
+# taken as its clock pin's arrival plus its Liberty view's clock tree latency, between the
+# view's shortest and longest, and the tile's mean as the middle of the two.
+proc clock_report_tile_latency { lib_file clock kind slew } {
+  set text [read [open $lib_file]]
+  set start [string first "pin(\"$clock\")" $text]
+  set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+  if { $start < 0 || $at < 0 } {
+    error "no $kind clock tree path on $clock in $lib_file"
+  }
+  regexp -start $at {cell_rise\(([a-z_0-9]+)\) \{\s*values\("([^"]+)"\)} $text -> template values
+  set values [split $values ","]
+  if { $template == "scalar" } {
+    return [lindex $values 0]
+  }
+  set pattern [string map [list @template@ $template] {lu_table_template\(@template@\) \{[^\}]*index_1\("([^"]+)"\)}]
+  regexp $pattern $text -> slews
+  set slews [split $slews ","]
+  set slew [expr { min(max($slew, [lindex $slews 0]), [lindex $slews end]) }]
+  for { set k 1 } { $k < [llength $slews] - 1 && [lindex $slews $k] < $slew } { incr k } {
+  }
+  set s0 [lindex $slews [expr { $k - 1 }]]
+  set s1 [lindex $slews $k]
+  set v0 [lindex $values [expr { $k - 1 }]]
+  set v1 [lindex $values $k]
+  return [expr { $v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0) }]
+}
+
+# midway between the early and late arrival of the rising edge at a pin, against the edge
+proc clock_report_arrival { pin scene clock } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+# registers that a port reaches, or that reach a port, through buffers and at most three gates;
+# the scan ports and controls are held in the functional mode and lead to every flip-flop
+proc clock_report_port_registers { } {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [regexp {^(scan_|test_mode)} [$bterm getName]] } {
+      continue
+    }
+    set input [expr { [$bterm getIoType] == "INPUT" }]
+    set nets [list [list [$bterm getNet] 0]]
+    while { [llength $nets] > 0 } {
+      lassign [lindex $nets 0] net gates
+      set nets [lrange $nets 1 end]
+      if { $net == "NULL" || [$net getSigType] == "CLOCK" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { $input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          lappend found [string map {\\ {}} [$inst getName]]
+          continue
+        }
+        set through [expr { [regexp {^(BUF|INV|HB)} [$master getName]] ? $gates : $gates + 1 }]
+        if { $through > 3 } {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if { $input ? [$other isOutputSignal] : [$other isInputSignal] } {
+            lappend nets [list [$other getNet] $through]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc clock_report { out tile_libs } {
+  set limits { clk { skew 100 tile 20 port 44 } ring_clk { skew 100 tile 20 port 250 } }
+  set report [open $out w]
+  set failures 0
+  set scenes [sta::scenes]
+  set port_registers [clock_report_port_registers]
+
+  foreach clock {clk ring_clk} {
+    set skew_limit [dict get $limits $clock skew]
+    set tile_limit [dict get $limits $clock tile]
+    set port_limit [dict get $limits $clock port]
+    foreach scene $scenes {
+      set corner [$scene name]
+      set registers {}
+      foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        if { [get_property $inst is_macro] } {
+          continue
+        }
+        set arrival [clock_report_arrival $pin $scene $clock]
+        if { $arrival != "" } {
+          dict set registers [get_full_name $inst] $arrival
+        }
+      }
+      if { [dict size $registers] == 0 } {
+        puts $report "$clock $corner: no register is clocked"
+        incr failures
+        continue
+      }
+      set values [dict values $registers]
+      set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+
+      # tiles
+      set lib [dict get $tile_libs $corner]
+      set worst_tile 0.0
+      set tile_lines {}
+      foreach pin [get_pins u_tile_*/$clock] {
+        set arrival [clock_report_arrival $pin $scene $clock]
+        set slew [get_property $pin slew_max_rise]
+        set shortest [clock_report_tile_latency $lib $clock min $slew]
+        set longest [clock_report_tile_latency $lib $clock max $slew]
+        set tile_mean [expr { $arrival + ($shortest + $longest) / 2.0 }]
+        set low [expr { min($low, $arrival + $shortest) }]
+        set high [expr { max($high, $arrival + $longest) }]
+        set offset [expr { $tile_mean - $mean }]
+        set worst_tile [expr { max($worst_tile, abs($offset)) }]
+        lappend tile_lines [format "  %-18s pin %7.1f  latency %5.1f to %5.1f  mean %7.1f  offset %+6.1f" \
+          [get_full_name $pin] $arrival $shortest $longest $tile_mean $offset]
+      }
+
+      # port registers
+      set worst_port 0.0
+      set worst_name ""
+      set ports 0
+      dict for {name arrival} $registers {
+        if { [lsearch -sorted $port_registers [string map {\\ {}} $name]] < 0 } {
+          continue
+        }
+        incr ports
+        if { abs($arrival - $mean) > $worst_port } {
+          set worst_port [expr { abs($arrival - $mean) }]
+          set worst_name $name
+        }
+      }
+
+      set skew [expr { $high - $low }]
+      puts $report [format "%s at %s: %d registers, mean %.1f ps" $clock $corner [dict size $registers] $mean]
+      puts $report [format "  skew across the strip %.1f ps (limit %d)" $skew $skew_limit]
+      puts $report [format "  worst tile offset %.1f ps (limit %d)" $worst_tile $tile_limit]
+      puts $report [format "  worst of %d port registers %.1f ps from the mean (limit %d), %s" \
+        $ports $worst_port $port_limit $worst_name]
+      puts $report [join $tile_lines "\n"]
+      foreach {figure limit} [list $skew $skew_limit $worst_tile $tile_limit $worst_port $port_limit] {
+        if { $figure > $limit } {
+          incr failures
+        }
+      }
+    }
+  }
+  puts $report "clock targets missed: $failures"
+  close $report
+  return $failures
+}

@@ -1,0 +1,23 @@
+# Repair on the global routes' parasitics here, in place of the flow's own step, which bars the
+# delay cells that the hold padding of the port paths takes (see the clock tree hook). Hold was
+# padded with a margin after the tree, so only what the routes' parasitics still show is padded
+# here. A margin just under zero stops the repair from padding paths that meet hold narrowly
+# against coupling, which the sign-off does not count; at zero that took 6,194 cells.
+unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin -0.1 -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -verbose
+
+# shift paths, with the scan enable free as after the clock tree
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin -0.1 -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -allow_setup_violations -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
