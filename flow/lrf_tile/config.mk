@@ -29,3 +29,20 @@ export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL = $(LRF_ROOT)/flow/scripts/constraints.tcl
 export PRE_DETAIL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/placed.tcl
+
+# clock tree, then setup and hold repaired at both corners on the built tree
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LRF_ROOT)/flow/scripts/cts_tile.tcl
+export LRF_SHIFT_SDC = $(LRF_ROOT)/constraints/lrf_tile.shift.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# global routing, with both modes again for the repair on routed wires
+export PRE_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/modes_tile.tcl
+
+# cells and timing of the routed tile
+export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_tile.tcl

@@ -5,9 +5,18 @@ foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_DB)
+
+# The routed tile is timed on its tree and its extracted parasitics, the placed one on estimates.
+if { [info exists ::env(ABSTRACT_SPEF)] } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(ABSTRACT_RC)
-estimate_parasitics -placement
+if { [info exists ::env(ABSTRACT_SPEF)] } {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The model carries the tree's own delay, not the source latency of the constraints.
 set_clock_latency -source 0 [all_clocks]
