@@ -49,7 +49,7 @@ endif
 TILE_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_tile/config.mk)
 STRIP_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_strip/config.mk)
 
-.PHONY: synth floorplan place cts grt route final gds abstract eqcheck picture check-placed ci-flow check-sdc restart
+.PHONY: synth floorplan place cts grt route final gds abstract views tile-clocks eqcheck picture check-placed ci-flow check-sdc restart
 
 # synthesis
 synth: $(LEVEL_DIR)/synth.v
@@ -159,6 +159,25 @@ $(LEVEL_DIR)/$(LEVEL)_%.lib: $(LEVEL_DIR)/placed.def $(LEVEL_DIR)/abstract.sdc f
 	$(LAYOUT) -exit flow/scripts/abstract.tcl > $(LEVEL_DIR)/abstract_$*.log 2>&1 || (tail $(LEVEL_DIR)/abstract_$*.log; exit 1)
 
 $(LEVEL_DIR)/$(LEVEL).lef: $(LEVEL_DIR)/$(LEVEL)_SS.lib
+
+# the same views of the routed tile, on the tree and the parasitics of the final report
+views: $(foreach corner,SS TT FF,views-$(corner))
+
+views-%: $(LEVEL_DIR)/abstract.sdc
+	ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(call corner_libs,$*)" ABSTRACT_DB=$(RESULTS)/6_final.odb \
+	ABSTRACT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_SDC=$(LEVEL_DIR)/abstract.sdc ABSTRACT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	LRF_OUT=$(CURDIR)/$(LEVEL_DIR) $(LAYOUT) -exit flow/scripts/abstract.tcl > $(LEVEL_DIR)/views_$*.log 2>&1 \
+	  || (tail $(LEVEL_DIR)/views_$*.log; exit 1)
+
+# the routed tile's clock tree, port registers and slack, each mode and corner in a session of
+# its own as sign-off times them
+tile-clocks:
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,REPORT_MODE=$(mode) REPORT_CORNER=$(corner) \
+	  REPORT_LIBS="$(call corner_libs,$(corner))" REPORT_DB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
+	  REPORT_SDC=constraints/lrf_tile.$(mode).sdc REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  REPORT_OUT=$(LEVEL_DIR)/clocks_$(mode)_$(corner).rpt $(LAYOUT) -exit flow/scripts/clock_tile.tcl \
+	  > $(LEVEL_DIR)/clocks_$(mode)_$(corner).log 2>&1 || (tail $(LEVEL_DIR)/clocks_$(mode)_$(corner).log; exit 1);))
+	grep -hv "^  " $(foreach mode,func shift,$(foreach corner,SS TT FF,$(LEVEL_DIR)/clocks_$(mode)_$(corner).rpt))
 
 # layout pictures; the layout tool draws none, so OpenROAD reads the placed DEF
 PICTURE_LEFS = $(CELL_LEFS) $(if $(filter lrf_strip,$(LEVEL)),$(CURDIR)/$(BUILD)/lrf_tile/lrf_tile.lef)
