@@ -48,7 +48,8 @@ export PRE_CTS_TCL = $(LRF_ROOT)/flow/scripts/clock_trunk_strip.tcl
 export CLOCK_TRUNK_CLOCKS = ring_clk
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 100
-export CLOCK_BALANCE_TOLERANCE = 5
+export CLOCK_BALANCE_TOLERANCE = 15
+export CLOCK_BALANCE_CELL = BUFx6f_ASAP7_75t_L
 # The tree builder grows the whole tree of clk and only the trees below the taps of ring_clk.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -clk_nets {clk $(foreach tile,0 1 2 3 4 5 6 7,clock_tap_ring_clk_$(tile))}
@@ -63,3 +64,4 @@ export POST_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_strip.tcl
 export PRE_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_strip.tcl
 export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_report_strip.tcl
 export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds
+export MIN_CLK_ROUTING_LAYER = M6

@@ -1,4 +1,4 @@
-source $::env(LRF_ROOT)/flow/scripts/clock_report_strip.tcl
+source $::env(LRF_ROOT)/flow/scripts/clock_strip.tcl
 
 # The port budgets count from the registers nearest each clock's mean arrival, which is known
 # only once the tree stands, so the constraints are read again before any repair.

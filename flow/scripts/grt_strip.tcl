@@ -3,9 +3,16 @@
 # padded with a margin after the tree, so only what the routes' parasitics still show is padded
 # here. A margin just under zero stops the repair from padding paths that meet hold narrowly
 # against coupling, which the sign-off does not count; at zero that took 6,194 cells.
+source $::env(LRF_ROOT)/flow/scripts/clock_strip.tcl
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# The routes move each tile's clock by up to 20 ps against the estimates that the tree was built
+# on, so the tiles are brought to the strip's mean again on the routes' parasitics.
+foreach clock {clk ring_clk} {
+  clock_balance_tiles $clock $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_REPORT_LIBS) {estimate_parasitics -global_routing}
+}
 repair_design_helper
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin -0.1 -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -verbose
@@ -17,6 +24,11 @@ repair_timing -hold -hold_margin -0.1 -max_buffer_percent $::env(REPAIR_BUFFER_P
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match clock_balance_u_tile_* [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

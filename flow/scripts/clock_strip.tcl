@@ -80,6 +80,90 @@ proc clock_report_port_registers { } {
   return [lsort -unique $found]
 }
 
+# mean arrival of a clock's own registers at one scene, with their arrivals
+proc clock_registers { clock scene } {
+  set registers {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if { [get_property $inst is_macro] } {
+      continue
+    }
+    set arrival [clock_report_arrival $pin $scene $clock]
+    if { $arrival != "" } {
+      dict set registers [get_full_name $inst] $arrival
+    }
+  }
+  return $registers
+}
+
+proc clock_mean { registers } {
+  set values [dict values $registers]
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+# a tile's pin arrival and its view's shortest and longest clock tree latency
+proc clock_tile { pin scene clock lib } {
+  set arrival [clock_report_arrival $pin $scene $clock]
+  set slew [get_property $pin slew_max_rise]
+  return [list $arrival [clock_report_tile_latency $lib $clock min $slew] \
+    [clock_report_tile_latency $lib $clock max $slew]]
+}
+
+proc clock_tile_mean { pin scene clock lib } {
+  lassign [clock_tile $pin $scene $clock $lib] arrival shortest longest
+  return [expr { $arrival + ($shortest + $longest) / 2.0 }]
+}
+
+# Buffers ahead of a tile's clock pin bring an early tile to the strip's mean, at every scene:
+# one more is added only while it makes the worst offset over the scenes smaller. A late tile
+# is left as it is.
+proc clock_balance_tiles { clock cell tile_libs estimate } {
+  set block [ord::get_db_block]
+  set scenes [sta::scenes]
+  set means {}
+  foreach scene $scenes {
+    dict set means [$scene name] [clock_mean [clock_registers $clock $scene]]
+  }
+  set step {}
+  set added 0
+  foreach pin [get_pins u_tile_*/$clock] {
+    set name [get_full_name $pin]
+    for { set k 0 } { $k < 8 } { incr k } {
+      set offsets {}
+      foreach scene $scenes {
+        set corner [$scene name]
+        set tile_mean [clock_tile_mean $pin $scene $clock [dict get $tile_libs $corner]]
+        dict set offsets $corner [expr { $tile_mean - [dict get $means $corner] }]
+      }
+      set worst [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr { abs($value) } }]]
+      if { [llength $step] > 0 } {
+        set predicted [tcl::mathfunc::max {*}[lmap {corner value} $offsets { expr { abs($value + [dict get $step $corner]) } }]]
+        if { $predicted >= $worst } {
+          break
+        }
+      } elseif { [tcl::mathfunc::max {*}[dict values $offsets]] >= 0 } {
+        break
+      }
+      set tile_box [[$block findInst [lindex [split $name /] 0]] getBBox]
+      set pin_box [[[$block findInst [lindex [split $name /] 0]] findITerm $clock] getBBox]
+      set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+      set y [expr { [$tile_box yMin] / double([$block getDbUnitsPerMicron]) - 1.0 }]
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+        -buffer_name "clock_balance_[string map {/ _} $name]_$k" -net_name "clock_balance_[string map {/ _} $name]_$k"
+      incr added
+      eval $estimate
+      if { [llength $step] == 0 } {
+        foreach scene $scenes {
+          set corner [$scene name]
+          set tile_mean [clock_tile_mean $pin $scene $clock [dict get $tile_libs $corner]]
+          dict set step $corner [expr { $tile_mean - [dict get $means $corner] - [dict get $offsets $corner] }]
+        }
+      }
+    }
+  }
+  utl::info FLW 913 "Clock balance $clock: $added buffers ahead of tile clock pins."
+}
+
 proc clock_report { out tile_libs } {
   set limits { clk { skew 100 tile 20 port 44 } ring_clk { skew 100 tile 20 port 250 } }
   set report [open $out w]
@@ -93,17 +177,7 @@ proc clock_report { out tile_libs } {
     set port_limit [dict get $limits $clock port]
     foreach scene $scenes {
       set corner [$scene name]
-      set registers {}
-      foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set inst [$pin instance]
-        if { [get_property $inst is_macro] } {
-          continue
-        }
-        set arrival [clock_report_arrival $pin $scene $clock]
-        if { $arrival != "" } {
-          dict set registers [get_full_name $inst] $arrival
-        }
-      }
+      set registers [clock_registers $clock $scene]
       if { [dict size $registers] == 0 } {
         puts $report "$clock $corner: no register is clocked"
         incr failures
@@ -119,10 +193,7 @@ proc clock_report { out tile_libs } {
       set worst_tile 0.0
       set tile_lines {}
       foreach pin [get_pins u_tile_*/$clock] {
-        set arrival [clock_report_arrival $pin $scene $clock]
-        set slew [get_property $pin slew_max_rise]
-        set shortest [clock_report_tile_latency $lib $clock min $slew]
-        set longest [clock_report_tile_latency $lib $clock max $slew]
+        lassign [clock_tile $pin $scene $clock $lib] arrival shortest longest
         set tile_mean [expr { $arrival + ($shortest + $longest) / 2.0 }]
         set low [expr { min($low, $arrival + $shortest) }]
         set high [expr { max($high, $arrival + $longest) }]
