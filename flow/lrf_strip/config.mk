@@ -55,6 +55,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
   -clk_nets {clk $(foreach tile,0 1 2 3 4 5 6 7,clock_tap_ring_clk_$(tile))}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LRF_ROOT)/flow/scripts/cts_strip.tcl
+export LRF_SHIFT_SDC = $(LRF_ROOT)/constraints/lrf_strip.shift.sdc
 export HOLD_SLACK_MARGIN = 10
 export REPAIR_BUFFER_PERCENT = 100
 

@@ -80,6 +80,17 @@ proc clock_report_port_registers { } {
   return [lsort -unique $found]
 }
 
+# the scenes of the functional mode, by the corners that the tile's views are given for
+proc clock_scenes { tile_libs } {
+  set scenes {}
+  foreach scene [sta::scenes] {
+    if { [dict exists $tile_libs [$scene name]] } {
+      lappend scenes $scene
+    }
+  }
+  return $scenes
+}
+
 # mean arrival of a clock's own registers at one scene, with their arrivals
 proc clock_registers { clock scene } {
   set registers {}
@@ -119,7 +130,7 @@ proc clock_tile_mean { pin scene clock lib } {
 # is left as it is.
 proc clock_balance_tiles { clock cell tile_libs estimate } {
   set block [ord::get_db_block]
-  set scenes [sta::scenes]
+  set scenes [clock_scenes $tile_libs]
   set means {}
   foreach scene $scenes {
     dict set means [$scene name] [clock_mean [clock_registers $clock $scene]]
@@ -149,7 +160,7 @@ proc clock_balance_tiles { clock cell tile_libs estimate } {
       set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
       set y [expr { [$tile_box yMin] / double([$block getDbUnitsPerMicron]) - 1.0 }]
       insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-        -buffer_name "clock_balance_[string map {/ _} $name]_$k" -net_name "clock_balance_[string map {/ _} $name]_$k"
+        -buffer_name "clock_balance_[string map {/ _} $name]_$k" -net_name "clock_balance_[string map {/ _} $name]_${k}_output"
       incr added
       eval $estimate
       if { [llength $step] == 0 } {
@@ -168,7 +179,7 @@ proc clock_report { out tile_libs } {
   set limits { clk { skew 100 tile 20 port 44 } ring_clk { skew 100 tile 20 port 250 } }
   set report [open $out w]
   set failures 0
-  set scenes [sta::scenes]
+  set scenes [clock_scenes $tile_libs]
   set port_registers [clock_report_port_registers]
 
   foreach clock {clk ring_clk} {

@@ -28,7 +28,9 @@ proc add_buffer { name x y input } {
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # The net takes a name of its own, since a parasitics file can't tell a node of a net from a
+  # pin of an instance of the same name.
+  set output [odb::dbNet_create $block "${name}_output"]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output

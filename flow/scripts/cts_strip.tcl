@@ -1,9 +1,5 @@
 source $::env(LRF_ROOT)/flow/scripts/clock_strip.tcl
-
-# The port budgets count from the registers nearest each clock's mean arrival, which is known
-# only once the tree stands, so the constraints are read again before any repair.
-set ::clock_tree_built 1
-read_sdc $::env(LRF_SDC)
+source $::env(LRF_ROOT)/flow/scripts/modes_strip.tcl
 estimate_parasitics -placement
 
 # the register clock pins and tile clock pins below a net of the tree
@@ -34,7 +30,7 @@ proc tree_sinks { net } {
 
 # mean arrival at the slow corner of what a tap clocks, a tile counted at its own mean
 proc tap_arrival { net clock } {
-  set scene [lindex [sta::scenes] 0]
+  set scene [lindex [clock_scenes $::env(CLOCK_REPORT_LIBS)] 0]
   set lib [lindex $::env(CLOCK_REPORT_LIBS) 1]
   set total 0.0
   set count 0
@@ -102,18 +98,8 @@ foreach inst [$block getInsts] {
 # of the buffers; the flow bars them with the other small cells.
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-# setup and hold at both corners
+# setup and hold in both modes at both corners
 repair_timing_helper -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)
-detailed_placement
-
-# Shift paths have hold checks only with the scan enable free; the functional mode holds it at 0.
-# Their setup is judged here at the functional period, against which a padded scan input would
-# fail, though shift runs at 10 ns; so this pass may spend setup that only shift paths have.
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) \
-  -allow_setup_violations -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

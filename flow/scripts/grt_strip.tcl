@@ -4,6 +4,7 @@
 # here. A margin just under zero stops the repair from padding paths that meet hold narrowly
 # against coupling, which the sign-off does not count; at zero that took 6,194 cells.
 source $::env(LRF_ROOT)/flow/scripts/clock_strip.tcl
+source $::env(LRF_ROOT)/flow/scripts/modes_strip.tcl
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -16,12 +17,6 @@ foreach clock {clk ring_clk} {
 repair_design_helper
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin -0.1 -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -verbose
-
-# shift paths, with the scan enable free as after the clock tree
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin -0.1 -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT) -allow_setup_violations -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
 foreach inst [[ord::get_db_block] getInsts] {
