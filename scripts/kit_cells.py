@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gate_netlist import InputError, read_netlist  # noqa: E402
+from gate_netlist import InputError, read_netlist
 
 KIT_MODEL_PATTERNS = ["asap7sc7p5t_*_RVT_TT_*.v", "empty.v"]
 VT_SUFFIXES = ("L", "SL")

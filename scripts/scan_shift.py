@@ -7,8 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gate_netlist import InputError, read_netlist  # noqa: E402
-from kit_cells import model_files, read_models, write_wrappers  # noqa: E402
+from gate_netlist import InputError, read_netlist
+from kit_cells import model_files, read_models, write_wrappers
 
 SCAN_FLOP = re.compile(r"^SDFH")
 LATCH = re.compile(r"^(DLL|DHL)")
