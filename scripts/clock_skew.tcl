@@ -52,7 +52,7 @@ foreach clock [all_clocks] {
   if { $verdict == "FAIL" } {
     set failed 1
   }
-  set line "$verdict  $name $corner: $count registers, arrival [format %.1f [lindex $early 0]] to [format %.1f [lindex $late 0]] ps, skew [format %.1f $skew] ps (limit $limit ps)"
+  set line "$verdict  $::env(OWN_TOP) $name $corner: $count registers, arrival [format %.1f [lindex $early 0]] to [format %.1f [lindex $late 0]] ps, skew [format %.1f $skew] ps (limit $limit ps)"
   puts $line
   puts $report $line
   puts $report "  earliest [lindex $early 1]"

@@ -1,8 +1,8 @@
-foreach lib $::env(OWN_LIBS) {
-  read_liberty $lib
-}
 foreach lef $::env(OWN_LEFS) {
   read_lef $lef
+}
+foreach lib $::env(OWN_LIBS) {
+  read_liberty $lib
 }
 
 # both levels' netlists, the tiles as their own gates
