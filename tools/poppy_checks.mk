@@ -1,0 +1,49 @@
+POPPY_OWN_OPTIONS := --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps -nospecify
+POPPY_KIT_MODELS := -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-case window-power
+
+# no control output of the strip unknown after reset, in four states, on the RTL and on both
+# levels' netlists
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(OWN)/xcheck
+	@poppy sim $(SIM_RTL) $(POPPY_KIT_MODELS) tb/own/lrf_strip_xcheck_tb.sv --top lrf_strip_xcheck_tb $(POPPY_OWN_OPTIONS) \
+	  --cache $(OWN)/xcheck/cache_rtl > $(OWN)/xcheck/rtl.log 2> $(OWN)/xcheck/rtl.err; status=$$?; \
+	grep -E "^(ERROR|FIGURE|BENCH)" $(OWN)/xcheck/rtl.log; \
+	if [ $$status = 0 ] && $(call sim_verdict,$(OWN)/xcheck/rtl.log); then echo "XCHECK PASS rtl"; \
+	else echo "XCHECK FAIL rtl (see $(OWN)/xcheck/rtl.log)"; exit 1; fi
+
+xcheck-netlist: $(OWN_INPUTS)/stage
+	@mkdir -p $(OWN)/xcheck
+	@python3 scripts/kit_cells.py --netlist $(OWN_INPUTS)/lrf_tile.v --netlist $(OWN_INPUTS)/lrf_strip.v \
+	  --out $(OWN)/xcheck/cells.v --list $(OWN)/xcheck/cells.f
+	@poppy sim -f $(OWN)/xcheck/cells.f $(OWN_INPUTS)/lrf_tile.v $(OWN_INPUTS)/lrf_strip.v tb/own/lrf_strip_xcheck_tb.sv \
+	  --top lrf_strip_xcheck_tb $(POPPY_OWN_OPTIONS) --cache $(OWN)/xcheck/cache_netlist \
+	  > $(OWN)/xcheck/netlist.log 2> $(OWN)/xcheck/netlist.err; status=$$?; \
+	grep -E "^(ERROR|FIGURE|BENCH)" $(OWN)/xcheck/netlist.log; \
+	if [ $$status = 0 ] && $(call sim_verdict,$(OWN)/xcheck/netlist.log); then echo "XCHECK PASS $$(cat $(OWN_INPUTS)/stage) netlists"; \
+	else echo "XCHECK FAIL netlists (see $(OWN)/xcheck/netlist.log)"; exit 1; fi
+
+# power of tile 0 and of the strip's own cells in each 1,000-cycle window of the workload and
+# the virus, from the bench on both levels' netlists
+window-power: $(OWN_INPUTS)/stage
+	python3 scripts/window_power.py --out $(OWN)/power --jobs $(OWN_THREADS) --timer "$(OWN_POWER_TIMER)" \
+	  --simulate "poppy sim {sources} $(SIM_BENCH) tb/own/lrf_power_tb.sv --top lrf_power_tb $(POPPY_OWN_OPTIONS) \
+	  --cache $(OWN)/power/cache {plusargs}" \
+	  --tile-netlist $(OWN_INPUTS)/lrf_tile.v --strip-netlist $(OWN_INPUTS)/lrf_strip.v \
+	  --tile-def $(OWN_INPUTS)/lrf_tile.def --strip-def $(OWN_INPUTS)/lrf_strip.def \
+	  --tile-spef $(OWN_INPUTS)/lrf_tile.spef --strip-spef $(OWN_INPUTS)/lrf_strip.spef \
+	  --tile-sdc constraints/lrf_tile.func.sdc --strip-sdc constraints/lrf_strip.func.sdc \
+	  --tile-lef $(OWN_INPUTS)/lrf_tile.lef --tile-lib $(OWN_INPUTS)/lrf_tile_TT.lib \
+	  --lefs $(CELL_LEFS) --libs $(call corner_libs,TT) --rc $(PLATFORM_DIR)/setRC.tcl
+
+# the bench against a strip whose ring output register takes no reset, which it must fail
+xcheck-case:
+	@mkdir -p $(OWN)/xcheck
+	@poppy sim tests/cases/xcheck/lrf_strip_unreset.sv tb/own/lrf_strip_xcheck_tb.sv --top lrf_strip_xcheck_tb \
+	  $(POPPY_OWN_OPTIONS) --cache $(OWN)/xcheck/cache_case > $(OWN)/xcheck/case.log 2> $(OWN)/xcheck/case.err; status=$$?; \
+	grep -E "^(ERROR|FIGURE|BENCH)" $(OWN)/xcheck/case.log; \
+	if [ $$status = 0 ] && $(call sim_verdict,$(OWN)/xcheck/case.log); then echo "XCHECK PASS case"; \
+	else echo "XCHECK FAIL case (see $(OWN)/xcheck/case.log)"; exit 1; fi
