@@ -1,0 +1,173 @@
+Yssingeaux-LRF own sign-off checks
+==================================
+
+The sign-off command judges each level on its own. Seven targets of the
+specification lie outside what it measures, and the project checks them with
+scripts of its own under ``scripts/``. They read both levels at once where a
+target spans the hierarchy, and each fails on a missing input, a line it
+cannot parse, a crash or a time-out, never passing or skipping in silence.
+``make own-checks`` runs all of them and belongs to ``make signoff``.
+
+Every run first copies both levels' netlists and DEFs, the tile's abstract
+and its Liberty views into ``build/own/inputs`` (``make own-inputs``), so
+that a level rebuilt during a run cannot mix into it. The copies are the
+routed databases (``final``) unless ``OWN_STAGE=placed`` is given. Parasitics
+are extracted from the routed wires with the kit's extraction rules, or
+estimated from placement for a placed level. Every check writes under
+``build/own``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 22 20
+
+   * - target
+     - measures
+     - limit
+     - script
+   * - ``scan-shift``
+     - a pattern shifted through every scan chain of both levels comes out
+       at its scan output after exactly the chain's length, with the chain's
+       polarity
+     - every chain, every bit
+     - ``scan_shift.py``
+   * - ``xcheck``
+     - control outputs of the strip in a four-state simulation from an
+       unknown start, reset held 40 ns and then 600 ``clk`` cycles
+     - none unknown from the fourth edge of their clock after reset asserts
+     - ``tb/own/lrf_strip_xcheck_tb.sv``
+   * - ``flat-timing``
+     - setup and hold of the strip with the eight tiles as gates, in both
+       modes, at SS and FF
+     - no negative slack (setup at SS, hold at SS and FF)
+     - ``flat_timing.tcl``
+   * - ``clock-skew``
+     - spread of clock arrival over the registers of the tile, and over
+       every register of the strip and its tiles
+     - 80 ps in a tile, 100 ps across the strip
+     - ``clock_skew.tcl``
+   * - ``cell-mix``
+     - cells and taps over the tile's rows, and the share of SLVT cells
+     - 52% within 4 points, SLVT at most 28% of cells
+     - ``cell_mix.py``
+   * - ``window-power``
+     - power of tile 0 and of the strip's own cells in each 1,000-cycle
+       window of the workload and the virus
+     - the virus at least the workload's highest window
+     - ``window_power.py``
+   * - ``ir-map``
+     - static drop of each rail of the tile under the virus, as a map and a
+       list of hot spots
+     - the tile's share, 0.6% of 0.7 V at the virus power
+     - ``ir_map.py``
+
+Scan shift
+----------
+
+``scan_shift.py`` traces each chain of a netlist from ``scan_in[k]``
+through buffers, inverters, scan flip-flops (``SI`` to ``QN``), lockup
+latches and, at the strip, through each tile's own chain ``k``, to its scan
+output. A chain that forks, stops, loops or ends at another output fails, and
+so does a scan flip-flop on no chain. The trace gives each chain's length in
+flip-flops and its polarity, since every ``SDFH`` stage inverts.
+
+The script then writes a bench that holds ``scan_en``, ``test_mode`` and both
+resets at 1, drives ``clk`` and ``ring_clk`` from one 100 MHz source as the
+tester does, shifts a different PRBS-31 sequence into every chain at once and
+compares each scan output, before every rising edge, with the bit shifted in
+the chain's length earlier. It runs in Icarus Verilog (``--simulator
+verilator`` is the alternative) with the kit's own cell models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, read in place. The LVT and
+SLVT cells are the RVT models under their own names. Each flip-flop and latch
+output is delayed by 10 ps in these wrappers, because in a zero-delay netlist
+the clock reaches registers through different numbers of buffers and clock
+gates, and the data would otherwise race the clock.
+
+The strip's chains 0 to 7 pass all eight tiles, about 9,900 flip-flops each,
+and take Icarus about an hour and a half. ``scan-shift-tile`` and
+``scan-shift-strip`` run the levels apart.
+
+Unknown control outputs
+-----------------------
+
+The bench ``tb/own/lrf_strip_xcheck_tb.sv`` holds both resets low from time 0
+for 40 ns, longer than the specification's 30 ns minimum, releases them and
+runs 600 ``clk`` cycles. The far dies hold every receive bond high, as a die
+in reset does, and the mesh and host leave their data unknown while valid is
+low. On every falling edge from the fourth rising edge of its clock on, each
+of ``flit_tx_credit``, ``flit_tx_ready``, ``flit_rx_valid``,
+``bond_tx_ctrl``, ``ring_in_ready`` and ``ring_out_valid`` is compared with
+``===`` against unknown. The specification lets a reset reach its ports by
+the fourth edge, so earlier edges are not judged.
+
+The simulator runs it in four states (``tools/poppy_checks.mk``) on the RTL
+(``xcheck-rtl``) and on both levels' netlists with the kit's cell models
+(``xcheck-netlist``). ``xcheck-case`` runs it against a strip whose ring
+output register takes no reset, which must fail.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the tile's and the strip's netlists, links the strip
+with every tile as gates, and reads the tile's parasitics once for each tile
+under its instance path (``read_spef -path``) and then the strip's. The
+strip's constraints of the mode follow. With a built clock tree every clock
+is propagated. Setup is judged at SS and hold at SS and FF, in ``func`` and
+``shift``. The constraints' 5% derates apply, as in sign-off. The report
+lists the worst endpoints and paths, and the unconstrained endpoints. The
+strip's limit views of the tile leave out exactly these paths, which cross
+the tile's pins with the tile's real clock arrival on one side.
+
+Clock skew
+----------
+
+``clock_skew.tcl`` loads a level as flat timing does, with the clocks
+propagated and the 5% derates removed, since skew is the tree's own spread.
+For each clock it takes the rising-edge arrival at every register and latch
+clock pin and reports the spread between the earliest and the latest, with
+both pins named. The tile alone is held to 80 ps and the strip with its eight
+tiles to 100 ps, at SS and FF. A level whose registers do not hang on tree
+buffers (fewer than 90% of the clock pins) has no tree and fails.
+
+Utilization and threshold voltages
+----------------------------------
+
+``cell_mix.py`` reads the tile's and the strip's DEF and the kit's LEFs.
+Utilization is the area of cells and taps over the area of the rows, without
+fill and decap cells, as the floorplan check counts it. The 4 points are the
+floorplan check's margin on the specification's 52%. The SLVT share counts
+every cell but taps, fill and decap cells, in the tile and in the strip with
+its eight tiles. The strip's own cells are reported but not judged alone,
+since the limit holds for the design.
+
+Virus and workload power
+------------------------
+
+``window_power.py`` runs the strip's testbench on both levels' netlists
+through the wrapper ``tb/own/lrf_power_tb.sv``, which instantiates the bench
+unchanged and writes a VCD of the strip's cells and of tile 0's cells for one
+window, from the falling edge after a given cycle for 1,000 cycles. The
+whole ``+test=workload`` and ``+test=virus`` runs must first pass on the
+netlists. Windows start every 250 cycles. OpenROAD then reads each window
+(``read_vcd``) on the level's DEF with its parasitics and the constraints of
+the functional mode, at the typical corner, and reports the power of tile 0
+and of the strip's own cells. A window whose dump leaves more than 5% of the
+pins without activity fails, since it comes from another netlist.
+
+The check passes when the virus window of highest power draws at least as
+much as the workload's highest window, for the tile and for the strip's own
+cells. The virus window of highest power is kept as
+``build/own/power/virus_peak.vcd`` for the drop map. Power comes from
+OpenROAD itself, because the router's own timer gave about 30% more
+sequential internal power for the same activity.
+
+Drop map
+--------
+
+``ir-map`` reads the tile's routed DEF in OpenROAD with the activity of
+``virus_peak.vcd`` and runs ``analyze_power_grid`` on ``VDD`` and ``VSS``,
+fed at the tile's M6 supply pins. ``ir_map.py`` draws the drop of each rail
+over the tile as a PNG, lists the ten worst points with the cells beside
+them, and judges the worst drop against the tile's share of the limit. The
+specification allows 3% at 1.25 times the virus power, which is 2.4% at the
+virus power because static drop is linear in current. The tile holds 0.6% of
+that (4.2 mV), the strip the rest. The figures are also given at 1.25 times.

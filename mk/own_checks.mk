@@ -1,0 +1,115 @@
+OWN := $(BUILD)/own
+OWN_THREADS ?= 2
+OWN_STAGE ?= final
+OWN_INPUTS := $(OWN)/inputs
+OWN_TIMER ?= $(LAYOUT)
+OWN_POWER_TIMER ?= openroad
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+OWN_TREE = $(if $(filter placed,$(OWN_STAGE)),0,1)
+OWN_ROUTED = $(if $(filter placed,$(OWN_STAGE)),0,1)
+
+.PHONY: own-checks own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map
+
+# every check of the project's own, on a fresh copy of the routed levels unless OWN_STAGE=placed
+own-checks: own-inputs scan-shift xcheck flat-timing clock-skew cell-mix window-power ir-map
+
+.NOTPARALLEL: own-checks
+
+# Every check reads one copy of both levels, so that a level rebuilt meanwhile can't mix in.
+# make own-inputs renews the copy.
+$(OWN_INPUTS)/stage:
+	@echo "FAIL  no copy of the levels in $(OWN_INPUTS): make own-inputs"; exit 1
+
+own-inputs:
+	@for file in $(BUILD)/lrf_tile/$(OWN_STAGE).v $(BUILD)/lrf_tile/$(OWN_STAGE).def $(BUILD)/lrf_strip/$(OWN_STAGE).v \
+	  $(BUILD)/lrf_strip/$(OWN_STAGE).def $(BUILD)/lrf_tile/lrf_tile.lef $(foreach corner,SS TT FF,$(BUILD)/lrf_tile/lrf_tile_$(corner).lib); do \
+	  test -f $$file || { echo "FAIL  missing $$file"; exit 1; }; done
+	@rm -rf $(OWN_INPUTS)
+	@mkdir -p $(OWN_INPUTS)
+	@for level in lrf_tile lrf_strip; do \
+	  cp $(BUILD)/$$level/$(OWN_STAGE).v $(OWN_INPUTS)/$$level.v; \
+	  cp $(BUILD)/$$level/$(OWN_STAGE).def $(OWN_INPUTS)/$$level.def; \
+	done
+	@cp $(BUILD)/lrf_tile/lrf_tile.lef $(BUILD)/lrf_tile/lrf_tile_SS.lib $(BUILD)/lrf_tile/lrf_tile_TT.lib \
+	  $(BUILD)/lrf_tile/lrf_tile_FF.lib $(OWN_INPUTS)
+	@$(call extract,lrf_tile,)
+	@$(call extract,lrf_strip,$(OWN_INPUTS)/lrf_tile_SS.lib,$(OWN_INPUTS)/lrf_tile.lef)
+	@echo "$(OWN_STAGE)" > $(OWN_INPUTS)/stage
+	@grep -h "^parasitics" $(OWN_INPUTS)/lrf_tile.spef.log $(OWN_INPUTS)/lrf_strip.spef.log
+
+# parasitics, extracted from a routed level and estimated for a placed one
+define extract
+OWN_LIBS="$(call corner_libs,SS) $(2)" OWN_LEFS="$(CELL_LEFS) $(3)" OWN_DEF=$(OWN_INPUTS)/$(1).def \
+	OWN_SDC=constraints/$(1).func.sdc OWN_ROUTED=$(OWN_ROUTED) OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
+	OWN_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OWN_SPEF=$(OWN_INPUTS)/$(1).spef \
+	$(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/extract_spef.tcl > $(OWN_INPUTS)/$(1).spef.log 2>&1 \
+	  || { tail -5 $(OWN_INPUTS)/$(1).spef.log; exit 1; }
+endef
+
+# scan shift through every chain, in four states with the kit's cell models
+scan-shift: scan-shift-tile scan-shift-strip
+
+scan-shift-tile: $(OWN_INPUTS)/stage
+	python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_tile.v --top lrf_tile --simulator icarus \
+	  --out $(OWN)/scan_tile > $(OWN)/scan_tile.txt; status=$$?; cat $(OWN)/scan_tile.txt; exit $$status
+
+# The strip's chains 0 to 7 pass all eight tiles, about 10,000 flip-flops, which takes the
+# simulator about an hour and a half.
+scan-shift-strip: $(OWN_INPUTS)/stage
+	python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_strip.v --top lrf_strip --block $(OWN_INPUTS)/lrf_tile.v \
+	  --simulator icarus --timeout 14400 --out $(OWN)/scan_strip > $(OWN)/scan_strip.txt; status=$$?; \
+	  grep -v "^lrf_tile" $(OWN)/scan_strip.txt; exit $$status
+
+# the kit's libraries of the shell's corner
+corner_libs_of = case $$corner in SS) libs="$(call corner_libs,SS)";; FF) libs="$(call corner_libs,FF)";; esac
+
+# setup at SS, hold at SS and FF, both modes, on both levels' netlists at once
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+flat-timing: $(OWN_INPUTS)/stage
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; $(corner_libs_of); \
+	  OWN_CORNER=$$corner OWN_MODE=$$mode OWN_REPORT=$(OWN)/flat_$$run.rpt \
+	  OWN_LIBS="$$libs" OWN_LEFS="$(CELL_LEFS)" \
+	  OWN_NETLISTS="$(OWN_INPUTS)/lrf_tile.v $(OWN_INPUTS)/lrf_strip.v" OWN_TOP=lrf_strip OWN_BLOCK_PATTERN="u_tile_*" \
+	  OWN_BLOCK_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_strip.spef OWN_TREE=$(OWN_TREE) \
+	  OWN_SDC=constraints/lrf_strip.$$mode.sdc \
+	  $(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat_$$run.log 2>&1 || failed=1; \
+	  grep -hE "^(setup|FAIL|FLAT)" $(OWN)/flat_$$run.log || { echo "FAIL  flat timing $$run did not run"; failed=1; }; \
+	done; exit $$failed
+
+# the tile alone against 80 ps, and every register of the strip and its tiles against 100 ps
+clock-skew: $(OWN_INPUTS)/stage
+	@failed=0; for corner in SS FF; do \
+	  $(corner_libs_of); \
+	  OWN_CORNER=$$corner OWN_SKEW_LIMIT=80 OWN_REPORT=$(OWN)/skew_tile_$$corner.rpt \
+	  OWN_LIBS="$$libs" OWN_LEFS="$(CELL_LEFS)" OWN_NETLISTS=$(OWN_INPUTS)/lrf_tile.v OWN_TOP=lrf_tile \
+	  OWN_BLOCK_PATTERN= OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TREE=1 OWN_SDC=constraints/lrf_tile.func.sdc \
+	  $(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/clock_skew.tcl > $(OWN)/skew_tile_$$corner.log 2>&1 || failed=1; \
+	  OWN_CORNER=$$corner OWN_SKEW_LIMIT=100 OWN_REPORT=$(OWN)/skew_strip_$$corner.rpt \
+	  OWN_LIBS="$$libs" OWN_LEFS="$(CELL_LEFS)" \
+	  OWN_NETLISTS="$(OWN_INPUTS)/lrf_tile.v $(OWN_INPUTS)/lrf_strip.v" OWN_TOP=lrf_strip OWN_BLOCK_PATTERN="u_tile_*" \
+	  OWN_BLOCK_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_strip.spef OWN_TREE=1 \
+	  OWN_SDC=constraints/lrf_strip.func.sdc \
+	  $(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/clock_skew.tcl > $(OWN)/skew_strip_$$corner.log 2>&1 || failed=1; \
+	  grep -hE "^(PASS|FAIL)" $(OWN)/skew_tile_$$corner.log $(OWN)/skew_strip_$$corner.log \
+	    || { echo "FAIL  clock skew at $$corner did not run"; failed=1; }; \
+	done; exit $$failed
+
+# utilization of the tile's core and the SLVT share of cells
+cell-mix: $(OWN_INPUTS)/stage
+	python3 scripts/cell_mix.py --tile-def $(OWN_INPUTS)/lrf_tile.def --strip-def $(OWN_INPUTS)/lrf_strip.def \
+	  --lef $(OWN_INPUTS)/lrf_tile.lef
+
+$(OWN)/power/virus_peak.vcd:
+	@echo "FAIL  missing $@, which make window-power writes"; exit 1
+
+# static drop of the tile under the virus window of highest power, fed at its M6 pins
+ir-map: $(OWN)/power/virus_peak.vcd
+	OWN_LIBS="$(call corner_libs,TT)" OWN_LEFS="$(CELL_LEFS)" OWN_DEF=$(OWN_INPUTS)/lrf_tile.def \
+	OWN_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_SDC=constraints/lrf_tile.func.sdc OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
+	OWN_DUMP=$< OWN_SCOPE=lrf_power_tb/tb/dut/u_tile_0 OWN_VOLTAGES=$(OWN)/ir_tile_VDD.csv OWN_GROUND=$(OWN)/ir_tile_VSS.csv \
+	$(OWN_POWER_TIMER) -threads $(OWN_THREADS) -exit scripts/ir_drop.tcl > $(OWN)/ir_tile.log 2>&1 \
+	  || { tail -5 $(OWN)/ir_tile.log; exit 1; }
+	python3 scripts/ir_map.py --voltages $(OWN)/ir_tile_VDD.csv --ground $(OWN)/ir_tile_VSS.csv \
+	  --def $(OWN_INPUTS)/lrf_tile.def --supply 0.7 --limit-pct 0.6 --scale 1.25 --out $(OWN)/ir_tile
