@@ -149,6 +149,47 @@ Clocking
 ports, and the strip at the middle of its south edge. Placement times both clocks as ideal.
 The clock tree is built later with flip-flops and clock gates already in LVT.
 
+In the tile the tree builder grows both trees from their pins with ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` in LVT. ``clk`` reaches 9,842 sinks through 492 buffers, 432 of them leaves, in
+four to six levels, and the 28 clock gates of the transmit and receive groups are balanced
+against the free branches. ``ring_clk`` reaches its 95 sinks through six leaves. The tile's
+clock targets, and what the routed tile shows on its extracted parasitics at each corner, are
+these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - SS
+     - TT
+     - FF
+   * - skew of ``clk`` over its registers
+     - 80 ps (the specification's)
+     - 18.7 ps
+     - 16.1 ps
+     - 16.7 ps
+   * - port registers against their clock's mean arrival
+     - 44 ps (5% of the period)
+     - 8.6 ps
+     - 7.6 ps
+     - 7.5 ps
+   * - insertion delay of ``clk``, mean
+     -
+     - 171.1 ps
+     - 126.4 ps
+     - 102.0 ps
+
+The port registers are those on a timed path from or to a port, 612 in the functional mode.
+The bond registers hang on 30 leaf buffers, 1 to 18 registers each, spread from x 7.8 to 217.4
+um with no gap over 19 um, two to five in each data column and none in the control column,
+whose 20 registers take leaves of its neighbours. The tree builder places a leaf amid its own
+registers, so these buffers do not gather at one point of the north edge. Registers of one
+column lie behind the transmit or receive clock gate of their group, which keeps the leaves of
+a column apart from those of the next.
+
+``make tile-clocks`` reports these figures for each mode and corner in a session of its own.
+
 Power grid
 ----------
 
@@ -218,7 +259,8 @@ A static analysis of the placed tile of depth 3 at the typical corner, fed at it
 activity of 0.25 on every net (36.8 mW), gave a mean drop of 0.75 mV on ``VDD``, as the
 estimate above. Its worst point, 21.4 mV, lies at the receive clock gates, which before the
 clock tree drive their group's several hundred clock pins alone, so the figure is repeated once
-the tree is built.
+the tree is built. On the routed tile with its tree, sign-off reads a worst drop of 3.2 mV
+(0.46%) at 23.4 mW of the virus workload, fed at the tile's M6 pins, within its 4.2 mV.
 
 In the strip each rail's M8 covers a quarter of the height, 18.8 um of width. At about
 0.4 ohm a square this is 0.021 ohm/um east-west. The eight tiles draw 360 mA a rail at 1.25
@@ -249,3 +291,54 @@ M1 carries the rails and the cell pins, and signals start on M2. The strip's tar
 low because its cells fill only the bands and ends, 5.7% of the core outside the tiles.
 Timing at placement is measured at SS with the constraints' 5% derates and 27 ps of setup
 uncertainty, with ideal clocks, scan flip-flops and clock gate checks in place.
+
+Tile repair and routing
+-----------------------
+
+After the clock tree the tile's constraints are read again with ``clock_tree_built`` set, so
+that every port budget counts from the mean arrival on the built tree. Both modes are timed
+together, the functional one and scan shift, each at the slow and the fast corner, and repair
+meets setup with 10 ps and hold with 10 ps to spare in all four. The shift mode brings the
+hold paths that the functional mode lacks: the resets into their synchronizers, which in shift
+come straight from the tester, and the crossings between ``clk`` and ``ring_clk``, which the
+tester drives from one source.
+
+Before the repair each scan chain is stitched again within its own flip-flops. Stitched by
+location before the tree, neighbours in a chain hang on different leaves, and each such shift
+path needed hold buffers. Once the tree stands, the flip-flops of one leaf follow each other
+and the leaves follow from west to east, which took the hold buffers at the tree from 5,043 to
+3,025. Chains keep their length and their ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - tile
+   * - corners and modes repaired
+     - SS and FF, functional and shift
+   * - setup and hold margin
+     - 10 ps and 10 ps
+   * - signal layers
+     - M2 to M6
+   * - clock layers
+     - M4 to M6
+   * - global routing capacity
+     - 80% of the tracks on every layer
+   * - fill
+     - fill and decap cells of each Vt, in every free site
+
+Global routing is judged before detailed routing. With the platform's 75% of the tracks the
+reroute after repair left one gcell edge a track over, and at 80% every global route of the
+tile ends without overflow. Repair runs again on the global routes in both modes. Detailed
+routing ends without a marker, and the final report extracts the
+parasitics and streams the GDS from the final DEF with KLayout. ``make gds`` builds the tile
+from its netlist to ``build/lrf_tile/final.def`` and ``final.gds`` in about two and a half
+minutes on six threads, and ``make views`` writes its LEF and its Liberty at SS, TT and FF
+from the routed database, each corner in a session of its own, from the constraints without
+their driving cells.
+
+.. image:: images/lrf_tile_routed.png
+   :alt: the routed tile, with the M6 supply pins dense over the bond registers at the north
+
+The picture of the routed tile is made by ``make picture-final`` and shows the wiring on M3
+to M6 over the cells, with the M6 supply pins in their three bands.

@@ -3,10 +3,12 @@ Runs
 
 Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with the constraints of
 its level, unless the row says otherwise. Timing at placement has ideal clocks, so hold is
-repaired only after the clock tree. Overflow is the placer's final density overflow. Nothing
-has been routed yet, so no run has a DRC count. Area is the area of standard cells without
-taps, outside the tiles at the strip. Cells count the same way, and synthesis rows count the
-netlist.
+repaired only after the clock tree. Overflow is the placer's final density overflow for a
+placed run and the tracks over capacity after global routing for a routed one. Timing of a
+routed run is sign-off's on extracted parasitics at SS, and DRC counts the router's markers and
+the sign-off deck's markers beyond those that stock blocks have. Area is the area of standard
+cells without taps and fill, outside the tiles at the strip. Cells count the same way, and
+synthesis rows count the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,50 @@ netlist.
      - 6,969.5
      - 43,398
      - ``tile_outline_depth2.rst``
+   * - clock tree, functional constraints only
+     - tile
+     - clock tree and repair
+     -
+     -
+     - -127.2
+     -
+     -
+     -
+     -
+     - ``tile_clock_tree.rst``
+   * - both modes repaired
+     - tile
+     - global routing
+     - +20.7 (estimate)
+     - 0
+     - -123.7
+     -
+     -
+     -
+     -
+     - ``tile_clock_tree.rst``
+   * - chains stitched again by clock leaf, first sign-off
+     - tile
+     - routed, sign-off
+     - +26.8
+     - 0
+     - -132.5
+     - 1
+     - 0
+     - 7,379.9
+     - 47,474
+     - ``tile_signoff.rst``
+   * - global routing at 0.2 (handed over)
+     - tile
+     - routed, sign-off of the layout groups
+     - +29.4
+     - 0
+     - -129.8
+     - 0
+     - 0
+     - 7,371.4
+     - 47,439
+     - ``tile_signoff.rst``
    * - placer alone
      - strip
      - detailed placement
@@ -191,7 +237,10 @@ netlist.
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
 decoder. At depth 2 the placed tile has 9,928 flip-flops, 1.7% SLVT and 53.6% utilization, and
-its worst path at placement runs through the receive schedule.
+its worst path at placement runs through the receive schedule. The routed tile has 47,439
+cells, 3,757 of them hold buffers and 498 clock buffers, at 56.7% utilization. Its only
+timing misses are the hold checks at seven scan chain heads, which the constraints leave no
+room to meet, and its static drop is 0.46% against the tile's share of 0.6%.
 The handed-over strip has 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed
 netlists, scan stitched and ``scan_en`` held at 0, were proved equal to the RTL.
 

@@ -42,7 +42,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # global routing, with both modes again for the repair on routed wires
-export PRE_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/modes_tile.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_tile.tcl
 
 # cells and timing of the routed tile
 export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_tile.tcl
