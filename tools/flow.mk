@@ -49,7 +49,7 @@ endif
 TILE_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_tile/config.mk)
 STRIP_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_strip/config.mk)
 
-.PHONY: synth floorplan place cts grt route final gds abstract views tile-clocks eqcheck picture check-placed ci-flow check-sdc restart
+.PHONY: synth floorplan place cts grt route final gds abstract views tile-clocks eqcheck picture picture-final check-placed ci-flow check-sdc restart
 
 # synthesis
 synth: $(LEVEL_DIR)/synth.v
@@ -191,6 +191,14 @@ ifeq ($(LEVEL),lrf_strip)
 	PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_west.png QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
 endif
+
+# the routed level with its wiring above M2, which the picture draws only from 2,400 pixels
+# wide; the picture is then scaled to 1,600
+picture-final: $(LEVEL_DIR)/final.def
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LEVEL_DIR)/final.def PICTURE_WIDTH=2400 PICTURE_ROUTED=1 \
+	PICTURE_HIDE="M1 M2 V1 V2 V3 V4 V5" PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_routed_full.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
+	convert $(LEVEL_DIR)/$(LEVEL)_routed_full.png -resize 1600x $(LEVEL_DIR)/$(LEVEL)_routed.png
 
 # checks of a placed level: constraints that match nothing, unconstrained endpoints, an illegal
 # placement, an unconnected supply
