@@ -81,6 +81,11 @@ set_output_delay {*}$fabric -min 0 $scan_outputs
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
+# With scan_en held at 0 the scan inputs reach only the scan data pins of the chain heads, which the scan
+# multiplexers deselect, so they have no setup path in this mode. The placed netlist with scan_en at 0 is proved
+# equal to the RTL, which reads no scan input. Hold stays timed, and the shift mode times setup at 10 ns.
+set_false_path -setup -from [get_ports scan_in*]
+
 # Both resets assert asynchronously into their synchronizers. The bound of 2 ns is well inside the 30 ns minimum reset.
 set_max_delay 2000 -ignore_clock_latency -from $resets
 # A reset has no hold relation to either clock, because its release is synchronized.

@@ -78,7 +78,7 @@ set_output_delay {*}$fabric -max [expr {$clk_period / 2 - 200}] $scan_outputs
 set_output_delay {*}$fabric -min 0 $scan_outputs
 
 # resets from the tester
-set_input_delay -clock clk -max 2000 [get_ports rst_n]
-set_input_delay -clock clk -min -20 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 2000 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min -20 [get_ports ring_rst_n]
+set_input_delay {*}$fabric -max 2000 [get_ports rst_n]
+set_input_delay {*}$fabric -min -20 [get_ports rst_n]
+set_input_delay {*}$ring -max 2000 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min -20 [get_ports ring_rst_n]
