@@ -44,7 +44,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/lrf_tile_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/lrf_tile_FF.lib
 export CLOCK_REPORT_LIBS = slow $(TILE_VIEWS)/lrf_tile_SS.lib fast $(TILE_VIEWS)/lrf_tile_FF.lib
-export PRE_CTS_TCL = $(LRF_ROOT)/flow/scripts/clock_trunk_strip.tcl
+export CLOCK_TILE_REPORTS = slow $(TILE_VIEWS)/clocks_func_SS.rpt fast $(TILE_VIEWS)/clocks_func_FF.rpt
+export PRE_CTS_TCL = $(LRF_ROOT)/flow/scripts/prects_strip.tcl
 export CLOCK_TRUNK_CLOCKS = ring_clk
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 100
@@ -62,6 +63,7 @@ export REPAIR_BUFFER_PERCENT = 100
 # routing, with the repair at global routing in the strip's own hook, then the final report with M8 and M9 given resistance for the grid analysis
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_strip.tcl
+export POST_DETAIL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/route_strip.tcl
 export PRE_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_strip.tcl
 export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_report_strip.tcl
 export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds

@@ -1,7 +1,8 @@
 # Clock arrivals of the strip against its targets: skew across the strip, each tile's mean
-# arrival against the strip's, and the port registers against the mean. A tile's registers are
-# taken as its clock pin's arrival plus its Liberty view's clock tree latency, between the
-# view's shortest and longest, and the tile's mean as the middle of the two.
+# arrival against the strip's, and the port registers against the mean. A tile's registers lie
+# between its clock pin's arrival plus its Liberty view's shortest and longest clock tree path.
+# The view gives no mean, so a tile's mean arrival is its pin's arrival plus the mean latency
+# that the tile's own clock report gives for its registers at that corner.
 proc clock_report_tile_latency { lib_file clock kind slew } {
   set text [read [open $lib_file]]
   set start [string first "pin(\"$clock\")" $text]
@@ -120,15 +121,31 @@ proc clock_tile { pin scene clock lib } {
     [clock_report_tile_latency $lib $clock max $slew]]
 }
 
-proc clock_tile_mean { pin scene clock lib } {
-  lassign [clock_tile $pin $scene $clock $lib] arrival shortest longest
-  return [expr { $arrival + ($shortest + $longest) / 2.0 }]
+proc clock_tile_mean { pin scene clock } {
+  set report [dict get $::env(CLOCK_TILE_REPORTS) [$scene name]]
+  set text [read [open $report]]
+  if { ![regexp " $clock: \\d+ registers, latency \\S+ to \\S+ ps, mean (\\S+) ps" $text -> latency] } {
+    error "no mean latency of $clock in $report"
+  }
+  return [expr { [clock_report_arrival $pin $scene $clock] + $latency }]
 }
 
-# Buffers ahead of a tile's clock pin bring an early tile to the strip's mean, at every scene:
-# one more is added only while it makes the worst offset over the scenes smaller. A late tile
-# is left as it is.
-proc clock_balance_tiles { clock cell tile_libs estimate } {
+# a tile's offsets from the strip's mean, by corner, less the offset aimed at
+proc clock_tile_offsets { pin clock scenes means aim } {
+  set offsets {}
+  foreach scene $scenes {
+    set corner [$scene name]
+    dict set offsets $corner [expr { [clock_tile_mean $pin $scene $clock] - [dict get $means $corner] - $aim }]
+  }
+  return $offsets
+}
+
+# Buffers ahead of a tile's clock pin bring an early tile to the strip's mean plus the aim: one
+# more is added only while it makes the worst offset over the corners smaller, and a late tile
+# is left as it stands. Taking a late tile's clock from higher up the tree loaded the registers'
+# branches there and spread them by 60 ps. The nets that each buffer touches are kept in
+# clock_balance_touched for the estimate that follows it.
+proc clock_balance_tiles { clock cell tile_libs aim estimate } {
   set block [ord::get_db_block]
   set scenes [clock_scenes $tile_libs]
   set means {}
@@ -139,13 +156,10 @@ proc clock_balance_tiles { clock cell tile_libs estimate } {
   set added 0
   foreach pin [get_pins u_tile_*/$clock] {
     set name [get_full_name $pin]
+    set tile [$block findInst [lindex [split $name /] 0]]
+    set iterm [$tile findITerm $clock]
     for { set k 0 } { $k < 8 } { incr k } {
-      set offsets {}
-      foreach scene $scenes {
-        set corner [$scene name]
-        set tile_mean [clock_tile_mean $pin $scene $clock [dict get $tile_libs $corner]]
-        dict set offsets $corner [expr { $tile_mean - [dict get $means $corner] }]
-      }
+      set offsets [clock_tile_offsets $pin $clock $scenes $means $aim]
       set worst [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr { abs($value) } }]]
       if { [llength $step] > 0 } {
         set predicted [tcl::mathfunc::max {*}[lmap {corner value} $offsets { expr { abs($value + [dict get $step $corner]) } }]]
@@ -155,19 +169,19 @@ proc clock_balance_tiles { clock cell tile_libs estimate } {
       } elseif { [tcl::mathfunc::max {*}[dict values $offsets]] >= 0 } {
         break
       }
-      set tile_box [[$block findInst [lindex [split $name /] 0]] getBBox]
-      set pin_box [[[$block findInst [lindex [split $name /] 0]] findITerm $clock] getBBox]
+      set pin_box [$iterm getBBox]
       set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
-      set y [expr { [$tile_box yMin] / double([$block getDbUnitsPerMicron]) - 1.0 }]
+      set y [expr { [[$tile getBBox] yMin] / double([$block getDbUnitsPerMicron]) - 1.0 }]
+      lappend ::clock_balance_touched [$iterm getNet]
       insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
         -buffer_name "clock_balance_[string map {/ _} $name]_$k" -net_name "clock_balance_[string map {/ _} $name]_${k}_output"
+      lappend ::clock_balance_touched [$iterm getNet]
       incr added
       eval $estimate
       if { [llength $step] == 0 } {
-        foreach scene $scenes {
-          set corner [$scene name]
-          set tile_mean [clock_tile_mean $pin $scene $clock [dict get $tile_libs $corner]]
-          dict set step $corner [expr { $tile_mean - [dict get $means $corner] - [dict get $offsets $corner] }]
+        set after [clock_tile_offsets $pin $clock $scenes $means $aim]
+        foreach corner [dict keys $offsets] {
+          dict set step $corner [expr { [dict get $after $corner] - [dict get $offsets $corner] }]
         }
       }
     }
@@ -205,7 +219,7 @@ proc clock_report { out tile_libs } {
       set tile_lines {}
       foreach pin [get_pins u_tile_*/$clock] {
         lassign [clock_tile $pin $scene $clock $lib] arrival shortest longest
-        set tile_mean [expr { $arrival + ($shortest + $longest) / 2.0 }]
+        set tile_mean [clock_tile_mean $pin $scene $clock]
         set low [expr { min($low, $arrival + $shortest) }]
         set high [expr { max($high, $arrival + $longest) }]
         set offset [expr { $tile_mean - $mean }]

@@ -31,19 +31,17 @@ proc tree_sinks { net } {
 # mean arrival at the slow corner of what a tap clocks, a tile counted at its own mean
 proc tap_arrival { net clock } {
   set scene [lindex [clock_scenes $::env(CLOCK_REPORT_LIBS)] 0]
-  set lib [lindex $::env(CLOCK_REPORT_LIBS) 1]
   set total 0.0
   set count 0
   foreach iterm [tree_sinks $net] {
     set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-    set arrival [clock_report_arrival $pin $scene $clock]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set arrival [clock_tile_mean $pin $scene $clock]
+    } else {
+      set arrival [clock_report_arrival $pin $scene $clock]
+    }
     if { $arrival == "" } {
       continue
-    }
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      set slew [get_property $pin slew_max_rise]
-      set arrival [expr { $arrival + ([clock_report_tile_latency $lib $clock min $slew] \
-        + [clock_report_tile_latency $lib $clock max $slew]) / 2.0 }]
     }
     set total [expr { $total + $arrival }]
     incr count

@@ -10,9 +10,17 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 
 # The routes move each tile's clock by up to 20 ps against the estimates that the tree was built
-# on, so the tiles are brought to the strip's mean again on the routes' parasitics.
+# on, so the tiles are brought near the strip's mean again on the routes' parasitics. They are
+# left 20 ps early, since detailed routing moved them by up to 33 ps either way, and only an
+# early tile can be mended after it. Each change is routed before it is judged, since a net's
+# old route leaves out a pin that it has gained.
+set ::clock_balance_touched {}
 foreach clock {clk ring_clk} {
-  clock_balance_tiles $clock $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_REPORT_LIBS) {estimate_parasitics -global_routing}
+  clock_balance_tiles $clock $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_REPORT_LIBS) -20 {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  }
 }
 repair_design_helper
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
@@ -28,3 +36,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# the clock targets on the global routes' parasitics
+clock_report $::env(LRF_OUT)/clock_grt.rpt $::env(CLOCK_REPORT_LIBS)
