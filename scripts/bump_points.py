@@ -8,6 +8,7 @@ ROW_SPACING = 50.0
 FIRST_BUMP = 25.0
 PAD = 20.0
 POINTS_PER_PAD = 5
+COLUMNS_PER_STRAP = 3
 
 
 def read_def(path):
@@ -31,7 +32,7 @@ def read_def(path):
             if x0 != x1:
                 sys.exit(f"bump_points: an M9 strap of {net} is not vertical")
             low, high = sorted((int(y0), int(y1)))
-            straps[net].append((int(x0) / units, low / units, high / units))
+            straps[net].append((int(x0) / units, int(width) / units, low / units, high / units))
         if not straps[net]:
             sys.exit(f"bump_points: {net} has no M9 straps")
     return [v / units for v in die], straps
@@ -59,17 +60,19 @@ def main():
     die, straps = read_def(args.def_file)
     points = {"VDD": [], "VSS": []}
     for net, x, y in bumps(die):
-        under = [s for s in straps[net] if abs(s[0] - x) <= PAD / 2]
+        under = [s for s in straps[net] if abs(s[0] - x) + s[1] / 2 <= PAD / 2]
         if not under:
             sys.exit(f"bump_points: no {net} strap under the bump at {x:.2f} {y:.2f}")
         # A pad near the strip's edge can reach past the end of its strap, so the points keep to the strap.
-        for strap_x, low, high in under:
+        for strap_x, width, low, high in under:
             start = max(low, y - PAD / 2)
             end = min(high, y + PAD / 2)
             if end <= start:
                 sys.exit(f"bump_points: the pad at {x:.2f} {y:.2f} misses its {net} strap")
-            for i in range(POINTS_PER_PAD):
-                points[net].append((strap_x, start + (end - start) * i / (POINTS_PER_PAD - 1)))
+            for column in range(COLUMNS_PER_STRAP):
+                point_x = strap_x - width / 2 + width * (column + 0.5) / COLUMNS_PER_STRAP
+                for i in range(POINTS_PER_PAD):
+                    points[net].append((point_x, start + (end - start) * i / (POINTS_PER_PAD - 1)))
     for net in ("VDD", "VSS"):
         print(f"sources.{net} = [")
         for x, y in points[net]:

@@ -8,18 +8,18 @@ global_connect
 
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
-# rails in the bands, M7 over the whole strip, M8 east-west over half its height
+# rails in the bands, M7 over the whole strip, M8 east-west over five eighths of its height
 define_pdn_grid -name {strip} -voltage_domains {CORE}
 add_pdn_stripe -grid {strip} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {strip} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {strip} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.7}
-add_pdn_stripe -grid {strip} -layer {M8} -width {1.6} -spacing {1.6} -pitch {6.4} -offset {0.8}
+add_pdn_stripe -grid {strip} -layer {M7} -width {0.544} -spacing {0.806} -pitch {2.7} -offset {2.7}
+add_pdn_stripe -grid {strip} -layer {M8} -width {2.0} -spacing {1.2} -pitch {6.4} -offset {1.0}
 
-# M9 pairs centred under each bump column, 25 um from the west edge and 50 um apart, VSS
-# west of the column and VDD east; the offset is the first strap's centre
+# M9 pairs of 8 um under each bump column, 25 um from the west edge and 50 um apart, VSS west
+# of the column and VDD east, both under the 20 um pad; the offset is the first strap's centre
 set bump_x [lindex [lindex $floorplan_bumps 0] 1]
-add_pdn_stripe -grid {strip} -layer {M9} -width {1.6} -spacing {4.0} -pitch {50} -starts_with GROUND \
-  -offset [expr { $bump_x - $core_x - 2.0 - 0.8 }]
+add_pdn_stripe -grid {strip} -layer {M9} -width {9.5} -spacing {1.0} -pitch {25} -starts_with GROUND \
+  -offset [expr { $bump_x - $core_x - 5.25 }]
 
 add_pdn_connect -grid {strip} -layers {M1 M2}
 add_pdn_connect -grid {strip} -layers {M2 M7}
