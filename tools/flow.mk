@@ -199,6 +199,15 @@ picture-final: $(LEVEL_DIR)/final.def
 	PICTURE_HIDE="M1 M2 V1 V2 V3 V4 V5" PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_routed_full.png QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
 	convert $(LEVEL_DIR)/$(LEVEL)_routed_full.png -resize 1600x $(LEVEL_DIR)/$(LEVEL)_routed.png
+ifeq ($(LEVEL),lrf_strip)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LEVEL_DIR)/final.def PICTURE_WIDTH=1600 PICTURE_ROUTED=1 \
+	PICTURE_AREA="0 0 250 $(word 2,$(STRIP_DIE))" PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_routed_west.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LEVEL_DIR)/final.def PICTURE_WIDTH=1600 PICTURE_ROUTED=1 \
+	PICTURE_HIDE="M7 M8 M9 V6 V7 V8" PICTURE_AREA="$(shell echo $(STRIP_DIE) | awk '{ print $$1 / 2 - 35, 0, $$1 / 2 + 35, 25 }')" \
+	PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_routed_middle.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
+endif
 
 # checks of a placed level: constraints that match nothing, unconstrained endpoints, an illegal
 # placement, an unconnected supply
