@@ -93,30 +93,36 @@ Strip floorplan
      - size
      - derivation
    * - die
-     - 2000 x 75.06 um
-     - eight tiles, seven channels and two ends, 40 bump pitches wide
+     - 1950 x 73.17 um
+     - eight tiles, seven channels and two ends, 39 bump pitches wide
    * - tiles
-     - 237.168 x 61.02 um at y 8.64
-     - abutting rows of the strip, orientation R0
+     - 230.256 x 59.13 um at y 8.64
+     - one row, orientation R0, each on a whole M5 pitch of 0.048 um
    * - channels
-     - 9.99 um
-     - 185 sites, under the 10 um limit
+     - 9.984 um
+     - 208 M5 pitches, under the 10 um limit
    * - west and east ends
-     - 16.362 um
-     - the rest of the width
+     - 19.008 and 19.056 um
+     - the rest of the width, the west end on whole sites and whole M5 pitches
    * - south band
-     - 7.56 um (28 rows)
-     - spine registers, flit port buffers, clock trunks, ring root, sequencer, ring reset synchronizer
+     - 7.56 um (28 rows, 27 used)
+     - spine registers, flit port buffers, ``ring_clk`` trunk, ring root, sequencer, ring reset synchronizer
    * - north band
-     - 4.32 um (16 rows)
+     - 4.32 um (16 rows, 15 used)
      - bond port buffers, with the bond pins 4.32 um above the tile's
    * - margins
      - 1.08 um
      - as in the tile
 
-The height of 75.06 um meets the 70 um that two bump rows need and leaves the south band 28
+The height of 73.17 um meets the 70 um that two bump rows need and leaves the south band 28
 rows. The channels carry wires only, and their rows are removed, since rows as short as a
-channel get no taps. The ends keep their rows beside the tiles.
+channel get no taps. The ends keep their rows beside the tiles. The row along each tile's
+north and south edge is cut as well, because its rail would lie on the edge of the tile's
+obstruction, where the grid generator places no via up to the straps.
+
+A tile's pins lie on the tracks of its own origin, so each tile stands on a whole M5 pitch and
+its pins on M4, M5 and M6 stay on the strip's tracks. With the channel at 185 sites, tiles 1 to
+7 stood off the pitch and the router found no access point on 4,025 of their pins.
 
 Strip bond ports stand straight above the tile bond pins and strip flit ports straight below
 the tile flit pins, on the same layers. The host port is on M4 at the west end of the south
@@ -190,6 +196,84 @@ a column apart from those of the next.
 
 ``make tile-clocks`` reports these figures for each mode and corner in a session of its own.
 
+Strip clock trees
+-----------------
+
+The strip's ``clk`` sinks are its 2,117 flip-flops and lockup latches, nearly all of them spine
+registers in the south band under the middle of each tile, and the eight tile clock pins. Each
+tile's registers see its pin's arrival plus the tile's own tree, which its Liberty views give
+as the shortest and longest clock tree path. The views give no mean, so a tile's mean arrival
+is its pin's arrival plus the mean latency that the tile's own clock report gives for its
+registers (175 ps at SS and 104 ps at FF on the routed tile). The trees are balanced so that
+the spine registers wait for the tiles.
+
+``clk`` takes the tree builder's own tree from the port, which balances the tile pins against
+the registers by the views' latency. ``ring_clk`` has its own trunk, because the tree builder's
+tree put tile 0's pin 92 ps before the mean of the ring root and sequencer registers at the
+west end, and tiles 1 to 7 up to 40 ps after it. The trunk is a binary tree of ``BUFx12f`` in
+LVT, one every 100 um along the south band, from the port at the middle of the south edge to a
+tap under each tile's ``ring_clk`` pin. Every branch of one level has the same length and the
+same buffers. The ring root, the sequencer and the ring reset synchronizer hang on the tap of
+tile 0. The tree builder grows only the trees below the taps, and buffers at the head of the
+taps of tiles 1 to 7 bring each within 15 ps of tap 0, whose tree is the deepest. A trunk with
+taps for ``clk`` as well was tried first, but the tree builder balances each tap alone, and the
+taps' trees came out up to 94 ps apart.
+
+The tiles' pins are then set in three steps, because each step of the layout moves them by up
+to 30 ps against the registers and only an early tile can be mended with a buffer:
+
+#. The tree builder reads the tile views with their clock tree latency 25% longer, so that it
+   puts every tile's pin early.
+#. On the global routes, buffers ahead of the pins bring each tile to 20 ps before the
+   strip's mean. Each buffer is routed before the next is judged.
+#. After detailed routing, on extracted parasitics, further buffers bring each tile to the
+   mean. Each is placed beside the tile's pin with every other cell held, routed, and
+   extracted before the next is judged.
+
+A buffer goes ahead of a pin only while it makes the tile's worst offset over both corners
+smaller. The clock nets are routed on M6 and M7 only; on M4 to M7 each tile's branch took other
+layers in the routes than in the estimates. Once the tree stands, its cells are fixed in place,
+so that the hold cells added later do not push them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``ring_clk`` SS
+     - ``ring_clk`` FF
+   * - skew across the strip, tile registers included
+     - 100 ps (the specification's)
+     - 48.5 ps
+     - 44.2 ps
+     - 33.8 ps
+     - 20.5 ps
+   * - each tile's mean against the strip's
+     - 20 ps
+     - 9.2 ps
+     - 9.1 ps
+     - 14.5 ps
+     - 13.8 ps
+   * - port registers against the mean
+     - 44 ps for ``clk``, 250 ps for ``ring_clk`` (5% of the period)
+     - 22.6 ps
+     - 25.3 ps
+     - 0.9 ps
+     - 0.9 ps
+   * - mean insertion delay
+     -
+     - 510.1 ps
+     - 331.8 ps
+     - 459.1 ps
+     - 310.5 ps
+
+These are the routed strip's figures on its extracted parasitics, with the tile's routed views.
+The final report writes them to ``build/lrf_strip/clock_final.rpt``, with each tile's pin
+arrival, latency and offset, and its last line counts the targets missed. The global route
+and detailed route stages write the same report as ``clock_grt.rpt`` and ``clock_route.rpt``.
+
 Power grid
 ----------
 
@@ -224,24 +308,27 @@ Power grid
    * - strip
      - M7
      - 0.544
-     - 10.8 a net
+     - 2.7 a net
      - over the whole strip, onto the tiles' M6 pins (cuts 0.34 x 0.08 um apart)
    * - strip
      - M8
-     - 1.6
+     - 2.0
      - 6.4 a net
-     - east-west over half the height
+     - east-west over five eighths of the height
    * - strip
      - M9
-     - 1.6
-     - 50 a pair
-     - VSS 3.6 to 2.0 um west and VDD 2.0 to 3.6 um east of each bump column
+     - 9.5
+     - 25 a pair
+     - VSS 10 to 0.5 um west and VDD 0.5 to 10 um east of each bump column, and a pair midway between columns
 
-The bumps are 50 um apart in two rows at y 12.53 and 62.53, centred on the strip's height,
-the first column 25 um from the west edge. The rails alternate in a checkerboard, so each rail
-has 40 bumps and one every 50 um along the strip, and a bump near each end. The 20 um length
-of each bump's own M9 strap under its pad is a supply pin of the strip, and these are the
-only feed points.
+The bumps are 50 um apart in two rows at y 11.585 and 61.585, centred on the strip's height,
+the first column 25 um from the west edge and the last 25 um from the east edge. The rails
+alternate in a checkerboard, so each rail has 39 bumps and one every 50 um along the strip,
+and a bump near each end. The 20 um length of each bump's own M9 strap under its pad is a
+supply pin of the strip, and these are the only feed points. The M9 straps run from y 4.28 to
+70.28, so the pads of the south row reach 2.7 um past their straps' ends. The sign-off
+configuration feeds each pad's strap at fifteen points, three across its width and five along
+its length under the pad.
 
 The limit of 3% at 1.25 times the virus power is 2.4% at the virus power, of which the tile
 holds 0.6% (4.2 mV) against its M6 pins. At 25 mW a tile draws 36 mA a rail, 45 mA at 1.25
@@ -262,11 +349,38 @@ clock tree drive their group's several hundred clock pins alone, so the figure i
 the tree is built. On the routed tile with its tree, sign-off reads a worst drop of 3.2 mV
 (0.46%) at 23.4 mW of the virus workload, fed at the tile's M6 pins, within its 4.2 mV.
 
-In the strip each rail's M8 covers a quarter of the height, 18.8 um of width. At about
-0.4 ohm a square this is 0.021 ohm/um east-west. The eight tiles draw 360 mA a rail at 1.25
-times the virus power, 9 mA a bump, so M8 carries 0.18 mA/um between bumps 50 um apart and
-drops 1.2 mV (0.17%), which leaves most of the strip's 1.8% for the pads, the via stacks, M7
-and the north-edge hot spots.
+In the strip each rail has eleven M8 straps of 2.0 um, 22 um of width. At about 0.4 ohm a
+square this is 0.018 ohm/um east-west. The eight tiles draw 360 mA a rail at 1.25 times the
+virus power, 9.2 mA a bump, so M8 carries 0.18 mA/um between bumps 50 um apart and drops
+1.0 mV (0.15%), which leaves most of the strip's 1.8% for the pads, M9, the via stacks, M7 and
+the north-edge hot spots.
+
+The sign-off's static analysis of the routed strip, fed at the pads alone, with each tile
+drawing the 23.4 mW of its own virus run and the strip's own cells 11.7 mW, first gave 3.35% on
+``VDD`` and 3.39% on ``VSS``. That grid had M9 pairs of 1.6 um under the bump columns only and
+M7 straps every 10.8 um a net. The worst points lay on the tiles' pins about 20 um from the
+nearest pad, and the largest currents ran north and south along the M9 strap from each pad.
+Wider M9 straps, a second M9 pair midway between columns, and M7 four times as dense took the
+drop to 1.46%, against the strip's share of 1.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - ``VDD`` drop
+     - ``VSS`` drop
+   * - M9 pairs of 1.6 um every 50 um, M8 of 1.6 um, M7 every 10.8 um a net
+     - 3.35%
+     - 3.39%
+   * - M9 of 8 um, M8 of 2.0 um, fifteen points a pad
+     - 2.68%
+     - 2.74%
+   * - M9 pairs every 25 um, M7 every 5.4 um a net
+     - 1.89%
+     - 1.95%
+   * - M9 of 9.5 um, M7 every 2.7 um a net
+     - 1.46%
+     - 1.45%
 
 Placement
 ---------
@@ -342,3 +456,58 @@ their driving cells.
 
 The picture of the routed tile is made by ``make picture-final`` and shows the wiring on M3
 to M6 over the cells, with the M6 supply pins in their three bands.
+
+Strip repair, routing and hand-off
+----------------------------------
+
+The strip is repaired after its trees in both modes at both corners, as the tile is, with the
+tile's routed views at SS and FF. Every port path of the strip needs hold padding at the fast
+corner. A port's budget counts from the mean clock arrival, and with 5% derates the early
+arrival of the reference register and the late arrival of the capturing one lie about 0.1
+times the insertion delay apart, 33 ps on a tree of 330 ps, with no common path to credit.
+Before padding the median flit input missed hold by 55 ps. The kit's delay cells
+(``HB2xp67`` to ``HB4xp67``), which the flow bars with the other small cells, are allowed for
+this padding in the strip's hooks, and they took the padding after the tree from 9,621 buffers
+to 4,028. Repair after the tree keeps 10 ps of hold margin. On the global routes the strip's
+own hook repairs again in place of the flow's step, with a margin just under zero, which keeps
+the repair from padding paths that meet hold narrowly against coupling, which sign-off does
+not count. The routed strip has 18,976 cells of its own, 3,408 of them hold cells and 329 in
+the clock trees, in 2,191.8 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - strip
+   * - corners and modes repaired
+     - SS and FF, functional and shift
+   * - hold margin after the tree and on the global routes
+     - 10 ps and -0.1 ps
+   * - signal layers
+     - M2 to M7
+   * - clock layers
+     - M6 and M7
+   * - supply layers
+     - M1, M2 and M7 to M9
+   * - fill
+     - fill and decap cells of each Vt, in every free site of the bands and ends
+
+Global routing uses 6.6% of the tracks on M2 to M7 and leaves two edges over capacity, which
+detailed routing resolves without a marker. The final report extracts the parasitics, and
+KLayout streams the GDS from the final DEF with the tile's ``final.gds`` merged in. ``make gds
+LEVEL=lrf_strip`` builds the strip from its netlist to ``build/lrf_strip/final.def`` and
+``final.gds`` in under three minutes on four threads, with the tile's views, its ``final.gds``
+and its clock reports from ``build/lrf_tile``, which must be those of the routed tile. ``make
+picture-final LEVEL=lrf_strip`` draws the routed strip, its west end and its middle.
+
+.. image:: images/lrf_strip_routed.png
+
+.. image:: images/lrf_strip_routed_west.png
+
+The west end above shows tile 0 under the M9 pairs, with the pads' strap segments (the supply
+pins) at the north and south rows in turn, the dense M7 straps over the tile and the ring root
+and sequencer at the far west. Below, the middle of the south band without the supply layers:
+the clock and reset entry under the channel between tiles 3 and 4, the spine registers and
+hold cells of both tiles, and the scan and ring wires that cross the channel.
+
+.. image:: images/lrf_strip_routed_middle.png

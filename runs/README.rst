@@ -233,6 +233,61 @@ synthesis rows count the netlist.
      - 1,711.9
      - 13,359
      -
+   * - tree builder's tree on the placed tile's views
+     - strip
+     - clock tree
+     - -49.1 (estimate)
+     - -421.3
+     - -123.3
+     -
+     -
+     -
+     -
+     - ``strip_clock_tree.rst``
+   * - routed, functional mode repaired
+     - strip
+     - routed, sign-off timing
+     - -133.2
+     - -907.4
+     - -576.7 (removal in shift)
+     -
+     - 0
+     -
+     -
+     - ``strip_repair.rst``
+   * - both modes repaired, tile's first routed views
+     - strip
+     - routed, sign-off timing
+     - -0.8
+     - -0.8
+     - -62.7
+     -
+     - 0
+     -
+     -
+     - ``strip_repair.rst``
+   * - grid as floorplanned, drop 3.39%
+     - strip
+     - routed, sign-off drop
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``strip_power_grid.rst``
+   * - grid widened, tiles balanced after routing (handed over)
+     - strip
+     - routed, GDS, sign-off timing and drop
+     - +83.3
+     - 0
+     - +5.6
+     - 2
+     - 0
+     - 2,191.8
+     - 18,976
+     - ``strip_repair.rst``, ``strip_clock_tree.rst``, ``strip_power_grid.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
@@ -241,8 +296,10 @@ its worst path at placement runs through the receive schedule. The routed tile h
 cells, 3,757 of them hold buffers and 498 clock buffers, at 56.7% utilization. Its only
 timing misses are the hold checks at seven scan chain heads, which the constraints leave no
 room to meet, and its static drop is 0.46% against the tile's share of 0.6%.
-The handed-over strip has 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed
-netlists, scan stitched and ``scan_en`` held at 0, were proved equal to the RTL.
+The placed strip had 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed netlists,
+scan stitched and ``scan_en`` held at 0, were proved equal to the RTL. The routed strip has
+18,976 cells of its own, 3,408 of them hold cells and 329 in the clock trees, 0.9% in SLVT,
+and its static drop from the bumps is 1.46% against the strip's share of 1.8%.
 
 Trial global routes of both handed-over levels, outside the flow, used 30.3% of the tile's
 tracks on M2 to M6, with one edge over by one track, and 4.1% of the strip's on M2 to M7,
