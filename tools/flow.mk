@@ -49,7 +49,7 @@ endif
 TILE_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_tile/config.mk)
 STRIP_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_strip/config.mk)
 
-.PHONY: synth floorplan place cts grt route final gds abstract views tile-clocks eqcheck picture picture-final check-placed ci-flow check-sdc restart
+.PHONY: synth floorplan place cts grt route final gds abstract views tile-clocks eqcheck picture picture-final check-placed check-clocks ci-flow check-sdc restart
 
 # synthesis
 synth: $(LEVEL_DIR)/synth.v
@@ -208,6 +208,13 @@ ifeq ($(LEVEL),lrf_strip)
 	PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_routed_middle.png QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
 endif
+
+# the strip's clock targets in a report of its flow, by default the final one on extracted
+# parasitics; a missing report fails
+CLOCK_REPORT ?= clock_final
+check-clocks:
+	grep -v "^  " $(LEVEL_DIR)/$(CLOCK_REPORT).rpt
+	grep -qx "clock targets missed: 0" $(LEVEL_DIR)/$(CLOCK_REPORT).rpt
 
 # checks of a placed level: constraints that match nothing, unconstrained endpoints, an illegal
 # placement, an unconnected supply
