@@ -273,6 +273,8 @@ These are the routed strip's figures on its extracted parasitics, with the tile'
 The final report writes them to ``build/lrf_strip/clock_final.rpt``, with each tile's pin
 arrival, latency and offset, and its last line counts the targets missed. The global route
 and detailed route stages write the same report as ``clock_grt.rpt`` and ``clock_route.rpt``.
+``make check-clocks LEVEL=lrf_strip`` fails unless the final report counts no target missed;
+on the global-route report, where the tiles are still held 20 ps early, it fails.
 
 Power grid
 ----------
