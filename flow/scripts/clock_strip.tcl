@@ -1,10 +1,16 @@
-# Clock arrivals of the strip against its targets: skew across the strip, each tile's mean
-# arrival against the strip's, and the port registers against the mean. A tile's registers lie
-# between its clock pin's arrival plus its Liberty view's shortest and longest clock tree path.
-# The view gives no mean, so a tile's mean arrival is its pin's arrival plus the mean latency
-# that the tile's own clock report gives for its registers at that corner.
+# a file's text, read once a session
+proc clock_file_text { path } {
+  if { ![info exists ::clock_file_texts($path)] } {
+    set channel [open $path]
+    set ::clock_file_texts($path) [read $channel]
+    close $channel
+  }
+  return $::clock_file_texts($path)
+}
+
+# a tile view's shortest or longest clock tree latency at the slew on its pin
 proc clock_report_tile_latency { lib_file clock kind slew } {
-  set text [read [open $lib_file]]
+  set text [clock_file_text $lib_file]
   set start [string first "pin(\"$clock\")" $text]
   set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
   if { $start < 0 || $at < 0 } {
@@ -21,11 +27,11 @@ proc clock_report_tile_latency { lib_file clock kind slew } {
   set slew [expr { min(max($slew, [lindex $slews 0]), [lindex $slews end]) }]
   for { set k 1 } { $k < [llength $slews] - 1 && [lindex $slews $k] < $slew } { incr k } {
   }
-  set s0 [lindex $slews [expr { $k - 1 }]]
-  set s1 [lindex $slews $k]
-  set v0 [lindex $values [expr { $k - 1 }]]
-  set v1 [lindex $values $k]
-  return [expr { $v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0) }]
+  set low_slew [lindex $slews [expr { $k - 1 }]]
+  set high_slew [lindex $slews $k]
+  set low_value [lindex $values [expr { $k - 1 }]]
+  set high_value [lindex $values $k]
+  return [expr { $low_value + ($high_value - $low_value) * ($slew - $low_slew) / ($high_slew - $low_slew) }]
 }
 
 # midway between the early and late arrival of the rising edge at a pin, against the edge
@@ -37,8 +43,9 @@ proc clock_report_arrival { pin scene clock } {
   return [expr { ($early + $late) / 2.0 }]
 }
 
-# registers that a port reaches, or that reach a port, through buffers and at most three gates;
-# the scan ports and controls are held in the functional mode and lead to every flip-flop
+# Registers that a port reaches, or that reach a port, through buffers and at most three gates.
+# The scan ports and controls, held in the functional mode, are left out, since they reach every
+# flip-flop.
 proc clock_report_port_registers { } {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -121,9 +128,11 @@ proc clock_tile { pin scene clock lib } {
     [clock_report_tile_latency $lib $clock max $slew]]
 }
 
+# The views give no mean, so a tile's mean arrival is its pin's arrival plus the mean latency
+# that the tile's own clock report gives for its registers at that corner.
 proc clock_tile_mean { pin scene clock } {
   set report [dict get $::env(CLOCK_TILE_REPORTS) [$scene name]]
-  set text [read [open $report]]
+  set text [clock_file_text $report]
   if { ![regexp " $clock: \\d+ registers, latency \\S+ to \\S+ ps, mean (\\S+) ps" $text -> latency] } {
     error "no mean latency of $clock in $report"
   }

@@ -8,7 +8,9 @@ proc clock_guard_values { values } {
 }
 
 foreach {corner lib} $::env(CLOCK_REPORT_LIBS) {
-  set text [read [open $lib]]
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
   set guarded ""
   set start 0
   while { [regexp -start $start -indices {timing_type : (min|max)_clock_tree_path;} $text found] } {
