@@ -70,6 +70,7 @@ module lrf_far_receiver
   // faults held until a link-down excuses them
   int fault_timer;
   string fault_message;
+  int quiet_cycles;
 
   int error_count;
   int link_down_count;
@@ -334,6 +335,13 @@ module lrf_far_receiver
     endcase
     if (raw_down)
       fault_timer = 0;
+
+    // the control lane of a group that is down stays low in training and traffic
+    quiet_cycles = raw_down ? 0 : quiet_cycles + 1;
+    if ((link_state == RX_WAIT_MARKER || link_state == RX_RUN) && quiet_cycles > HISTORY)
+      for (int g = 0; g < control_lanes(decoded_map); g++)
+        if (mode[g] == MODE_DOWN && sample[lane_bond(decoded_map, CONTROL_GROUP, g)])
+          hold_fault($sformatf("control lane %0d of group %0d, which is down, is high", g, g));
 
     // bond test pattern on every checked bond
     pattern_error = (sample ^ sample_history[5] ^ sample_history[6])

@@ -55,6 +55,8 @@ module lrf_strip_tb;
 
   string test_name;
   real period_ns;
+  bit clock_held;
+  bit test_mode;
   logic clk;
   logic ring_clk;
   logic rst_n;
@@ -107,7 +109,7 @@ module lrf_strip_tb;
     .scan_in(10'b0),
     .scan_out,
     .scan_en(1'b0),
-    .test_mode(1'b0)
+    .test_mode
   );
 
   // bond faults and skew between each tile and its far die
@@ -342,7 +344,7 @@ module lrf_strip_tb;
     clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      clk = ~clk & !clock_held;
     end
   end
 
@@ -393,6 +395,31 @@ module lrf_strip_tb;
         fail($sformatf("tile %0d lane bonds %h held a value", t,
                        ~(bonds ^ previous_bonds[t]) & toggle_mask[t]));
       previous_bonds[t] = bonds;
+    end
+  end
+
+  // transmit bonds that carry no lane, failed ones included, carry the bond test pattern
+  bit pattern_check;
+  int pattern_checked;
+  bit [7:0] pattern_tiles;
+  bit [153:0] pattern_mask [TILES];
+  bit [153:0] port_history [TILES][7];
+
+  always @(posedge clk) begin
+    pattern_checked = pattern_check ? pattern_checked + 1 : 0;
+    for (int t = 0; t < TILES; t++) begin
+      bit [153:0] bonds;
+      bit [153:0] broken;
+      bonds = {bond_tx_ctrl[10 * t +: 10], bond_tx_data[144 * t +: 144]};
+      broken = (bonds ^ port_history[t][5] ^ port_history[t][6])
+             | ~(bonds | port_history[t][0] | port_history[t][1] | port_history[t][2]
+                 | port_history[t][3] | port_history[t][4] | port_history[t][5]);
+      if (pattern_checked > 7 && pattern_tiles[t] && (broken & pattern_mask[t]) != '0)
+        fail($sformatf("tile %0d transmit bonds %h carry no lane and break the bond test pattern",
+                       t, broken & pattern_mask[t]));
+      for (int h = 6; h > 0; h--)
+        port_history[t][h] = port_history[t][h - 1];
+      port_history[t][0] = bonds;
     end
   end
 
@@ -666,8 +693,12 @@ module lrf_strip_tb;
     for (int t = 0; t < TILES; t++) begin
       tx_start[t] = tx_delivered[t];
       rx_start[t] = rx_delivered[t];
+      pattern_mask[t] = ~lane_bonds(link_tx_map[t]);
     end
+    pattern_tiles = tiles;
+    pattern_check = 1'b1;
     repeat (cycles) @(posedge clk);
+    pattern_check = 1'b0;
     for (int t = 0; t < TILES; t++) begin
       real tx_expected;
       real rx_expected;
@@ -800,6 +831,8 @@ module lrf_strip_tb;
     agree_maps();
     bring_up(ALL_TILES);
     set_traffic(ALL_TILES, TRAFFIC_SINGLE, TRAFFIC_IDLE);
+    for (int t = 0; t < TILES; t++)
+      stop_lone_upper[t] = 1'b1;
     repeat (20) @(posedge clk);
     for (int k = 0; k < 12; k++) begin
       @(negedge clk);
@@ -835,6 +868,10 @@ module lrf_strip_tb;
       fail($sformatf("transmit latency %0d cycles, limit 9", tx_worst));
     if (rx_worst > 10)
       fail($sformatf("receive latency %0d cycles, limit 10", rx_worst));
+
+    // without contention every single flit takes the pipeline's cycles, on either lane of the port
+    if (tx_best != tx_worst || rx_best != rx_worst)
+      fail("single flit latency varies without contention");
     expect_sticky(ALL_TILES, 0);
   endtask
 
@@ -900,7 +937,7 @@ module lrf_strip_tb;
       inject(0, 1, g, 18'h0F000, STUCK_ONE);
     inject(0, 1, 7, 18'h00300, RANDOM);
     for (int g = 0; g < GROUPS; g++)
-      inject(1, 1, g, g == 5 ? 18'h00010 : first_bonds(11) << 2, STUCK_ZERO);
+      inject(1, 1, g, g == 5 ? 18'h00010 : first_bonds(11) << (g == 7 ? 4 : 2), STUCK_ZERO);
 
     // tile 2: transmit [0, 0], receive [0..7, 0]
     for (int g = 1; g < GROUPS; g++)
@@ -914,8 +951,9 @@ module lrf_strip_tb;
     for (int g = 0; g < 7; g++)
       inject(1, 3, g, 18'h0A800, STUCK_ONE);
 
-    // rates 2 - n/8
+    // rates 2 - n/8, and a low and a high failed bond shifted past in group 4
     inject(0, 4, 3, 18'h00007, STUCK_ZERO);
+    inject(0, 4, 4, 18'h08010, STUCK_ONE);
     inject(1, 4, 0, 18'h0E000, RANDOM);
     inject(1, 4, 4, 18'h0E000, STUCK_ONE);
     inject(1, 4, 7, 18'h0E000, STUCK_ZERO);
@@ -924,13 +962,17 @@ module lrf_strip_tb;
     for (int g = 0; g < GROUPS; g++)
       inject(1, 5, g, 18'h00049, STUCK_ONE);
 
-    // tile 6: two groups down and two in fallback; ten failed bonds still fall back, eleven go down
+    // tile 6: two groups down and two in fallback; ten failed bonds still fall back, eleven go down;
+    // receive W = 1
     inject(0, 6, 1, first_bonds(11), STUCK_ZERO);
-    inject(0, 6, 6, first_bonds(16), RANDOM);
+    inject(0, 6, 5, first_bonds(16), RANDOM);
     inject(0, 6, 3, 18'h00070, STUCK_ONE);
     inject(0, 6, 4, 18'h00700, STUCK_ZERO);
     inject(1, 6, 2, first_bonds(10) << 6, STUCK_ZERO);
     inject(1, 6, 5, first_bonds(11) << 3, STUCK_ONE);
+    for (int g = 0; g < GROUPS; g++)
+      if (g != 2 && g != 5)
+        inject(1, 6, g, first_bonds(12) << (g % 6), g % 3);
 
     // tile 7: three failed bonds fall back, two do not
     inject(0, 7, 1, 18'h00015, STUCK_ZERO);
@@ -955,13 +997,18 @@ module lrf_strip_tb;
     drain(ALL_TILES);
     expect_sticky(ALL_TILES, 0);
     expect_clean_training(ALL_TILES);
+
+    // every checked receive bond saw a clean pattern throughout
+    for (int t = 0; t < TILES; t++)
+      for (int g = 0; g < GROUPS; g++)
+        expect_register(t, REG_BT_FLAGS + 2 * g, 0);
   endtask
 
   task automatic run_ctrl_loss();
     clear_links();
     inject(0, 0, CONTROL_GROUP, 18'h112, STUCK_ZERO);
     inject(1, 0, CONTROL_GROUP, 18'h225, STUCK_ONE);
-    inject(0, 1, CONTROL_GROUP, 18'h0F0, RANDOM);
+    inject(0, 1, CONTROL_GROUP, 18'h3FC, RANDOM);
     inject(1, 1, CONTROL_GROUP, 18'h380, STUCK_ZERO);
     inject(0, 2, CONTROL_GROUP, 18'h3FF, STUCK_ONE);
     inject(1, 2, CONTROL_GROUP, 18'h3FF, RANDOM);
@@ -977,7 +1024,7 @@ module lrf_strip_tb;
     inject(0, 4, CONTROL_GROUP, 18'h201, STUCK_ONE);
     inject(1, 4, CONTROL_GROUP, 18'h0FF, STUCK_ZERO);
     inject(0, 5, CONTROL_GROUP, 18'h1FF, RANDOM);
-    inject(1, 5, CONTROL_GROUP, 18'h3F0, STUCK_ONE);
+    inject(1, 5, CONTROL_GROUP, 18'h3FE, STUCK_ONE);
     inject(0, 6, CONTROL_GROUP, 18'h37C, STUCK_ZERO);
     inject(1, 6, CONTROL_GROUP, 18'h3FF, STUCK_ZERO);
     inject(1, 6, 0, first_bonds(5), STUCK_ONE);
@@ -1030,6 +1077,26 @@ module lrf_strip_tb;
     drain(ALL_TILES);
     expect_sticky(ALL_TILES, STICKY_LINK_DOWN);
     expect_clean_training(ALL_TILES);
+
+    // tile 5 receives group 0 on its only control lane and the other groups on their ninth bonds.
+    // Once those arrive seven cycles later than group 0, full traffic overflows the FIFO of group 0
+    // and the direction waits down until the far transmitter trains again.
+    set_skew(1, 5, 0, 0, 7, 7, 7, 7, 7, 7, 7);
+    repeat (10) @(posedge clk);
+    far_traffic[5] = TRAFFIC_FULL;
+    repeat (300) @(posedge clk);
+    far_traffic[5] = TRAFFIC_IDLE;
+    expect_register(5, REG_STICKY, STICKY_LINK_DOWN | STICKY_OVERFLOW);
+    expect_status(5, TX_RUN, RX_WAIT_DOWN);
+    far_tx_enable[5] = 1'b0;
+    set_skew(1, 5, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    repeat (30) @(posedge clk);
+    far_tx_enable[5] = 1'b1;
+    wait_links(8'h20);
+    far_traffic[5] = TRAFFIC_RANDOM;
+    repeat (200) @(posedge clk);
+    drain(ALL_TILES);
+    expect_status(5, TX_RUN, RX_RUN);
   endtask
 
   task automatic run_skew();
@@ -1037,7 +1104,7 @@ module lrf_strip_tb;
     clear_links();
 
     // at the limit on the receive side
-    set_skew(1, 0, 0, 0, 1, 2, SKEW_LIMIT - 1, SKEW_LIMIT, 0, 1, 2);
+    set_skew(1, 0, 1, 0, 1, 0, SKEW_LIMIT - 1, SKEW_LIMIT, 0, 1, 2);
     set_skew(1, 1, SKEW_LIMIT, 0, 0, 0, 0, 0, 0, 0, 0);
     set_skew(1, 2, 0, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT);
     inject(1, 6, 2, first_bonds(4), STUCK_ONE);
@@ -1202,6 +1269,21 @@ module lrf_strip_tb;
     drain(tested);
     expect_sticky(tested, 0);
     expect_clean_training(tested);
+
+    // A fabric reset while the sequencer clears the flags of tile 1 answers its accesses with
+    // errors. The sequencer leaves the tile and reports the error.
+    write_register(HOP_STRIP, REG_SEQ_DWELL, 1);
+    write_register(HOP_STRIP, REG_SEQ_CTRL, 'h0201);
+    repeat (100) @(posedge ring_clk);
+    pulse_reset(RESET_FABRIC, 400.0);
+    done = 1'b0;
+    for (int i = 0; i < 20 && !done; i++) begin
+      repeat (50) @(posedge ring_clk);
+      read_register(HOP_STRIP, REG_SEQ_STATUS, status);
+      done = (status & 3) == 2;
+    end
+    if (status != 6)
+      fail($sformatf("SEQ_STATUS %04x after a fabric reset in the sequence, expected 0006", status));
   endtask
 
   task automatic expect_map_words(int t, int base, map_t map);
@@ -1249,6 +1331,7 @@ module lrf_strip_tb;
   task automatic run_ring();
     int kind;
     int value;
+    int downs;
     power_on(100.0);
     agree_maps();
 
@@ -1351,17 +1434,24 @@ module lrf_strip_tb;
     write_register(6, REG_CTRL, 0);
     far_tx_enable[6] = 1'b0;
 
-    // bond test flags and counts: all bonds high fail the pattern, then the pattern clears them
-    write_register(4, REG_CTRL, CTRL_RX_BOND_TEST);
+    // bond test flags and counts: all bonds high fail the pattern, the flags hold once the
+    // pattern arrives, and writes clear them; each tile shows one group's flags
+    for (int t = 0; t < TILES; t++)
+      write_register(t, REG_CTRL, CTRL_RX_BOND_TEST);
     repeat (60) @(posedge clk);
+    for (int t = 0; t < TILES; t++)
+      expect_register(t, REG_BT_FLAGS + 2 * ((t + 1) % 9), t == 7 ? 'h3FF : 'hFFFF);
     expect_register(4, REG_BT_FLAGS, 'hFFFF);
     expect_register(4, REG_BT_FLAGS + 1, 'h0003);
     expect_register(4, REG_BT_FLAGS + 16, 'h3FF);
     read_register(4, REG_BT_COUNT + 3, value);
     if (value == 0)
       fail("no bond test errors counted on all-high bonds");
-    far_tx_bond_test[4] = 1'b1;
+    for (int t = 0; t < TILES; t++)
+      far_tx_bond_test[t] = 1'b1;
     repeat (40) @(posedge clk);
+    for (int t = 0; t < TILES; t++)
+      expect_register(t, REG_BT_FLAGS + 2 * ((t + 1) % 9), t == 7 ? 'h3FF : 'hFFFF);
     write_register(4, REG_BT_FLAGS, 'hFFFF);
     write_register(4, REG_BT_COUNT + 3, 'h1234);
     write_register(4, REG_BT_FLAGS + 16, 'h0155);
@@ -1372,12 +1462,49 @@ module lrf_strip_tb;
     read_register(4, REG_BT_COUNT + 2, value);
     if (value == 0)
       fail("bond test count of group 2 cleared by a write to group 3");
-    write_register(4, REG_CTRL, 0);
-    far_tx_bond_test[4] = 1'b0;
+    for (int t = 0; t < TILES; t++) begin
+      write_register(t, REG_CTRL, 0);
+      far_tx_bond_test[t] = 1'b0;
+    end
 
     // an access to every tile
     for (int t = 0; t < TILES; t++)
       expect_register(t, REG_CHECKSUM, t == 3 ? int'({map_checksum(tile_rx_map[3]), map_checksum(tile_tx_map[3])}) : 0);
+
+    // The fabric clock stops in mid-access, so the root answers with an error at its time-out and
+    // drops the late response. The next access completes, or is dropped at the node and times out.
+    clock_held = 1'b1;
+    access(1'b0, 3, REG_CHECKSUM, 0, kind, value);
+    if (kind != RESPONSE_ERROR)
+      fail($sformatf("access with the fabric clock stopped got %s", kind_name(kind)));
+    clock_held = 1'b0;
+    access(1'b0, 5, REG_CTRL, 0, kind, value);
+    if (kind != RESPONSE_ERROR && !(kind == RESPONSE_OK && value == 0))
+      fail($sformatf("access after the late response got %s, data %04x", kind_name(kind), value));
+    expect_register(3, REG_CHECKSUM, int'({map_checksum(tile_rx_map[3]), map_checksum(tile_tx_map[3])}));
+
+    // The fabric clock stops in the first training cycle of tile 5, so its disable arrives late and
+    // in training. The transmitter goes down before the far receiver has trained.
+    far_rx_enable[5] = 1'b1;
+    repeat (4) @(posedge clk);
+    downs = far_rx_link_downs[5];
+    fork
+      write_register(5, REG_CTRL, CTRL_TX_ENABLE);
+      begin
+        while ({bond_tx_ctrl[50 +: 10], bond_tx_data[720 +: 144]} === {154{1'b1}})
+          @(posedge clk);
+        clock_held = 1'b1;
+      end
+    join
+    access(1'b1, 5, REG_CTRL, 0, kind, value);
+    if (kind != RESPONSE_ERROR)
+      fail($sformatf("write with the fabric clock stopped got %s", kind_name(kind)));
+    clock_held = 1'b0;
+    repeat (100) @(posedge clk);
+    expect_status(5, TX_DOWN, RX_DISABLED);
+    if (far_rx_state[5] == RX_RUN || far_rx_link_downs[5] != downs)
+      fail("tile 5 transmitter finished its training after the disable");
+    far_rx_enable[5] = 1'b0;
 
     // ring reset: maps untouched, first access as soon as the root is ready
     pulse_reset(RESET_RING, RESET_MIN_NS);
@@ -1395,9 +1522,11 @@ module lrf_strip_tb;
     expect_register(3, REG_TX_MAP + 2, 0);
     expect_register(3, REG_CHECKSUM, 0);
 
-    // both resets together
+    // both resets together, in test mode, where they pass their synchronizers
     write_register(3, REG_RX_MAP + 2, 'h0101);
+    test_mode = 1'b1;
     pulse_reset(RESET_BOTH, RESET_MIN_NS);
+    test_mode = 1'b0;
     expect_register(3, REG_RX_MAP + 2, 0);
     expect_register(HOP_STRIP, REG_SEQ_DWELL, 256);
   endtask
