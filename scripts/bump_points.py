@@ -8,7 +8,7 @@ ROW_SPACING = 50.0
 FIRST_BUMP = 25.0
 PAD = 20.0
 POINTS_PER_PAD = 5
-COLUMNS_PER_STRAP = 3
+COLUMN_SPACING = 3.0
 
 
 def read_def(path):
@@ -69,8 +69,9 @@ def main():
             end = min(high, y + PAD / 2)
             if end <= start:
                 sys.exit(f"bump_points: the pad at {x:.2f} {y:.2f} misses its {net} strap")
-            for column in range(COLUMNS_PER_STRAP):
-                point_x = strap_x - width / 2 + width * (column + 0.5) / COLUMNS_PER_STRAP
+            columns = max(1, round(width / COLUMN_SPACING))
+            for column in range(columns):
+                point_x = strap_x - width / 2 + width * (column + 0.5) / columns
                 for i in range(POINTS_PER_PAD):
                     points[net].append((point_x, start + (end - start) * i / (POINTS_PER_PAD - 1)))
     for net in ("VDD", "VSS"):

@@ -49,7 +49,7 @@ export PRE_CTS_TCL = $(LRF_ROOT)/flow/scripts/prects_strip.tcl
 export CLOCK_TRUNK_CLOCKS = ring_clk
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 100
-export CLOCK_BALANCE_TOLERANCE = 15
+export CLOCK_BALANCE_TOLERANCE = 25
 export CLOCK_BALANCE_CELL = BUFx6f_ASAP7_75t_L
 # The tree builder grows the whole tree of clk and only the trees below the taps of ring_clk.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \

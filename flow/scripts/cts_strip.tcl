@@ -50,7 +50,8 @@ proc tap_arrival { net clock } {
 }
 
 # The tree builder grows each tap's tree alone, so a tap with more registers below it comes
-# later. Buffers at the head of the earlier taps bring each within a few ps of the latest.
+# later. Buffers at the head of the earlier taps bring each to within the tolerance before the
+# latest, which leaves the tiles early for the balance after routing.
 set block [ord::get_db_block]
 foreach clock $::env(CLOCK_TRUNK_CLOCKS) {
   set taps {}

@@ -15,14 +15,17 @@ add_pdn_stripe -grid {strip} -layer {M2} -width {0.018} -pitch {0.54} -offset {0
 add_pdn_stripe -grid {strip} -layer {M7} -width {0.544} -spacing {0.806} -pitch {2.7} -offset {2.7}
 add_pdn_stripe -grid {strip} -layer {M8} -width {2.0} -spacing {1.2} -pitch {6.4} -offset {1.0}
 
-# M9 pairs of 8 um under each bump column, 25 um from the west edge and 50 um apart, VSS west
-# of the column and VDD east, both under the 20 um pad; the offset is the first strap's centre
+# M9 straps of 2 um, the widest that the rules allow, in turns of VSS and VDD every 3.125 um, a
+# pair centred on each bump column, so that three straps of each rail lie under every 20 um pad
 set bump_x [lindex [lindex $floorplan_bumps 0] 1]
-add_pdn_stripe -grid {strip} -layer {M9} -width {9.5} -spacing {1.0} -pitch {25} -starts_with GROUND \
-  -offset [expr { $bump_x - $core_x - 5.25 }]
+set m9_pitch 6.25
+set m9_offset [expr { fmod($bump_x - 1.5625 - $core_x, $m9_pitch) }]
+add_pdn_stripe -grid {strip} -layer {M9} -width {2.0} -spacing {1.125} -pitch $m9_pitch -starts_with GROUND \
+  -offset $m9_offset
 
 add_pdn_connect -grid {strip} -layers {M1 M2}
-add_pdn_connect -grid {strip} -layers {M2 M7}
+# the default via pitch of the stacks breaks the V6 spacing rule
+add_pdn_connect -grid {strip} -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid {strip} -layers {M7 M8}
 add_pdn_connect -grid {strip} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
