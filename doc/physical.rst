@@ -144,7 +144,7 @@ into horizontal stripes of equal count, chain 0 at the north, and each stripe is
 west to east. The ``ring_clk`` flip-flops head the last chain, a ``DLLx1`` lockup latch on the
 launching clock follows at the change to ``clk``, and another ends every chain before its
 output buffer. ``SDFH`` has only ``QN``, so each stage of a chain inverts. The tile has eight
-chains of 1,343 to 1,346 flip-flops, the strip two of 1,177 (chains 8 and 9). The
+chains of 1,238 to 1,240 flip-flops, the strip two of 1,177 (chains 8 and 9). The
 constraints name the lockup latches, so the flow reads them again before repair and detailed
 placement. Repair builds a buffer tree on ``scan_en`` of about 32 loads a buffer.
 
@@ -156,8 +156,8 @@ ports, and the strip at the middle of its south edge. Placement times both clock
 The clock tree is built later with flip-flops and clock gates already in LVT.
 
 In the tile the tree builder grows both trees from their pins with ``BUFx4``, ``BUFx8`` and
-``BUFx12f`` in LVT. ``clk`` reaches 9,842 sinks through 492 buffers, 432 of them leaves, in
-four to six levels, and the 28 clock gates of the transmit and receive groups are balanced
+``BUFx12f`` in LVT. ``clk`` reaches 9,842 sinks through 497 buffers, 440 of them leaves, in
+five or six levels, and the 28 clock gates of the transmit and receive groups are balanced
 against the free branches. ``ring_clk`` reaches its 95 sinks through six leaves. The tile's
 clock targets, and what the routed tile shows on its extracted parasitics at each corner, are
 these.
@@ -172,27 +172,27 @@ these.
      - FF
    * - skew of ``clk`` over its registers
      - 80 ps (the specification's)
-     - 18.7 ps
-     - 16.1 ps
-     - 16.7 ps
+     - 21.7 ps
+     - 16.4 ps
+     - 15.6 ps
    * - port registers against their clock's mean arrival
      - 44 ps (5% of the period)
-     - 8.6 ps
-     - 7.6 ps
+     - 8.4 ps
      - 7.5 ps
+     - 7.8 ps
    * - insertion delay of ``clk``, mean
      -
-     - 171.1 ps
-     - 126.4 ps
-     - 102.0 ps
+     - 175.4 ps
+     - 129.5 ps
+     - 104.2 ps
 
-The port registers are those on a timed path from or to a port, 612 in the functional mode.
-The bond registers hang on 30 leaf buffers, 1 to 18 registers each, spread from x 7.8 to 217.4
-um with no gap over 19 um, two to five in each data column and none in the control column,
-whose 20 registers take leaves of its neighbours. The tree builder places a leaf amid its own
-registers, so these buffers do not gather at one point of the north edge. Registers of one
-column lie behind the transmit or receive clock gate of their group, which keeps the leaves of
-a column apart from those of the next.
+The port registers are those on a timed path from or to a port, 605 in the functional mode,
+where the scan inputs have no setup path. The bond registers hang on 29 leaf buffers, 1 to 18
+registers each, spread from x 7.0 to 219.1 um with no gap over 23 um, two to five in each data
+column and none in the control column, whose 20 registers take leaves of its neighbours. The
+tree builder places a leaf amid its own registers, so these buffers do not gather at one point
+of the north edge. Registers of one column lie behind the transmit or receive clock gate of
+their group, which keeps the leaves of a column apart from those of the next.
 
 ``make tile-clocks`` reports these figures for each mode and corner in a session of its own.
 
@@ -348,8 +348,8 @@ A static analysis of the placed tile of depth 3 at the typical corner, fed at it
 activity of 0.25 on every net (36.8 mW), gave a mean drop of 0.75 mV on ``VDD``, as the
 estimate above. Its worst point, 21.4 mV, lies at the receive clock gates, which before the
 clock tree drive their group's several hundred clock pins alone, so the figure is repeated once
-the tree is built. On the routed tile with its tree, sign-off reads a worst drop of 3.2 mV
-(0.46%) at 23.4 mW of the virus workload, fed at the tile's M6 pins, within its 4.2 mV.
+the tree is built. On the routed tile with its tree, sign-off reads a worst drop of 2.4 mV
+(0.34%) at 23.2 mW of the virus workload, fed at the tile's M6 pins, within its 4.2 mV.
 
 In the strip each rail has eleven M8 straps of 2.0 um, 22 um of width. At about 0.4 ohm a
 square this is 0.018 ohm/um east-west. The eight tiles draw 360 mA a rail at 1.25 times the
@@ -417,7 +417,10 @@ together, the functional one and scan shift, each at the slow and the fast corne
 meets setup with 10 ps and hold with 10 ps to spare in all four. The shift mode brings the
 hold paths that the functional mode lacks: the resets into their synchronizers, which in shift
 come straight from the tester, and the crossings between ``clk`` and ``ring_clk``, which the
-tester drives from one source.
+tester drives from one source. In the functional mode the scan inputs have no setup path,
+because ``scan_en`` deselects them there, so repair pads the heads of chains 0 to 6 for hold
+at FF. A functional setup budget of 754 ps on ``scan_in`` had left no delay there that met
+both.
 
 Before the repair each scan chain is stitched again within its own flip-flops. Stitched by
 location before the tree, neighbours in a chain hang on different leaves, and each such shift
@@ -448,7 +451,7 @@ reroute after repair left one gcell edge a track over, and at 80% every global r
 tile ends without overflow. Repair runs again on the global routes in both modes. Detailed
 routing ends without a marker, and the final report extracts the
 parasitics and streams the GDS from the final DEF with KLayout. ``make gds`` builds the tile
-from its netlist to ``build/lrf_tile/final.def`` and ``final.gds`` in about two and a half
+from its netlist to ``build/lrf_tile/final.def`` and ``final.gds`` in about two
 minutes on six threads, and ``make views`` writes its LEF and its Liberty at SS, TT and FF
 from the routed database, each corner in a session of its own, from the constraints without
 their driving cells.

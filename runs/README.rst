@@ -167,7 +167,7 @@ synthesis rows count the netlist.
      - 7,379.9
      - 47,474
      - ``tile_signoff.rst``
-   * - global routing at 0.2 (handed over)
+   * - global routing at 0.2
      - tile
      - routed, sign-off of the layout groups
      - +29.4
@@ -178,6 +178,17 @@ synthesis rows count the netlist.
      - 7,371.4
      - 47,439
      - ``tile_signoff.rst``
+   * - constraints corrected, second sign-off (handed over)
+     - tile
+     - routed, GDS, whole sign-off
+     - +69.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,363.0
+     - 47,143
+     - ``tile_second_pass.rst``
    * - placer alone
      - strip
      - detailed placement
@@ -292,10 +303,10 @@ synthesis rows count the netlist.
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
 decoder. At depth 2 the placed tile has 9,928 flip-flops, 1.7% SLVT and 53.6% utilization, and
-its worst path at placement runs through the receive schedule. The routed tile has 47,439
-cells, 3,757 of them hold buffers and 498 clock buffers, at 56.7% utilization. Its only
-timing misses are the hold checks at seven scan chain heads, which the constraints leave no
-room to meet, and its static drop is 0.46% against the tile's share of 0.6%.
+its worst path at placement runs through the receive schedule. The routed tile has 47,143
+cells, 3,385 of them hold buffers and 503 clock buffers, at 56.7% utilization. It meets
+setup by 69 ps and hold by 7 ps in both modes at every corner, and its static drop is 0.34%
+against the tile's share of 0.6%.
 The placed strip had 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed netlists,
 scan stitched and ``scan_en`` held at 0, were proved equal to the RTL. The routed strip has
 18,976 cells of its own, 3,408 of them hold cells and 329 in the clock trees, 0.9% in SLVT,
