@@ -319,9 +319,9 @@ Power grid
      - east-west over five eighths of the height
    * - strip
      - M9
-     - 9.5
-     - 25 a pair
-     - VSS 10 to 0.5 um west and VDD 0.5 to 10 um east of each bump column, and a pair midway between columns
+     - 2.0
+     - 6.25 a net
+     - VSS and VDD in turns every 3.125 um, a pair centred on each bump column, three straps of each rail under each pad
 
 The bumps are 50 um apart in two rows at y 11.585 and 61.585, centred on the strip's height,
 the first column 25 um from the west edge and the last 25 um from the east edge. The rails
@@ -329,8 +329,7 @@ alternate in a checkerboard, so each rail has 39 bumps and one every 50 um along
 and a bump near each end. The 20 um length of each bump's own M9 strap under its pad is a
 supply pin of the strip, and these are the only feed points. The M9 straps run from y 4.28 to
 70.28, so the pads of the south row reach 2.7 um past their straps' ends. The sign-off
-configuration feeds each pad's strap at fifteen points, three across its width and five along
-its length under the pad.
+configuration feeds the three straps of the pad's rail at five points each along the pad.
 
 The limit of 3% at 1.25 times the virus power is 2.4% at the virus power, of which the tile
 holds 0.6% (4.2 mV) against its M6 pins. At 25 mW a tile draws 36 mA a rail, 45 mA at 1.25
@@ -363,7 +362,9 @@ drawing the 23.4 mW of its own virus run and the strip's own cells 11.7 mW, firs
 M7 straps every 10.8 um a net. The worst points lay on the tiles' pins about 20 um from the
 nearest pad, and the largest currents ran north and south along the M9 strap from each pad.
 Wider M9 straps, a second M9 pair midway between columns, and M7 four times as dense took the
-drop to 1.46%, against the strip's share of 1.8%.
+drop to 1.46%. The deck then allowed M9 no wider than 2 um, so M9 became straps of 2 um in
+turns of VSS and VDD every 3.125 um, nearly as much metal, with a drop of 1.43% on ``VDD`` and
+1.47% on ``VSS``, against the strip's share of 1.8%.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +384,9 @@ drop to 1.46%, against the strip's share of 1.8%.
    * - M9 of 9.5 um, M7 every 2.7 um a net
      - 1.46%
      - 1.45%
+   * - M9 of 2 um in turns every 3.125 um, M7 every 2.7 um a net
+     - 1.43%
+     - 1.47%
 
 Placement
 ---------

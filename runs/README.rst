@@ -310,7 +310,7 @@ against the tile's share of 0.6%.
 The placed strip had 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed netlists,
 scan stitched and ``scan_en`` held at 0, were proved equal to the RTL. The routed strip has
 18,976 cells of its own, 3,408 of them hold cells and 329 in the clock trees, 0.9% in SLVT,
-and its static drop from the bumps is 1.46% against the strip's share of 1.8%.
+and its static drop from the bumps is 1.47% against the strip's share of 1.8%.
 
 Trial global routes of both handed-over levels, outside the flow, used 30.3% of the tile's
 tracks on M2 to M6, with one edge over by one track, and 4.1% of the strip's on M2 to M7,

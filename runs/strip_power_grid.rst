@@ -46,10 +46,25 @@ tracks on M2 to M7 with two overflowing edges, and detailed routing ended withou
      - 585
      - 1.89% (13.2 mV)
      - 1.95% (13.7 mV)
-   * - M9 of 9.5 um, M7 every 2.7 um a net (handed over)
+   * - M9 of 9.5 um, M7 every 2.7 um a net
      - 585
      - 1.46% (10.2 mV)
      - 1.45% (10.2 mV)
+   * - M9 of 2 um in turns every 3.125 um, three straps a pad (handed over)
+     - 585
+     - 1.43% (10.0 mV)
+     - 1.47% (10.3 mV)
 
-The analysis reports no current density check on ASAP7, and none was made. The drop of the
-handed-over grid has not yet been read in a sign-off run with the tile's own run in place.
+A first sign-off DRC run of the wide grid showed two rules that stock blocks do not break, on
+every window of the south band::
+
+   'M9.W.5' polygon: (617,3.08;617,65.08;622.5,65.08;622.5,3.08)
+   'V6.S.1-2-3' edge-pair: (624.929,5.924;624.929,5.956)|(624.895,5.956;624.895,5.924)
+
+M9 may be no wider than 2 um, and the via stacks from the M2 rails up to M7 kept the default
+cut pitch on V6, which stands 34 nm apart against the 45 nm that the deck asks. M9 is now 2 um
+straps in turns of VSS and VDD every 3.125 um, 64% of the layer against 76% before, with a pair
+centred on each bump column so that three straps of each rail lie under every pad, and the
+stacks take a cut pitch of 0.34 by 0.08 um. A window clipped by hand from the new GDS and run
+through the platform's deck showed neither rule. The analysis reports no current density check
+on ASAP7, and none was made.
