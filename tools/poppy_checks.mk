@@ -29,7 +29,7 @@ xcheck-netlist: $(OWN_INPUTS)/stage
 # power of tile 0 and of the strip's own cells in each 1,000-cycle window of the workload and
 # the virus, from the bench on both levels' netlists
 window-power: $(OWN_INPUTS)/stage
-	python3 scripts/window_power.py --out $(OWN)/power --jobs $(OWN_THREADS) --timer "$(OWN_POWER_TIMER)" \
+	@python3 scripts/window_power.py --out $(OWN)/power --jobs $(OWN_THREADS) --timer "$(OWN_POWER_TIMER)" \
 	  --simulate "poppy sim {sources} $(SIM_BENCH) tb/own/lrf_power_tb.sv --top lrf_power_tb $(POPPY_OWN_OPTIONS) \
 	  --cache $(OWN)/power/cache {plusargs}" \
 	  --tile-netlist $(OWN_INPUTS)/lrf_tile.v --strip-netlist $(OWN_INPUTS)/lrf_strip.v \
