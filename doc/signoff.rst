@@ -113,9 +113,10 @@ under its instance path (``read_spef -path``) and then the strip's. The
 strip's constraints of the mode follow. With a built clock tree every clock
 is propagated. Setup is judged at SS and hold at SS and FF, in ``func`` and
 ``shift``. The constraints' 5% derates apply, as in sign-off. The report
-lists the worst endpoints and paths, and the unconstrained endpoints. The
-strip's limit views of the tile leave out exactly these paths, which cross
-the tile's pins with the tile's real clock arrival on one side.
+lists the worst endpoints and paths, and the unconstrained endpoints. These
+are the paths that the strip's sign-off, which times each tile by its
+Liberty view, cannot see whole: those that cross a tile's pins, with the
+tile's own clock tree on one side and the strip's on the other.
 
 Clock skew
 ----------
@@ -157,8 +158,9 @@ The check passes when the virus window of highest power draws at least as
 much as the workload's highest window, for the tile and for the strip's own
 cells. The virus window of highest power is kept as
 ``build/own/power/virus_peak.vcd`` for the drop map. Power comes from
-OpenROAD itself, because the router's own timer gave about 30% more
-sequential internal power for the same activity.
+OpenROAD itself. On the same placed tile and the same window the router's own
+timer gave a third more power, all of it in the flip-flops and the clock
+network.
 
 Drop map
 --------
@@ -171,3 +173,63 @@ them, and judges the worst drop against the tile's share of the limit. The
 specification allows 3% at 1.25 times the virus power, which is 2.4% at the
 virus power because static drop is linear in current. The tile holds 0.6% of
 that (4.2 mV), the strip the rest. The figures are also given at 1.25 times.
+
+Results on the routed levels
+----------------------------
+
+The table gives the last run of every check on one copy of the routed tile
+(47,474 cells, clock tree, hold repair) and the routed strip. The tile's
+scan shift and flat timing were also run on the placed levels, with
+estimated parasitics and ideal clocks, where the skew check fails for want of
+a tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10
+
+   * - check
+     - figure
+     - verdict
+   * - ``scan-shift``
+     - tile: eight chains of 1,238 to 1,240 flip-flops, every bit out after
+       exactly its chain's length. Strip: chains 0 to 7 of 9,904 to 9,920
+       flip-flops through the eight tiles, chains 8 and 9 of 1,177 (see below)
+     - pass
+   * - ``xcheck``
+     - no unknown control output in 600 cycles after reset, on the RTL and
+       on both routed netlists
+     - pass
+   * - ``flat-timing``
+     - ``func`` SS: setup -20.0 ps at ``scan_out[9]``, hold -64.9 ps from
+       ``scan_in`` to tile 0's first scan flip-flops. ``func`` FF: hold
+       -54.6 ps on the same paths. ``shift`` SS and FF: hold (removal)
+       -228.5 ps and -179.8 ps from ``ring_rst_n`` to the ring reset
+       synchronizers of tiles 3 and 4
+     - fail
+   * - ``clock-skew``
+     - tile: ``clk`` 19.3 ps at SS and 17.3 ps at FF, ``ring_clk`` 2.0 ps.
+       Strip with its tiles: ``clk`` 45.7 ps at SS and 37.2 ps at FF,
+       ``ring_clk`` 17.4 ps and 15.2 ps
+     - pass
+   * - ``cell-mix``
+     - tile utilization 57.1% (53.9% placed), SLVT 0.8% of the tile's cells
+       and of the strip's 400,280
+     - fail
+   * - ``window-power``
+     - tile 0: virus 35.03 mW against the workload's highest window 30.16 mW
+       (1.16 times). The strip's own cells: 22.00 mW against 13.83 mW. Both
+       runs pass on the routed netlists
+     - pass
+   * - ``ir-map``
+     - at the virus window of 35.0 mW, ``VDD`` drops 4.51 mV (0.645%) at the
+       flit output buffers in the middle of the south edge and ``VSS``
+       3.94 mV (0.564%), against 4.2 mV (0.6%)
+     - fail
+
+The flat hold misses lie on paths that neither level's sign-off sees whole.
+The strip's scan inputs count from the strip's mean clock arrival and its
+resets in ``shift`` from the clock's source, while the registers behind them
+sit at the end of the strip's trunk and the tile's tree, about 580 ps of
+insertion delay at SS. Over that delay the 5% derates alone open about 60 ps,
+and the reset synchronizers see the whole delay as a removal margin to cover. The tile's utilization rose from the placed
+53.9% with the clock tree and about 3,800 hold cells.

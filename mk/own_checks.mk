@@ -50,13 +50,13 @@ endef
 scan-shift: scan-shift-tile scan-shift-strip
 
 scan-shift-tile: $(OWN_INPUTS)/stage
-	python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_tile.v --top lrf_tile --simulator icarus \
+	@python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_tile.v --top lrf_tile --simulator icarus \
 	  --out $(OWN)/scan_tile > $(OWN)/scan_tile.txt; status=$$?; cat $(OWN)/scan_tile.txt; exit $$status
 
 # The strip's chains 0 to 7 pass all eight tiles, about 10,000 flip-flops, which takes the
 # simulator about an hour and a half.
 scan-shift-strip: $(OWN_INPUTS)/stage
-	python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_strip.v --top lrf_strip --block $(OWN_INPUTS)/lrf_tile.v \
+	@python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_strip.v --top lrf_strip --block $(OWN_INPUTS)/lrf_tile.v \
 	  --simulator icarus --timeout 14400 --out $(OWN)/scan_strip > $(OWN)/scan_strip.txt; status=$$?; \
 	  grep -v "^lrf_tile" $(OWN)/scan_strip.txt; exit $$status
 
@@ -98,7 +98,7 @@ clock-skew: $(OWN_INPUTS)/stage
 
 # utilization of the tile's core and the SLVT share of cells
 cell-mix: $(OWN_INPUTS)/stage
-	python3 scripts/cell_mix.py --tile-def $(OWN_INPUTS)/lrf_tile.def --strip-def $(OWN_INPUTS)/lrf_strip.def \
+	@python3 scripts/cell_mix.py --tile-def $(OWN_INPUTS)/lrf_tile.def --strip-def $(OWN_INPUTS)/lrf_strip.def \
 	  --lef $(OWN_INPUTS)/lrf_tile.lef
 
 $(OWN)/power/virus_peak.vcd:
@@ -106,10 +106,11 @@ $(OWN)/power/virus_peak.vcd:
 
 # static drop of the tile under the virus window of highest power, fed at its M6 pins
 ir-map: $(OWN)/power/virus_peak.vcd
-	OWN_LIBS="$(call corner_libs,TT)" OWN_LEFS="$(CELL_LEFS)" OWN_DEF=$(OWN_INPUTS)/lrf_tile.def \
+	@OWN_LIBS="$(call corner_libs,TT)" OWN_LEFS="$(CELL_LEFS)" OWN_DEF=$(OWN_INPUTS)/lrf_tile.def \
 	OWN_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_SDC=constraints/lrf_tile.func.sdc OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
 	OWN_DUMP=$< OWN_SCOPE=lrf_power_tb/tb/dut/u_tile_0 OWN_VOLTAGES=$(OWN)/ir_tile_VDD.csv OWN_GROUND=$(OWN)/ir_tile_VSS.csv \
 	$(OWN_POWER_TIMER) -threads $(OWN_THREADS) -exit scripts/ir_drop.tcl > $(OWN)/ir_tile.log 2>&1 \
 	  || { tail -5 $(OWN)/ir_tile.log; exit 1; }
-	python3 scripts/ir_map.py --voltages $(OWN)/ir_tile_VDD.csv --ground $(OWN)/ir_tile_VSS.csv \
+	@grep -h "^power" $(OWN)/ir_tile.log
+	@python3 scripts/ir_map.py --voltages $(OWN)/ir_tile_VDD.csv --ground $(OWN)/ir_tile_VSS.csv \
 	  --def $(OWN_INPUTS)/lrf_tile.def --supply 0.7 --limit-pct 0.6 --scale 1.25 --out $(OWN)/ir_tile
