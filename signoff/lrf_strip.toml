@@ -1286,3 +1286,7 @@ sources.VSS = [
   ["M9", 1917.188, 63.206],
   ["M9", 1917.188, 67.080],
 ]
+
+[[mutants.keep]]
+module = "lrf_sched"
+reason = "tool: the mutant harness rewrites this module through Yosys, and the variable part-select writes of its schedule table then read as zeros in Verilator, so every run fails before any mutant; synthesis reads the module as written (equivalence and gate-level runs pass), so it is simulated as written"

@@ -113,3 +113,7 @@ reason = "scan flip-flops replace plain ones after the floorplan, and the chains
 
 [power]
 workload = "test=virus"
+
+[[mutants.keep]]
+module = "lrf_sched"
+reason = "tool: the mutant harness rewrites this module through Yosys, and the variable part-select writes of its schedule table then read as zeros in Verilator, so every run fails before any mutant; synthesis reads the module as written (equivalence and gate-level runs pass), so it is simulated as written"
