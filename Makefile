@@ -1,11 +1,13 @@
 LEVEL ?= lrf_tile
 
-.PHONY: all tile-place strip-place model test bench ci ci-bench ci-early
+.PHONY: all tile-place strip-place model test bench ci ci-bench ci-early signoff
 
 all: tile-place strip-place
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/poppy_checks.mk
+include mk/own_checks.mk
 
 tile-place:
 	$(MAKE) synth place LEVEL=lrf_tile
@@ -39,3 +41,11 @@ ci-early:
 	$(MAKE) abstract LEVEL=lrf_tile
 	$(MAKE) synth LEVEL=lrf_strip
 	signoff run signoff/lrf_strip.toml --early $(BUILD)/lrf_strip/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_strip_early
+
+# every level from a clean checkout to GDS, the sign-off command, then the project's own checks
+signoff:
+	$(MAKE) synth gds views tile-clocks LEVEL=lrf_tile
+	signoff run signoff/lrf_tile.toml -j $(THREADS)
+	$(MAKE) synth gds check-clocks LEVEL=lrf_strip
+	signoff run signoff/lrf_strip.toml -j $(THREADS)
+	$(MAKE) own-checks
