@@ -957,6 +957,7 @@ module lrf_strip_tb;
     inject(1, 4, 0, 18'h0E000, RANDOM);
     inject(1, 4, 4, 18'h0E000, STUCK_ONE);
     inject(1, 4, 7, 18'h0E000, STUCK_ZERO);
+    inject(1, 4, 6, 18'h00380, STUCK_ONE);
     for (int g = 0; g < 5; g++)
       inject(0, 5, g, 18'h01C00, g % 3);
     for (int g = 0; g < GROUPS; g++)
@@ -1439,8 +1440,12 @@ module lrf_strip_tb;
     for (int t = 0; t < TILES; t++)
       write_register(t, REG_CTRL, CTRL_RX_BOND_TEST);
     repeat (60) @(posedge clk);
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
       expect_register(t, REG_BT_FLAGS + 2 * ((t + 1) % 9), t == 7 ? 'h3FF : 'hFFFF);
+      read_register(t, REG_BT_COUNT + (t + 1) % 9, value);
+      if (value == 0)
+        fail($sformatf("tile %0d counted no bond test errors on all-high bonds", t));
+    end
     expect_register(4, REG_BT_FLAGS, 'hFFFF);
     expect_register(4, REG_BT_FLAGS + 1, 'h0003);
     expect_register(4, REG_BT_FLAGS + 16, 'h3FF);
@@ -1526,6 +1531,7 @@ module lrf_strip_tb;
     write_register(3, REG_RX_MAP + 2, 'h0101);
     test_mode = 1'b1;
     pulse_reset(RESET_BOTH, RESET_MIN_NS);
+    repeat (20) @(posedge clk);
     test_mode = 1'b0;
     expect_register(3, REG_RX_MAP + 2, 0);
     expect_register(HOP_STRIP, REG_SEQ_DWELL, 256);
