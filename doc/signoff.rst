@@ -83,7 +83,7 @@ the clock reaches registers through different numbers of buffers and clock
 gates, and the data would otherwise race the clock.
 
 The strip's chains 0 to 7 pass all eight tiles, about 9,900 flip-flops each,
-and take Icarus about an hour and a half. ``scan-shift-tile`` and
+and the routed strip took Icarus about two and a half hours on one thread. ``scan-shift-tile`` and
 ``scan-shift-strip`` run the levels apart.
 
 Unknown control outputs
@@ -193,7 +193,8 @@ a tree.
    * - ``scan-shift``
      - tile: eight chains of 1,238 to 1,240 flip-flops, every bit out after
        exactly its chain's length. Strip: chains 0 to 7 of 9,904 to 9,920
-       flip-flops through the eight tiles, chains 8 and 9 of 1,177 (see below)
+       flip-flops through the eight tiles and chains 8 and 9 of 1,177, every
+       bit out after exactly its length
      - pass
    * - ``xcheck``
      - no unknown control output in 600 cycles after reset, on the RTL and

@@ -53,8 +53,8 @@ scan-shift-tile: $(OWN_INPUTS)/stage
 	@python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_tile.v --top lrf_tile --simulator icarus \
 	  --out $(OWN)/scan_tile > $(OWN)/scan_tile.txt; status=$$?; cat $(OWN)/scan_tile.txt; exit $$status
 
-# The strip's chains 0 to 7 pass all eight tiles, about 10,000 flip-flops, which takes the
-# simulator about an hour and a half.
+# The strip's chains 0 to 7 pass all eight tiles, about 10,000 flip-flops, which took the
+# simulator two and a half hours on the routed strip.
 scan-shift-strip: $(OWN_INPUTS)/stage
 	@python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_strip.v --top lrf_strip --block $(OWN_INPUTS)/lrf_tile.v \
 	  --simulator icarus --timeout 14400 --out $(OWN)/scan_strip > $(OWN)/scan_strip.txt; status=$$?; \
