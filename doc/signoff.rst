@@ -99,7 +99,7 @@ of ``flit_tx_credit``, ``flit_tx_ready``, ``flit_rx_valid``,
 ``===`` against unknown. The specification lets a reset reach its ports by
 the fourth edge, so earlier edges are not judged.
 
-The simulator runs it in four states (``tools/poppy_checks.mk``) on the RTL
+The simulator runs it in four states, from its make include under ``tools/``, on the RTL
 (``xcheck-rtl``) and on both levels' netlists with the kit's cell models
 (``xcheck-netlist``). ``xcheck-case`` runs it against a strip whose ring
 output register takes no reset, which must fail.

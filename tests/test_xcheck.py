@@ -2,7 +2,7 @@ import pathlib
 import subprocess
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
-INCLUDES = ["mk/own_checks.mk", "tools/poppy_checks.mk"]
+INCLUDES = ["mk/own_checks.mk"] + sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tools").glob("*_checks.mk"))
 
 
 def make(target):
