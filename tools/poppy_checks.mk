@@ -1,3 +1,9 @@
+# the own checks' folders, whichever include comes first
+OWN ?= $(BUILD)/own
+OWN_INPUTS ?= $(OWN)/inputs
+OWN_THREADS ?= 2
+KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+
 POPPY_OWN_OPTIONS := --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps -nospecify
 POPPY_KIT_MODELS := -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
