@@ -1,10 +1,10 @@
-OWN := $(BUILD)/own
+OWN ?= $(BUILD)/own
 OWN_THREADS ?= 2
 OWN_STAGE ?= final
-OWN_INPUTS := $(OWN)/inputs
+OWN_INPUTS ?= $(OWN)/inputs
 OWN_TIMER ?= $(LAYOUT)
 OWN_POWER_TIMER ?= openroad
-KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 OWN_TREE = $(if $(filter placed,$(OWN_STAGE)),0,1)
 OWN_ROUTED = $(if $(filter placed,$(OWN_STAGE)),0,1)
 
