@@ -231,9 +231,9 @@ to 30 ps against the registers and only an early tile can be mended with a buffe
    extracted before the next is judged.
 
 A buffer goes ahead of a pin only while it makes the tile's worst offset over both corners
-smaller. The clock nets are routed on M6 and M7 only; on M4 to M7 each tile's branch took other
-layers in the routes than in the estimates. Once the tree stands, its cells are fixed in place,
-so that the hold cells added later do not push them.
+smaller. The clock nets are routed on M6 and M7 only, because on M4 to M7 each tile's branch
+took other layers in the routes than in the estimates. Once the tree stands, its cells are
+fixed in place, so that the hold cells added later do not push them.
 
 .. list-table::
    :header-rows: 1
@@ -246,35 +246,35 @@ so that the hold cells added later do not push them.
      - ``ring_clk`` FF
    * - skew across the strip, tile registers included
      - 100 ps (the specification's)
-     - 48.5 ps
-     - 44.2 ps
-     - 33.8 ps
-     - 20.5 ps
+     - 54.4 ps
+     - 45.6 ps
+     - 33.9 ps
+     - 20.2 ps
    * - each tile's mean against the strip's
      - 20 ps
-     - 9.2 ps
-     - 9.1 ps
-     - 14.5 ps
-     - 13.8 ps
+     - 12.1 ps
+     - 16.4 ps
+     - 15.5 ps
+     - 12.8 ps
    * - port registers against the mean
      - 44 ps for ``clk``, 250 ps for ``ring_clk`` (5% of the period)
-     - 22.6 ps
-     - 25.3 ps
+     - 19.7 ps
+     - 21.3 ps
      - 0.9 ps
-     - 0.9 ps
+     - 1.1 ps
    * - mean insertion delay
      -
-     - 510.1 ps
-     - 331.8 ps
-     - 459.1 ps
-     - 310.5 ps
+     - 496.0 ps
+     - 319.9 ps
+     - 437.8 ps
+     - 291.6 ps
 
 These are the routed strip's figures on its extracted parasitics, with the tile's routed views.
 The final report writes them to ``build/lrf_strip/clock_final.rpt``, with each tile's pin
 arrival, latency and offset, and its last line counts the targets missed. The global route
 and detailed route stages write the same report as ``clock_grt.rpt`` and ``clock_route.rpt``.
-``make check-clocks LEVEL=lrf_strip`` fails unless the final report counts no target missed;
-on the global-route report, where the tiles are still held 20 ps early, it fails.
+``make check-clocks LEVEL=lrf_strip`` fails unless the final report counts no target missed,
+as it does on the global-route report, where the tiles are still held 20 ps early.
 
 Power grid
 ----------
@@ -480,8 +480,8 @@ this padding in the strip's hooks, and they took the padding after the tree from
 to 4,028. Repair after the tree keeps 10 ps of hold margin. On the global routes the strip's
 own hook repairs again in place of the flow's step, with a margin just under zero, which keeps
 the repair from padding paths that meet hold narrowly against coupling, which sign-off does
-not count. The routed strip has 18,976 cells of its own, 3,408 of them hold cells and 329 in
-the clock trees, in 2,191.8 um\ :sup:`2`.
+not count. The routed strip has 18,392 cells of its own, 2,951 of them hold cells and 329 in
+the clock trees, in 2,155.4 um\ :sup:`2`.
 
 .. list-table::
    :header-rows: 1

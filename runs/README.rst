@@ -288,7 +288,7 @@ synthesis rows count the netlist.
      -
      -
      - ``strip_power_grid.rst``
-   * - grid widened, tiles balanced after routing (handed over)
+   * - grid widened, tiles balanced after routing
      - strip
      - routed, GDS, sign-off timing and drop
      - +83.3
@@ -299,6 +299,17 @@ synthesis rows count the netlist.
      - 2,191.8
      - 18,976
      - ``strip_repair.rst``, ``strip_clock_tree.rst``, ``strip_power_grid.rst``
+   * - M9 within the deck's width, whole sign-off (handed over)
+     - strip
+     - routed, GDS, whole sign-off
+     - +62.2
+     - 0
+     - +4.4
+     - 2
+     - 0
+     - 2,155.4
+     - 18,392
+     - ``strip_signoff.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
@@ -309,7 +320,7 @@ setup by 69 ps and hold by 7 ps in both modes at every corner, and its static dr
 against the tile's share of 0.6%.
 The placed strip had 2,358 flip-flops in chains 8 and 9 and 0.3% SLVT. Both placed netlists,
 scan stitched and ``scan_en`` held at 0, were proved equal to the RTL. The routed strip has
-18,976 cells of its own, 3,408 of them hold cells and 329 in the clock trees, 0.9% in SLVT,
+18,392 cells of its own, 2,951 of them hold cells and 329 in the clock trees, 0.7% in SLVT,
 and its static drop from the bumps is 1.47% against the strip's share of 1.8%.
 
 Trial global routes of both handed-over levels, outside the flow, used 30.3% of the tile's

@@ -91,11 +91,16 @@ routing had moved single tiles by up to 33 ps against the global routes.
      - 101.6, 81.5
      - 13.7, 21.8
      - 19.1, 15.8
-   * - view latency 25% longer for the tree, balance after routing (handed over)
+   * - view latency 25% longer for the tree, balance after routing
      - extracted
      - 48.5, 44.2
      - 9.2, 9.1
      - 14.5, 13.8
+   * - ``ring_clk`` taps left 25 ps early, M9 within the deck's width (handed over)
+     - extracted
+     - 54.4, 45.6
+     - 12.1, 16.4
+     - 15.5, 12.8
 
 The report counts the targets missed on its last line, which read ``clock targets missed: 2``
 on the first routed run and ``clock targets missed: 0`` on the last. The sign-off's own clock

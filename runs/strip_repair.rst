@@ -18,7 +18,7 @@ which the sign-off does not count::
 
    [INFO RSZ-9495] 1599 endpoints meet hold too narrowly for coupling and variation.
 
-A margin of -0.1 ps ends that padding; the step then added 523 cells.
+A margin of -0.1 ps ends that padding, and the step then added 523 cells.
 
 Shift mode. The first sign-off timing run had the flow repair the functional mode alone:
 
