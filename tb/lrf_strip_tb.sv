@@ -109,7 +109,7 @@ module lrf_strip_tb;
     .scan_in(10'b0),
     .scan_out,
     .scan_en(1'b0),
-    .test_mode
+    .test_mode(test_mode)
   );
 
   // bond faults and skew between each tile and its far die
