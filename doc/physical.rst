@@ -215,9 +215,10 @@ LVT, one every 100 um along the south band, from the port at the middle of the s
 tap under each tile's ``ring_clk`` pin. Every branch of one level has the same length and the
 same buffers. The ring root, the sequencer and the ring reset synchronizer hang on the tap of
 tile 0. The tree builder grows only the trees below the taps, and buffers at the head of the
-taps of tiles 1 to 7 bring each within 15 ps of tap 0, whose tree is the deepest. A trunk with
-taps for ``clk`` as well was tried first, but the tree builder balances each tap alone, and the
-taps' trees came out up to 94 ps apart.
+taps of tiles 1 to 7 bring each to within 25 ps before tap 0, whose tree is the deepest, which
+leaves those tiles early for the later balance. A trunk with taps for ``clk`` as well was
+tried first, but the tree builder balances each tap alone, and the taps' trees came out up to
+94 ps apart.
 
 The tiles' pins are then set in three steps, because each step of the layout moves them by up
 to 30 ps against the registers and only an early tile can be mended with a buffer:

@@ -1,4 +1,21 @@
 name,figure,value
+lrf_strip,bench_cycles,5423
+lrf_strip,bench_flits_per_cycle,2
+lrf_strip,bench_rx_latency_cycles,8
+lrf_strip,bench_tx_latency_cycles,7
+lrf_strip,cell_area_um2,2155.36
+lrf_strip,core_area_um2,138316
+lrf_strip,die_area_um2,142682
+lrf_strip,excepted_endpoints,90
+lrf_strip,exceptions,10
+lrf_strip,hold_slack_ns,0.004402
+lrf_strip,max_delays_ns,2.8888
+lrf_strip,period_ns,0.8888
+lrf_strip,power_mw,196.831
+lrf_strip,setup_slack_ns,0.062183
+lrf_strip,synth_cells,7287
+lrf_strip,timed_endpoints,18930
+lrf_strip,wire_length_um,163977
 lrf_tile,bench_cycles,5423
 lrf_tile,bench_flits_per_cycle,2
 lrf_tile,bench_rx_latency_cycles,8

@@ -25,7 +25,7 @@ that tap, but not the taps against each other, and the latest registers of two t
 apart. The tree builder's own tree for ``clk`` met every target. For ``ring_clk`` it put tile
 0's pin 92 ps before the mean of the ring root and sequencer registers at the west end, so
 ``ring_clk`` kept its trunk, and buffers at the head of the taps of tiles 1 to 7 bring each
-within 15 ps of tap 0, on which those registers hang.
+within 15 ps of tap 0, on which those registers hang (25 ps, and early, since the last run).
 
 Routed, the tile offsets moved by up to 29 ps from the estimates that the tree was built on. A
 second balance on the global routes, with buffers ahead of early tiles' pins, then overshot:
