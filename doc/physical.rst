@@ -514,9 +514,9 @@ picture-final LEVEL=lrf_strip`` draws the routed strip, its west end and its mid
 
 .. image:: images/lrf_strip_routed_west.png
 
-The west end above shows tile 0 under the M9 pairs, with the pads' strap segments (the supply
-pins) at the north and south rows in turn, the dense M7 straps over the tile and the ring root
-and sequencer at the far west. Below, the middle of the south band without the supply layers:
+The west end above shows tile 0 under the M9 straps, with the three strap segments under each
+pad (the supply pins) at the north and south rows in turn, the dense M7 straps over the tile
+and the ring root and sequencer at the far west. Below, the middle of the south band without the supply layers:
 the clock and reset entry under the channel between tiles 3 and 4, the spine registers and
 hold cells of both tiles, and the scan and ring wires that cross the channel.
 
