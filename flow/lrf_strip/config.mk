@@ -60,11 +60,13 @@ export LRF_SHIFT_SDC = $(LRF_ROOT)/constraints/lrf_strip.shift.sdc
 export HOLD_SLACK_MARGIN = 10
 export REPAIR_BUFFER_PERCENT = 100
 
-# routing, with the repair at global routing in the strip's own hook, then the final report with M8 and M9 given resistance for the grid analysis
+# routing, with the strip's own repair on the global routes, then the final report
+# On M4 to M7 each tile's clock branch took other layers in the routes than in the estimates,
+# and the tiles moved by up to 31 ps; the clock nets keep to M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_strip.tcl
 export POST_DETAIL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/route_strip.tcl
 export PRE_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_strip.tcl
 export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_report_strip.tcl
 export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds
-export MIN_CLK_ROUTING_LAYER = M6
