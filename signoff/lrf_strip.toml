@@ -87,6 +87,13 @@ modes = ["func"]
 reason = "scan chain 7 changes from clk to ring_clk between tiles through the lockup latch at each tile's scan output, and carries data only in shift, where both clocks come from one source"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_tile_0.scan_in*"]
+modes = ["func"]
+reason = "the scan inputs carry data only in shift. In the functional mode scan_en deselects them at every scan flip-flop, which the equivalence proof with scan_en held low shows, so their setup is not timed there and they count as asynchronous"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -111,6 +118,9 @@ reason = "the strip's own chains 8 and 9 are stitched by location after global p
 
 [power]
 workload = "test=virus"
+# the 1,600 cycles of full traffic, without power-on, training and drain
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 # bump feed points on the M9 straps under each 20 um pad, made by scripts/bump_points.py from the strip's placed DEF
 sources.VDD = [
   ["M9", 32.813, 4.280],
@@ -1289,4 +1299,4 @@ sources.VSS = [
 
 [[mutants.keep]]
 module = "lrf_sched"
-reason = "tool: the mutant harness rewrites this module through Yosys, and the variable part-select writes of its schedule table then read as zeros in Verilator, so every run fails before any mutant; synthesis reads the module as written (equivalence and gate-level runs pass), so it is simulated as written"
+reason = "tool: the mutant harness rewrites this module through Yosys, and the variable part-select writes of its schedule table then read as zeros in Verilator, so every run fails before any mutant; synthesis reads the module as written (equivalence and gate-level runs pass), so it is simulated as written. Tried again without this entry on sign-off 1.6d: with no mutant on, the workload run still fails on the RTL as Yosys reads it, at the first received flit of tile 3"
