@@ -113,7 +113,10 @@ reason = "scan flip-flops replace plain ones after the floorplan, and the chains
 
 [power]
 workload = "test=virus"
+# the 1,600 cycles of full traffic, without power-on, training and drain
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [[mutants.keep]]
 module = "lrf_sched"
-reason = "tool: the mutant harness rewrites this module through Yosys, and the variable part-select writes of its schedule table then read as zeros in Verilator, so every run fails before any mutant; synthesis reads the module as written (equivalence and gate-level runs pass), so it is simulated as written"
+reason = "tool: the mutant harness rewrites this module through Yosys, and the variable part-select writes of its schedule table then read as zeros in Verilator, so every run fails before any mutant; synthesis reads the module as written (equivalence and gate-level runs pass), so it is simulated as written. Tried again without this entry on sign-off 1.6d: with no mutant on, the workload run still fails on the RTL as Yosys reads it, at the first received flit of tile 3"
