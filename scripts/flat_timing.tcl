@@ -4,6 +4,15 @@ set report_file $::env(OWN_REPORT)
 
 source [file join [file dirname [info script]] read_levels.tcl]
 
+# The tile's functional constraints take setup off its scan inputs, which scan_en deselects
+# there. Linked flat, the tile's constraints are not read, so the exception is carried to the
+# scan inputs of each tile instance.
+if { $mode == "func" } {
+  foreach tile $tiles {
+    set_false_path -setup -through [get_pins "[get_full_name $tile]/scan_in*"]
+  }
+}
+
 set setup [sta::worst_slack -max]
 set setup_total [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
