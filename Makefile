@@ -1,6 +1,6 @@
 LEVEL ?= lrf_tile
 
-.PHONY: all tile-place strip-place model test bench ci ci-bench ci-early signoff
+.PHONY: all tile-place strip-place model test bench ci ci-layout ci-early signoff
 
 all: tile-place strip-place
 
@@ -28,13 +28,22 @@ test:
 # the testbench in both simulators
 bench: sim-verilator sim-poppy
 
-# every landing: own tests, the bench, coverage and mutants at both levels, the tile through
-# placement with its proof, and the early sign-off of both levels
-ci: test ci-bench ci-flow ci-early
+# every landing: own tests, then side by side the bench with coverage and mutants at each level,
+# and the tile through placement with its proof followed by the early sign-off of both levels
+CI_THREADS ?= 5
 
-ci-bench:
-	signoff run signoff/lrf_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_tile
-	signoff run signoff/lrf_strip.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_strip
+ci: test
+	$(MAKE) -j 3 ci-bench-lrf_tile ci-bench-lrf_strip ci-layout
+
+ci-layout:
+	$(MAKE) -j 1 ci-flow THREADS=$(CI_THREADS)
+	$(MAKE) -j 1 ci-early THREADS=$(CI_THREADS)
+
+# each level's log is printed whole once its run ends, so that runs side by side don't interleave
+ci-bench-%:
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci_$* \
+	  > $(BUILD)/signoff/ci_$*.log 2>&1; status=$$?; cat $(BUILD)/signoff/ci_$*.log; exit $$status
 
 ci-early:
 	signoff run signoff/lrf_tile.toml --early $(BUILD)/lrf_tile/placed.def -j $(THREADS) --out $(BUILD)/signoff/ci_tile_early
