@@ -4,6 +4,3 @@ source $::env(LRF_ROOT)/flow/scripts/modes_tile.tcl
 # reroute left one edge a track over at 25% in the middle of the tile, and the detailed router
 # routes this tile clean in seconds, so a fifth is kept instead.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
-
-# the repair on the global routes pads hold with the delay cells too, as after the tree
-unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
