@@ -1331,6 +1331,34 @@ module lrf_strip_tb;
     expect_status(t, TX_DOWN, RX_DISABLED);
   endtask
 
+  // The fabric clock stops in a read of tile 3 until the root has timed out, and restarts the
+  // given number of ring cycles into a read of tile 4, so tile 3's late response can leave right
+  // behind that read. The read's data word is ignored, but it is a write header for tile 6: were
+  // tile 4 to pass it on, the late response would become the data of a write there.
+  localparam int LOOSE_HEADER = 'h0440;
+
+  task automatic late_response_behind_request(int release_cycles);
+    int kind;
+    int value;
+    int status;
+    clock_held = 1'b1;
+    access(1'b0, 3, REG_CHECKSUM, 0, kind, value);
+    if (kind != RESPONSE_ERROR)
+      fail($sformatf("access with the fabric clock stopped got %s", kind_name(kind)));
+    status = TX_DOWN | RX_DISABLED << 2 | schedule_weight(tile_tx_map[4]) << 5
+           | schedule_weight(tile_rx_map[4]) << 10;
+    fork
+      access(1'b0, 4, REG_STATUS, LOOSE_HEADER, kind, value);
+      begin
+        repeat (release_cycles) @(posedge ring_clk);
+        clock_held = 1'b0;
+      end
+    join
+    if (kind != RESPONSE_ERROR && !(kind == RESPONSE_OK && value == status))
+      fail($sformatf("read of tile 4 with tile 3's late response %0d ring cycles behind got %s, data %04x",
+                     release_cycles, kind_name(kind), value));
+  endtask
+
   task automatic run_ring();
     int kind;
     int value;
@@ -1488,6 +1516,12 @@ module lrf_strip_tb;
     access(1'b0, 5, REG_CTRL, 0, kind, value);
     if (kind != RESPONSE_ERROR && !(kind == RESPONSE_OK && value == 0))
       fail($sformatf("access after the late response got %s, data %04x", kind_name(kind), value));
+    expect_register(3, REG_CHECKSUM, int'({map_checksum(tile_rx_map[3]), map_checksum(tile_tx_map[3])}));
+
+    // a late response right behind a request, over the cycles in which it can leave
+    for (int release_cycles = 6; release_cycles < 14; release_cycles++)
+      late_response_behind_request(release_cycles);
+    expect_register(6, REG_RX_MAP, int'(map_word(tile_rx_map[6], 0, 1'b0)));
     expect_register(3, REG_CHECKSUM, int'({map_checksum(tile_rx_map[3]), map_checksum(tile_tx_map[3])}));
 
     // The fabric clock stops in the first training cycle of tile 5, so its disable arrives late and
