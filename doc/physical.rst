@@ -296,8 +296,8 @@ Power grid
    * - tile
      - M5
      - 0.12
-     - 5.4 a net
-     - vertical straps
+     - 5.4 a net, 2.7 between x 57 and 165
+     - vertical straps, twice as dense over the flit ports
    * - tile
      - M6
      - 0.288
@@ -340,16 +340,20 @@ collects 18 uA/um between M6 pins of its net, 0.06 mV at a pitch of 2.7 um, 0.26
 0.58 mV at 8.1. The tile's own drop is therefore about 0.7 mV (0.1%) in the middle band and
 under that in the north band, where the bond registers and serializers may draw three times
 the mean. M6 straps there take 25% of the M6 tracks, in the middle band 8%, where the flit
-buses run. The M5 straps keep one pitch, because a vertical strap crosses every band and the
-grid generator draws it over the whole core. The north band's density comes from its M6
-pairs, which cut each M5 segment there to 2.7 um.
+buses run. A vertical M5 strap crosses every band, because the grid generator draws it over
+the whole core, so the north band's density comes from its M6 pairs, which cut each M5 segment
+there to 2.7 um. Between x 57 and 165 um a second set of M5 pairs stands halfway between the
+first, so that the south rows under the flit ports, whose input buffers, hold cells and clock
+leaf buffers draw most under the virus, reach a strap within 1.35 um along their rails.
 
 A static analysis of the placed tile of depth 3 at the typical corner, fed at its M6 pins, with an
 activity of 0.25 on every net (36.8 mW), gave a mean drop of 0.75 mV on ``VDD``, as the
 estimate above. Its worst point, 21.4 mV, lies at the receive clock gates, which before the
 clock tree drive their group's several hundred clock pins alone, so the figure is repeated once
-the tree is built. On the routed tile with its tree, sign-off reads a worst drop of 2.4 mV
-(0.34%) at 23.2 mW of the virus workload, fed at the tile's M6 pins, within its 4.2 mV.
+the tree is built. On the routed tile with its tree and one M5 pitch, sign-off read a worst
+drop of 2.4 mV (0.34%) at 23.2 mW averaged over the whole virus run, bring-up included, and
+4.23 mV (0.605%) at 34.0 mW over its 1,600 cycles of full traffic, in the south rows between
+x 60 and 170 um. With the denser M5 pairs there, it reads 0.401% on ``VDD`` (2.81 mV at 34.3 mW, worst at x 47.5, y 21.3 um, west of the denser pairs) and 0.398% on ``VSS`` at the bond registers of receive group 6.
 
 In the strip each rail has eleven M8 straps of 2.0 um, 22 um of width. At about 0.4 ohm a
 square this is 0.018 ohm/um east-west. The eight tiles draw 360 mA a rail at 1.25 times the

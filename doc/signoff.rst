@@ -110,7 +110,11 @@ Flat timing
 ``flat_timing.tcl`` reads the tile's and the strip's netlists, links the strip
 with every tile as gates, and reads the tile's parasitics once for each tile
 under its instance path (``read_spef -path``) and then the strip's. The
-strip's constraints of the mode follow. With a built clock tree every clock
+strip's constraints of the mode follow. In ``func`` the tile's own exception
+at its scan inputs, which takes setup off them, is applied at each tile
+instance's scan inputs, because linked flat the tile's constraints are not
+read and chain data from one tile's scan output to the next tile's would
+otherwise be timed as a functional path. With a built clock tree every clock
 is propagated. Setup is judged at SS and hold at SS and FF, in ``func`` and
 ``shift``. The constraints' 5% derates apply, as in sign-off. The report
 lists the worst endpoints and paths, and the unconstrained endpoints. These
@@ -178,10 +182,9 @@ Results on the routed levels
 ----------------------------
 
 The table gives the last run of every check on one copy of the routed tile
-(47,474 cells, clock tree, hold repair) and the routed strip. The tile's
-scan shift and flat timing were also run on the placed levels, with
-estimated parasitics and ideal clocks, where the skew check fails for want of
-a tree.
+(47,234 cells, clock tree, hold repair) and the routed strip, both built at
+commit 48b984b from an empty build folder, except the strip's scan shift,
+which ran on the layouts of commit ad82b77.
 
 .. list-table::
    :header-rows: 1
@@ -192,45 +195,37 @@ a tree.
      - verdict
    * - ``scan-shift``
      - tile: eight chains of 1,238 to 1,240 flip-flops, every bit out after
-       exactly its chain's length. Strip: chains 0 to 7 of 9,904 to 9,920
-       flip-flops through the eight tiles and chains 8 and 9 of 1,177, every
-       bit out after exactly its length
-     - pass
+       exactly its chain's length. Strip: chains 0 to 7 of 9,904 to 9,920 flip-flops through the eight tiles were traced, but on the strip of commit ad82b77 the simulation timed out after 4 hours on a loaded machine
+     - fail (strip)
    * - ``xcheck``
-     - no unknown control output in 600 cycles after reset, on the RTL and
-       on both routed netlists
+     - no unknown control output in 646 ``clk`` and 114 ``ring_clk`` cycles
+       after reset, on the RTL and on both routed netlists
      - pass
    * - ``flat-timing``
-     - ``func`` SS: setup -20.0 ps at ``scan_out[9]``, hold -64.9 ps from
-       ``scan_in`` to tile 0's first scan flip-flops. ``func`` FF: hold
-       -54.6 ps on the same paths. ``shift`` SS and FF: hold (removal)
-       -228.5 ps and -179.8 ps from ``ring_rst_n`` to the ring reset
-       synchronizers of tiles 3 and 4
+     - ``func`` and ``shift`` SS: setup -0.6 ps at ``scan_out[8]`` and
+       -0.2 ps at ``scan_out[9]``. Hold +4.8 ps at FF and +21.5 ps at SS in
+       both modes
      - fail
    * - ``clock-skew``
-     - tile: ``clk`` 19.3 ps at SS and 17.3 ps at FF, ``ring_clk`` 2.0 ps.
-       Strip with its tiles: ``clk`` 45.7 ps at SS and 37.2 ps at FF,
-       ``ring_clk`` 17.4 ps and 15.2 ps
+     - tile: ``clk`` 26.2 ps at SS and 19.0 ps at FF, ``ring_clk`` 5.9 ps.
+       Strip with its tiles: ``clk`` 45.8 ps at SS and 31.2 ps at FF over
+       80,855 registers, ``ring_clk`` 25.1 ps and 18.4 ps
      - pass
    * - ``cell-mix``
-     - tile utilization 57.1% (53.9% placed), SLVT 0.8% of the tile's cells
-       and of the strip's 400,280
+     - tile utilization 57.1% (53.9% placed), SLVT 0.5% of the tile's 47,234
+       cells and of the strip's 397,237 with its tiles
      - fail
    * - ``window-power``
-     - tile 0: virus 35.03 mW against the workload's highest window 30.16 mW
-       (1.16 times). The strip's own cells: 22.00 mW against 13.83 mW. Both
-       runs pass on the routed netlists
+     - tile 0: virus 34.99 mW (cycles 2,250 to 3,250) against the workload's highest window 30.15 mW (1.16 times). The strip's own cells: 21.17 mW against 13.29 mW
      - pass
    * - ``ir-map``
-     - at the virus window of 35.0 mW, ``VDD`` drops 4.51 mV (0.645%) at the
-       flit output buffers in the middle of the south edge and ``VSS``
-       3.94 mV (0.564%), against 4.2 mV (0.6%)
-     - fail
+     - at the virus window of 34.99 mW, ``VDD`` drops 2.88 mV (0.411%) at x 47.5, y 21.3 um and ``VSS`` 2.85 mV (0.407%) at the bond registers of receive group 6, against 4.2 mV (0.6%)
+     - pass
 
-The flat hold misses lie on paths that neither level's sign-off sees whole.
-The strip's scan inputs count from the strip's mean clock arrival and its
-resets in ``shift`` from the clock's source, while the registers behind them
-sit at the end of the strip's trunk and the tile's tree, about 580 ps of
-insertion delay at SS. Over that delay the 5% derates alone open about 60 ps,
-and the reset synchronizers see the whole delay as a removal margin to cover. The tile's utilization rose from the placed
-53.9% with the clock tree and about 3,800 hold cells.
+The flat setup misses are on the paths from the strip's own scan-output
+lockup latches to ``scan_out[8]`` and ``scan_out[9]``. Their output budget
+counts from the mean clock arrival, which the flat run takes at a register of
+tile 3, and under the 5% derates that register's early clock comes 111 ps
+before the latch's late one. The strip's own run,
+which times each tile by its view, meets these paths. The tile's utilization
+rose from the placed 53.9% with the clock tree and hold cells.

@@ -310,6 +310,72 @@ synthesis rows count the netlist.
      - 2,155.4
      - 18,392
      - ``strip_signoff.rst``
+   * - rebuilt from an empty build folder
+     - tile
+     - routed, GDS, whole sign-off
+     - +69.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,363.0
+     - 47,143
+     - ``rebuild_virus_window.rst``
+   * - drop over the virus's full traffic
+     - tile
+     - routed, GDS, whole sign-off
+     - +69.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,363.0
+     - 47,143
+     - ``rebuild_virus_window.rst``
+   * - hold padded with the kit's delay cells
+     - tile
+     - routed, GDS, clock reports
+     - +38.6 (flow)
+     - 0
+     - +7.5 (flow)
+     -
+     - 0
+     -
+     - 45,671
+     - ``rebuild_virus_window.rst``
+   * - on the views of the tile with delay cells
+     - strip
+     - routed, GDS, final report
+     - +1.3 (flow)
+     -
+     -
+     -
+     - 0
+     - 2,367.8
+     - 20,893
+     - ``rebuild_virus_window.rst``
+   * - M5 pairs doubled over the flit ports
+     - tile
+     - routed, GDS, whole sign-off
+     - +47.7
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 7,378.4
+     - 47,234
+     - ``rebuild_virus_window.rst``
+   * - on the views of that tile
+     - strip
+     - routed, GDS, whole sign-off
+     - +68.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,229.0
+     - 19,365
+     - ``rebuild_virus_window.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule

@@ -3,33 +3,37 @@ lrf_strip,bench_cycles,5423
 lrf_strip,bench_flits_per_cycle,2
 lrf_strip,bench_rx_latency_cycles,8
 lrf_strip,bench_tx_latency_cycles,7
-lrf_strip,cell_area_um2,2155.36
+lrf_strip,bench_virus_end_ns,3099
+lrf_strip,bench_virus_start_ns,1678
+lrf_strip,cell_area_um2,2229.03
 lrf_strip,core_area_um2,138316
 lrf_strip,die_area_um2,142682
 lrf_strip,excepted_endpoints,90
 lrf_strip,exceptions,10
-lrf_strip,hold_slack_ns,0.004402
+lrf_strip,hold_slack_ns,0.006334
 lrf_strip,max_delays_ns,2.8888
 lrf_strip,period_ns,0.8888
-lrf_strip,power_mw,196.831
-lrf_strip,setup_slack_ns,0.062183
-lrf_strip,synth_cells,7287
+lrf_strip,power_mw,24.2725
+lrf_strip,setup_slack_ns,0.068184
+lrf_strip,synth_cells,7284
 lrf_strip,timed_endpoints,18930
-lrf_strip,wire_length_um,163977
+lrf_strip,wire_length_um,162169
 lrf_tile,bench_cycles,5423
 lrf_tile,bench_flits_per_cycle,2
 lrf_tile,bench_rx_latency_cycles,8
 lrf_tile,bench_tx_latency_cycles,7
-lrf_tile,cell_area_um2,7362.97
+lrf_tile,bench_virus_end_ns,3099
+lrf_tile,bench_virus_start_ns,1678
+lrf_tile,cell_area_um2,7378.41
 lrf_tile,core_area_um2,12994.6
 lrf_tile,die_area_um2,13615
 lrf_tile,excepted_endpoints,118
 lrf_tile,exceptions,9
-lrf_tile,hold_slack_ns,0.006872
+lrf_tile,hold_slack_ns,0.003075
 lrf_tile,max_delays_ns,2.8888
 lrf_tile,period_ns,0.8888
-lrf_tile,power_mw,23.2035
-lrf_tile,setup_slack_ns,0.069457
+lrf_tile,power_mw,34.3261
+lrf_tile,setup_slack_ns,0.04771
 lrf_tile,synth_cells,40976
 lrf_tile,timed_endpoints,40234
-lrf_tile,wire_length_um,295804
+lrf_tile,wire_length_um,294388
