@@ -26,3 +26,8 @@ name = ["ring_clk"]
 modes = ["func"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at 52% utilization of the frozen netlist's cells with their scan twins
+[[goal]]
+figure = "die_area_um2"
+max = 13615.1
