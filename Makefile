@@ -1,6 +1,6 @@
 LEVEL ?= lrf_tile
 
-.PHONY: all tile-place strip-place model test bench ci ci-layout ci-early signoff
+.PHONY: all tile-place strip-place model test bench ci ci-layout ci-early signoff signoff-tile signoff-strip
 
 all: tile-place strip-place
 
@@ -51,10 +51,19 @@ ci-early:
 	$(MAKE) synth LEVEL=lrf_strip
 	signoff run signoff/lrf_strip.toml --early $(BUILD)/lrf_strip/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_strip_early
 
-# every level from a clean checkout to GDS, the sign-off command, then the project's own checks
-signoff:
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks.
+# The strip's run reads the tile's power and verdict from the tile's own run on the same GDS, so
+# the tile's run must end before the strip's starts, and a failed tile stops here.
+.NOTPARALLEL: signoff signoff-tile signoff-strip
+
+signoff: signoff-strip
+	$(MAKE) own-checks
+
+signoff-tile:
 	$(MAKE) synth gds views tile-clocks LEVEL=lrf_tile
 	signoff run signoff/lrf_tile.toml -j $(THREADS)
+
+signoff-strip: signoff-tile
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/lrf_tile/report.json
 	$(MAKE) synth gds check-clocks LEVEL=lrf_strip
 	signoff run signoff/lrf_strip.toml -j $(THREADS)
-	$(MAKE) own-checks
