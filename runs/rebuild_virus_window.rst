@@ -159,9 +159,25 @@ took 123 minutes beside other runs::
            fail lrf_tile: no run of its own has judged this GDS; see 'signoff help levels'
    SIGNOFF FAIL lrf_strip (not signed off): 28 passed; failed: levels
 
-It meets setup by 68.2 ps and hold by 6.3 ps, drops 0.446% on ``VDD`` against 1.8%, catches 27
+It meets setup by 68.2 ps and hold by 6.3 ps, catches 27
 of 30 and 17 of 20 mutants, and has no DRC marker beyond the stock rules, no LVS fault and no
 router marker. The levels check failed because the strip's run started 14 minutes before the
 tile's run on the same GDS ended with ``SIGNOFF PASS``; the strip's run is to be repeated alone.
 An earlier strip run, beside the continuous-integration trial and two other runs, was ended by
 the machine's memory limit.
+
+The drop of 0.446% that this run printed leaves out the tiles: the tile's run on the same GDS
+had emptied its folder when the strip's run looked for each tile's power, so the strip counted
+its own cells alone (``power_mw`` 24.27). The same layouts, run again with
+``signoff run signoff/lrf_strip.toml --only power,ir`` once the tile's report was in place,
+count each tile at the 34.33 mW of its own run::
+
+   PASS  power        4 of 4 items passed, 622 s
+           note: each lrf_tile counts with the 34.33 mW of its own run
+   FAIL  ir           0 of 2 items passed, 1403 s
+           fail drop/VDD: 2.1043 % (at most 1.8), 14.7 mV at u_tile_3 (854.856, 43.341)
+           fail drop/VSS: 2.1656 % (at most 1.8), 15.2 mV at u_tile_4 (1095.1, 42.957)
+   figures: power_mw=298.88
+
+The strip's grid therefore misses its share at the virus power; the hot spot and its fix are
+recorded under *Runs*, strip grid at the tiles' centres.

@@ -13,7 +13,7 @@ lrf_strip,exceptions,10
 lrf_strip,hold_slack_ns,0.006334
 lrf_strip,max_delays_ns,2.8888
 lrf_strip,period_ns,0.8888
-lrf_strip,power_mw,24.2725
+lrf_strip,power_mw,298.88
 lrf_strip,setup_slack_ns,0.068184
 lrf_strip,synth_cells,7284
 lrf_strip,timed_endpoints,18930
