@@ -34,13 +34,20 @@ proc clock_report_tile_latency { lib_file clock kind slew } {
   return [expr { $low_value + ($high_value - $low_value) * ($slew - $low_slew) / ($high_slew - $low_slew) }]
 }
 
-# midway between the early and late arrival of the rising edge at a pin, against the edge
-proc clock_report_arrival { pin scene clock } {
+# midway between the early and late arrival of the rising or falling edge at a pin, against the edge
+proc clock_report_arrival { pin scene clock { edge rise } } {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+  if { $edge == "rise" } {
+    set pattern "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
+    set offset 0.0
+  } else {
+    set pattern "\\($clock v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)"
+    set offset [expr { [get_property [get_clocks $clock] period] / 2.0 }]
+  }
+  if { ![regexp $pattern $text -> early late] } {
     return ""
   }
-  return [expr { ($early + $late) / 2.0 }]
+  return [expr { ($early + $late) / 2.0 - $offset }]
 }
 
 # Registers that a port reaches, or that reach a port, through buffers and at most three gates.

@@ -92,6 +92,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The lockup latches at the scan outputs open on the falling edge, which the tree builder does not
+# balance. At the slow corner the fall comes about 35 ps after the rise at the end of the strip's
+# deep branches, and the outputs' budget counts from the registers' mean rise. Each latch climbs
+# its branch to the first net whose fall comes at or before that mean, and a buffer left without
+# loads is taken out.
+set scene [lindex [clock_scenes $::env(CLOCK_REPORT_LIBS)] 0]
+set mean [clock_mean [clock_registers clk $scene]]
+foreach latch [get_cells scan_lockup_*_out] {
+  set iterm [[$block findInst [get_full_name $latch]] findITerm CLK]
+  set pin [get_pins [get_full_name $latch]/CLK]
+  set before [clock_report_arrival $pin $scene clk fall]
+  if { $before == "" } {
+    utl::error FLW 915 "No falling clock edge reaches [get_full_name $pin]."
+  }
+  set steps 0
+  while { [clock_report_arrival $pin $scene clk fall] > $mean } {
+    set net [$iterm getNet]
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    $iterm disconnect
+    $iterm connect [[$driver findITerm A] getNet]
+    if { [llength [$net getITerms]] == 1 } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    incr steps
+  }
+  utl::info FLW 914 [format "Scan output latch %s: fall %.1f ps, now %.1f ps, %d levels up, mean rise %.1f ps." \
+    [get_full_name $latch] $before [clock_report_arrival $pin $scene clk fall] $steps $mean]
+}
+
 # Every port path needs about 60 ps of hold padding at the fast corner, because its budget counts
 # from the mean arrival under 5% derates on a deep tree. The kit's delay cells pad it with a third
 # of the buffers; the flow bars them with the other small cells.
