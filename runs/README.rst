@@ -376,6 +376,17 @@ synthesis rows count the netlist.
      - 2,229.0
      - 19,365
      - ``rebuild_virus_window.rst``
+   * - scan output latches on an earlier net of their branch
+     - strip
+     - routed, GDS, sign-off timing and clocks, flat timing
+     - +82.0 (flat +20.4)
+     - 0
+     - +4.6 (flat -1.3 at FF)
+     - 0
+     - 0 (router)
+     - 2,198.0
+     - 18,973
+     - ``strip_scan_lockup.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
