@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/poppy_checks.mk
 include mk/own_checks.mk
+include mk/handoff.mk
 
 tile-place:
 	$(MAKE) synth place LEVEL=lrf_tile
