@@ -2,27 +2,473 @@ Yssingeaux-LRF integration notes
 ================================
 
 These notes are for the chip team that places ``lrf_strip`` between the core
-cluster and the L2 slices. Ports and registers are in the *Yssingeaux-LRF
-interface reference*.
+cluster and the L2 slices. The strip is one hard block that holds eight
+hardened ``lrf_tile`` blocks in a row with its own logic in two bands beside
+them. Ports and registers are in the *Yssingeaux-LRF interface reference*,
+and the floorplan, clock trees and power grid are derived in the
+*Yssingeaux-LRF physical design*.
 
-Placement and power
--------------------
+Hand-off views
+--------------
 
-The strip is one hard block, long edge east-west. Its bond ports are on the
-north edge, tile ``t`` above ``u_tile_t``, and its flit ports, clocks and
-resets on the south edge. The host ring port and the scan ports are on the
-west edge. Signals are routed on M1 to M7 inside the strip, so the chip can
-route over it on M8 and M9 only where the strip's own supply straps leave
-room. The supply is 0.7 V on ``VDD`` and ``VSS``, fed only from the bumps
-over the strip (two rows at a 50 um pitch, VDD and VSS in a checkerboard).
+``make handoff`` writes the views of both levels from their final routed
+databases into ``build/handoff/lrf_tile/`` and ``build/handoff/lrf_strip/``.
+The routed levels must exist first (``make gds`` at each level), and the tile
+is written before the strip, because the strip is timed on the tile's own
+views. Both levels took about eight minutes on four threads, in under 2 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - tile
+     - strip
+     - written by
+   * - layout
+     - ``LEVEL.gds``
+     - 65 MB
+     - 110 MB, the tile merged in
+     - the final stage's stream from the final DEF with the cells' GDS
+   * - abstract
+     - ``LEVEL.lef``
+     - 102 kB
+     - 780 kB
+     - the routed database, with every occupied layer obstructed over the whole outline
+   * - timing model
+     - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 1.7 MB each
+     - none, the strip is the top
+     - each corner in a session of its own, on that corner's parasitics
+   * - netlist
+     - ``LEVEL.v``
+     - 6.0 MB, 47,234 instances
+     - 1.9 MB, 19,373 instances
+     - the routed database, without taps, fill and decap cells
+   * - parasitics
+     - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - 56 MB each
+     - 20 MB each
+     - each corner in a session of its own, extracted from the routed wires
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - 0.3 MB each
+     - 2.1 MB each
+     - the project's constraints of the mode, read on the routed level and written back as plain commands
+
+The corners are SS (0.63 V, 100 C), TT and FF of the ASAP7 libraries. The
+strip's netlist instantiates ``lrf_tile`` eight times, so the tile's
+netlist, LEF, Liberty and SPEF are part of the strip's hand-off. The strip's
+SPEF holds the strip's own nets only. Each tile instance takes the tile's
+SPEF under its own path (``u_tile_0`` to ``u_tile_7``) for flat timing.
+
+The kit's extraction rules have one process corner, so the three SPEF files
+of a level hold the same wires and the same total capacitance on every net.
+They differ only in how a few hundred coupling capacitances are split
+between neighbours.
+
+The tile's timing models are written from its functional constraints without
+their driving cells, because a model would count a port's driving cell into
+every arc. The source latency is set to 0, so each arc carries the tile's own
+clock tree. They are the same models on which the strip was built and signed
+off.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraint files count every port delay from the register
+nearest the mean clock arrival of its clock, which a timer can only find on
+the built tree. The hand-off files therefore come from a timer session that
+read the routed level with the parasitics of all three corners and then the
+project's file of the mode. They name that register for each port delay
+(``-reference_pin``), and they hold no sourced script. With all corners
+loaded the register is the one nearest the mean at all of them, so that one
+file serves every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - reference register
+   * - tile
+     - ``clk``
+     - ``u_tx_group_0.data.slot[1][17]$_DFFE_PP_``
+   * - tile
+     - ``ring_clk``
+     - ``u_ring_node.ring_out_data[8]$_DFF_P_``
+   * - strip
+     - ``clk``
+     - ``u_spine_7.tile_tx_data[4]$_DFF_P_``
+   * - strip
+     - ``ring_clk``
+     - ``u_seq.mask[4]$_DFFE_PP_``
+
+On the routed levels these registers lie within 0.02 ps of the tile's mean
+arrival at every corner and within 1.33 ps of the strip's (``clk`` at FF).
+Sign-off reads each corner alone and takes the register nearest the mean at
+that corner, so its port delays can differ from the hand-off files by about
+that much.
+
+``make handoff`` holds each file to four conditions, and fails otherwise:
+
+#. It names no helper script or procedure.
+#. The same timer reads it on the routed database without a warning, finds the
+   same clocks and the same worst setup and hold slack at every endpoint as
+   with the project's file, and writes it back unchanged.
+#. OpenROAD reads it on the final DEF with the SS parasitics without a
+   warning and writes it back unchanged.
+#. OpenSTA reads it on the hand-off netlist with the SS parasitics without a
+   warning and writes it back unchanged.
+
+Each GDS must have its level as the only top cell, on the outline of the
+final DEF, and the strip's GDS must hold the tile's own layout at each of the
+eight places that the DEF gives. ``make handoff`` runs no equivalence, DRC or
+LVS check of its own. The GDS is the same stream that the level's sign-off
+reads, and the tile's LEF and Liberty are those of ``make views``, which the
+strip's flow and sign-off read.
+
+Placement
+---------
+
+Both levels are placed upright (R0). Each LEF obstructs every layer that the
+level uses over its whole outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - signal layers
+     - supply pins
+     - layers free above
+   * - tile
+     - 230.256 x 59.13 um
+     - M2 to M6
+     - M6
+     - M7 to M9
+   * - strip
+     - 1950 x 73.17 um
+     - M2 to M7
+     - M9
+     - none
+
+In the strip, tile ``t`` stands at x = 19.008 + 240.24 t um and y = 8.64 um,
+so the channels between tiles are 9.984 um wide. A tile's pins lie on the
+tracks of its own origin, and each tile must stand on a whole M5 pitch of
+0.048 um, or the router finds no access to its pins. Rows are cut from the
+channels and from the row along each tile's north and south edge. The strip
+routes its signals over the tiles on M7 only.
+
+The chip routes no signal over the strip. The strip's bond pins face the
+bond I/O cells to the north, and its flit ports face the mesh stops to the
+south.
+
+Tile pins
+~~~~~~~~~
+
+Coordinates are the centres of the pins from the tile's origin, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - position
+   * - ``bond_tx_data``, ``bond_tx_ctrl``, ``bond_rx_data``, ``bond_rx_ctrl``
+     - 308
+     - north
+     - M5
+     - x 1.45 to 228.83, group 0 at the west, control group at x 108.1 to 122.2
+   * - ``flit_tx_valid``, ``flit_tx_data``
+     - 130
+     - south
+     - M5
+     - x 95.96 to 114.54
+   * - ``flit_tx_credit``, ``flit_tx_ready``
+     - 3
+     - south
+     - M5
+     - x 114.68 to 114.97
+   * - ``rst_n``, ``ring_rst_n``, ``clk``, ``ring_clk``
+     - 4
+     - south
+     - M5
+     - x 115.12, 115.26, 115.40 and 115.55
+   * - ``flit_rx_valid``, ``flit_rx_data``
+     - 130
+     - south
+     - M5
+     - x 115.69 to 134.27
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 17
+     - west
+     - M4
+     - y 2.08 to 9.76
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 17
+     - east
+     - M4
+     - y 2.08 to 9.76, each level with its input
+   * - ``scan_in``
+     - 8
+     - west
+     - M6
+     - chain 0 at y 54.48 to chain 7 at y 4.62
+   * - ``scan_out``
+     - 8
+     - east
+     - M6
+     - level with ``scan_in``
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - west
+     - M6
+     - y 7.44 and 8.08
+   * - ``VDD``, ``VSS``
+     - 11 straps each
+     - inside
+     - M6
+     - see below
+
+The bond pins are 0.741 um apart, and bit ``b`` of a group's transmit and
+receive bonds stand side by side. Ring and scan ports of neighbouring tiles
+meet straight across a channel, so the strip joins them with short wires in
+the channel.
+
+Strip pins
+~~~~~~~~~~
+
+The strip's bond ports stand straight above the tile bond pins and its flit
+ports straight below the tile flit pins, on the same layers, so each port of
+tile ``t`` is at the tile's x plus 19.008 + 240.24 t um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - position
+   * - ``bond_*``
+     - 2,464
+     - north
+     - M5
+     - x 20.46 to 1929.52, above each tile
+   * - ``flit_*``
+     - 2,104
+     - south
+     - M5
+     - x 114.97 to 1834.96, below each tile
+   * - ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``
+     - 4
+     - south
+     - M5
+     - x 974.27, 974.75, 975.23 and 975.71, in the channel between tiles 3 and 4
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 17
+     - west
+     - M4
+     - y 2.08 to 9.76
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - 18
+     - west
+     - M4
+     - y 10.24 to 18.40
+   * - ``scan_in``, ``scan_out``
+     - 10 each
+     - west, east
+     - M6
+     - chains 0 to 7 at y 63.12 to 13.26, level with the tiles' chains, chains 8 and 9 at y 3.66 and 4.94
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - west
+     - M6
+     - y 16.08 and 16.72
+   * - ``VDD_bump_X_Y``, ``VSS_bump_X_Y``
+     - 39 each
+     - inside
+     - M9
+     - one at each bump, see below
+
+Supply
+------
+
+The supply is 0.7 V on ``VDD`` and ``VSS`` and enters the strip only from
+the bumps above it. The specification's limit of 3% static drop at 1.25 times
+the virus power is 2.4% at the virus power, of which 0.6% is the tile's share
+against its M6 pins and 1.8% is the strip's, from the bumps to the tiles'
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+     - connection
+   * - tile
+     - M6
+     - 11 of each rail, 0.288 um wide, across the core from x 1.08 to 229.176 um
+     - the tile's supply pins
+   * - strip
+     - M7
+     - 0.544 um every 2.7 um a rail, over the whole strip
+     - onto the tiles' M6 pins, with cuts 0.34 and 0.08 um apart
+   * - strip
+     - M8
+     - 2.0 um every 6.4 um a rail, east-west over five eighths of the height
+     -
+   * - strip
+     - M9
+     - 2.0 um, VSS and VDD in turns every 3.125 um
+     - three straps of the rail under each bump pad
+
+The tile's straps lie in three bands, densest over the bond registers at the
+north. ``VDD`` is at y 42.36 to 55.86 um every 2.7 um, then at 32.77, 24.67
+and 16.57 um, then at 9.23 and 3.83 um. Each ``VSS`` strap lies 0.384 um
+south of its ``VDD`` strap. The tile's share of the drop holds only where
+every M6 strap is joined from above along its length, as the strip's M7
+straps join them every 2.7 um.
+
+The bumps are 50 um apart in two rows at y 11.585 and 61.585 um, the first
+column at x 25 um and the last at x 1925 um, VDD and VSS in a checkerboard
+with VDD at the south-west corner. Each pin ``VDD_bump_X_Y`` or
+``VSS_bump_X_Y`` is named for its bump's centre and holds the segments of
+the rail's three M9 straps under that bump's 20 um pad. These pins are the
+strip's only supply connections, and each must be fed by its bump. The
+routed tile reads 0.401% of drop on ``VDD`` and 0.398% on ``VSS``, and the
+strip 1.43% and 1.47%, both under the virus load.
 
 Clocks
 ------
 
-``clk`` is the cache die's clock and must reach the strip's ``clk`` port in
-phase with the bond I/O cells, which retime receive data to it. ``ring_clk``
-is unrelated to ``clk``. In scan shift, the tester drives both from one
-source at 100 MHz, and the two are timed together.
+``clk`` is the cache die's clock, 888.8 ps, and must reach the strip's
+``clk`` port in phase with the bond I/O cells, which retime receive data to
+it. ``ring_clk``, 5 ns, is unrelated to ``clk``. In scan shift, the tester
+drives both from one source at 100 MHz, and the two are timed together.
+
+Both clocks enter the strip at the middle of its south edge and each tile at
+the middle of its own south edge, beside the flit ports. The strip's trees
+bring each tile's mean arrival to within 20 ps of the strip's. The port
+budgets count from the mean clock arrival at the strip's own registers, so
+the chip's clock to the bond I/O cells and the mesh stops must be balanced
+against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 2,117
+     - 551 ps
+     - 419 ps
+     - 345 ps
+   * - ``ring_clk``
+     - 241
+     - 461 ps
+     - 360 ps
+     - 303 ps
+
+These are the mean arrivals after the strip's clock port, midway between
+early and late with the 5% derates, on the routed strip's extracted
+parasitics. The skew across the strip, tile registers included, is 54 ps for
+``clk`` at SS against the specification's 100 ps.
+
+Port budgets
+------------
+
+The strip's budgets are the specification's. Each counts from the mean clock
+arrival at the strip's own registers, which the hand-off constraints give by
+the reference registers above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+     - min, both
+   * - ``bond_*``
+     - ``clk``
+     - 311 ps
+     - 311 ps
+     - 0
+   * - ``flit_*``
+     - ``clk``
+     - 445 ps
+     - 445 ps
+     - 0
+   * - ``ring_in_*``, ``ring_in_ready``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (``ring_clk`` for chains 7 and 9)
+     - T/2 + 270 ps
+     - T/2 - 240 ps
+     - 0
+
+Here T is the period of the clock in the mode. A bond input may thus arrive
+up to 311 ps after the strip's mean clock arrival, and a bond output must be
+valid 311 ps before the next edge. In the functional mode the scan inputs
+have no setup path, and ``rst_n`` and ``ring_rst_n`` are bounded to 2 ns
+from the port to their synchronizers. The tile's own budgets,
+which the strip meets at its tiles' pins, are derived in the *Yssingeaux-LRF
+constraints*, section Port budgets.
+
+Scan
+----
+
+Scan shifts with ``scan_en`` and ``test_mode`` at 1, both clocks at 100 MHz
+from one source. Every flip-flop of a chain is an ``SDFH`` cell, which has
+only an inverted output, so each stage inverts, and the test program must
+take each chain's cells in order from the netlist. Every chain ends in a
+lockup latch that opens on the falling edge of the last flip-flop's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip chain
+     - path
+     - flip-flops
+     - lockup latches
+     - head clock
+   * - 0 to 6
+     - chain ``k`` of tiles 0 to 7, west to east
+     - 9,920 (1,240 a tile)
+     - 8, one at each tile's end
+     - ``clk``
+   * - 7
+     - chain 7 of tiles 0 to 7, west to east
+     - 9,904 (1,238 a tile)
+     - 16, at each tile's change from ``ring_clk`` to ``clk`` and at its end
+     - ``ring_clk``
+   * - 8
+     - the strip's own flip-flops
+     - 1,177
+     - 1
+     - ``clk``
+   * - 9
+     - the strip's own flip-flops, ``ring_clk`` first
+     - 1,177
+     - 2
+     - ``ring_clk``
+
+Within a tile, chain 0 holds the northern stripe of flip-flops and chain 7
+the southern one, and every chain runs from west to east. The reset
+synchronizers' stages are in no chain. Chain 7 changes clock between tiles,
+from the ``clk`` lockup latch at one tile's ``scan_out[7]`` to the
+``ring_clk`` head of the next tile's chain.
 
 Bring-up
 --------
