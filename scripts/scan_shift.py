@@ -2,13 +2,15 @@
 import argparse
 import os
 import re
+import signal
 import subprocess
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gate_netlist import InputError, read_netlist
-from kit_cells import model_files, read_models, write_wrappers
+from kit_cells import VT_SUFFIXES, model_files, read_models, write_wrappers
 
 SCAN_FLOP = re.compile(r"^SDFH")
 LATCH = re.compile(r"^(DLL|DHL)")
@@ -16,6 +18,8 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 EXTRA_SHIFTS = 96
 HALF_PERIOD_NS = 5
+KIT_MODULE = re.compile(r"^module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^endmodule", re.S | re.M)
+PRIMITIVE = re.compile(r"^\s*(altos_\w+)\s*\(([^)]*)\)\s*;", re.M)
 
 
 class Chain:
@@ -155,6 +159,90 @@ def chain_ports(module, name="scan_in"):
     return [bit for bit in reversed(module.port_bits(name))]
 
 
+# The two-state path keeps the gates of each kit flip-flop, latch and clock gate and gives its
+# state element as an always block. Outputs change in the update region, so no wrapper delay is
+# needed against clock branches of different depth.
+STATE_ELEMENTS = {
+    "altos_dff": ("posedge {clk}", "{q} <= {d};"),
+    "altos_dff_r": ("posedge {clk} or posedge {r}", "if ({r}) {q} <= 1'b0; else {q} <= {d};"),
+    "altos_dff_s": ("posedge {clk} or posedge {s}", "if ({s}) {q} <= 1'b1; else {q} <= {d};"),
+    "altos_dff_sr_0": ("posedge {clk} or posedge {s} or posedge {r}",
+                       "if ({r}) {q} <= 1'b0; else if ({s}) {q} <= 1'b1; else {q} <= {d};"),
+    "altos_dff_sr_1": ("posedge {clk} or posedge {s} or posedge {r}",
+                       "if ({s}) {q} <= 1'b1; else if ({r}) {q} <= 1'b0; else {q} <= {d};"),
+    "altos_latch": ("*", "if ({clk}) {q} = {d};"),
+}
+PRIMITIVE_PINS = {
+    "altos_dff": ["q", "v", "clk", "d", "xcr"],
+    "altos_dff_r": ["q", "v", "clk", "d", "r", "xcr"],
+    "altos_dff_s": ["q", "v", "clk", "d", "s", "xcr"],
+    "altos_dff_sr_0": ["q", "v", "clk", "d", "s", "r", "xcr"],
+    "altos_dff_sr_1": ["q", "v", "clk", "d", "s", "r", "xcr"],
+    "altos_latch": ["q", "v", "clk", "d"],
+}
+
+
+def kit_sequential_cells():
+    cells = {}
+    for path in model_files():
+        for name, ports, body in KIT_MODULE.findall(open(path).read()):
+            if PRIMITIVE.search(body):
+                cells[name] = {"ports": ports, "body": body, "path": path}
+    return cells
+
+
+def two_state_module(master, cell):
+    function = re.search(r"//\s*Function(.*?)//\s*Timing", cell["body"], re.S)
+    if not function:
+        raise InputError(f"{master}: no function part in the kit model")
+    header = [line for line in cell["body"].split("// Function")[0].splitlines()
+              if re.match(r"^\s*(input|output)\b", line)]
+    lines = [f"module {master} ({cell['ports'].strip()});"] + ["  " + line.strip() for line in header]
+    count = 0
+    for line in function.group(1).splitlines():
+        line = re.sub(r"\bdelayed_(\w+)", r"\1", line).strip()
+        if not line or re.match(r"^altos_\w+_err\b", line):
+            continue
+        match = PRIMITIVE.match(line)
+        if not match:
+            lines.append("  " + line)
+            continue
+        kind, arguments = match.groups()
+        if kind not in STATE_ELEMENTS:
+            raise InputError(f"{master}: no two-state model of {kind}")
+        pins = dict(zip(PRIMITIVE_PINS[kind], [a.strip() for a in arguments.split(",")]))
+        state = f"state_{count}"
+        count += 1
+        pins["q"], output = state, pins["q"]
+        sensitivity, statement = STATE_ELEMENTS[kind]
+        lines.append(f"  reg {state};")
+        lines.append(f"  assign {output} = {state};")
+        lines.append(f"  always @({sensitivity.format(**pins)}) {statement.format(**pins)}")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def write_two_state_cells(masters, out_path):
+    sequential = kit_sequential_cells()
+    kit_files = [path for path in model_files() if path not in {cell["path"] for cell in sequential.values()}]
+    combinational = set()
+    text = ["`timescale 1ns/1ps", ""]
+    for master in sorted(masters):
+        match = re.match(r"^(\w+)_ASAP7_75t_(\w+)$", master)
+        if not match or match.group(2) not in VT_SUFFIXES + ("R",):
+            raise InputError(f"cell {master} is not an ASAP7 7.5-track cell")
+        base = f"{match.group(1)}_ASAP7_75t_R"
+        if base in sequential:
+            text.append(two_state_module(master, sequential[base]))
+        else:
+            combinational.add(master)
+    wrappers = os.path.join(os.path.dirname(out_path), "wrappers.v")
+    write_wrappers(combinational, wrappers)
+    with open(out_path, "w") as out:
+        out.write("\n".join(text))
+    return kit_files + [wrappers, out_path]
+
+
 def write_bench(path, top, module, chains, shifts):
     lines = ["`timescale 1ns/1ps", "module lrf_scan_shift_tb;", ""]
     count = len(chains)
@@ -230,34 +318,68 @@ def write_bench(path, top, module, chains, shifts):
         out.write("\n".join(lines) + "\n")
 
 
+# The compiler's make and its children run in their own process group, so that a time-out
+# ends all of them.
 def run(command, log, timeout):
     with open(log, "w") as out, open(log + ".err", "w") as errors:
         try:
-            result = subprocess.run(command, stdout=out, stderr=errors, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            raise InputError(f"{command[0]} timed out after {timeout} s (see {log})")
+            process = subprocess.Popen(command, stdout=out, stderr=errors, start_new_session=True)
         except FileNotFoundError:
             raise InputError(f"{command[0]} is not installed")
-    if result.returncode != 0:
-        raise InputError(f"{command[0]} exited with {result.returncode} (see {log} and {log}.err)")
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise InputError(f"{os.path.basename(command[0])} timed out after {timeout:.0f} s (see {log})")
+    if process.returncode != 0:
+        raise InputError(f"{command[0]} exited with {process.returncode} (see {log} and {log}.err)")
 
 
-def simulate(args, sources, bench, out):
+def simulate(args, sources, bench, out, blocks):
+    deadline = time.monotonic() + args.timeout
     if args.simulator == "icarus":
         binary = os.path.join(out, "scan_shift.vvp")
         run(["iverilog", "-g2012", "-o", binary, "-s", "lrf_scan_shift_tb", bench] + sources,
-            os.path.join(out, "build.log"), args.timeout)
+            os.path.join(out, "build.log"), remaining(deadline, args.timeout))
         command = ["vvp", "-n", binary]
     else:
         folder = os.path.join(out, "verilator")
-        run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O1",
-             "--x-assign", "unique", "--x-initial", "unique", "-j", str(args.threads),
-             "--top-module", "lrf_scan_shift_tb", "-Mdir", folder, "-o", "scan_shift", bench] + sources,
-            os.path.join(out, "build.log"), args.timeout)
-        command = [os.path.join(folder, "scan_shift"), "+verilator+rand+reset+2"]
+        options = []
+        if blocks:
+            options = ["--hierarchical", write_block_config(blocks, os.path.join(out, "blocks.vlt"))]
+        run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O3",
+             "--x-assign", "unique", "--x-initial", "unique", "--verilate-jobs", str(args.threads),
+             "--build-jobs", "1", "--threads", "1",
+             "-CFLAGS", "-O1", "--top-module", "lrf_scan_shift_tb", "-Mdir", folder, "-o", "scan_shift"]
+            + options + [bench] + sources,
+            os.path.join(out, "build.log"), remaining(deadline, args.timeout))
+        command = [os.path.join(folder, "scan_shift"), "+verilator+rand+reset+2", "+verilator+seed+1"]
     log = os.path.join(out, "shift.log")
-    run(command, log, args.timeout)
+    run(command, log, remaining(deadline, args.timeout))
     return open(log).read()
+
+
+# Each hardened block is compiled once as a model of its own, since the strip's eight tiles
+# flattened into one model took the compiler far longer than the tile alone. The build runs
+# one job at a time, because the compiler's make file for a block verilates it twice at once
+# under parallel make. The lockup latch
+# at the end of each tile chain holds the tile's scan output through the rising edge, so the
+# order in which the models are evaluated there can't matter. A block chain without one could
+# only come out a shift early, which fails.
+def write_block_config(blocks, path):
+    with open(path, "w") as out:
+        out.write("`verilator_config\n")
+        for name in sorted(blocks):
+            out.write(f"hier_block -module \"{name}\"\n")
+    return path
+
+
+def remaining(deadline, timeout):
+    left = deadline - time.monotonic()
+    if left <= 0:
+        raise InputError(f"no time left of the {timeout} s for the simulation")
+    return left
 
 
 def main():
@@ -305,12 +427,15 @@ def main():
         used = {i.master for i in top.instances if i.master not in blocks}
         for block in blocks.values():
             used |= {i.master for i in block["module"].instances}
-        sources = write_wrappers(used, os.path.join(args.out, "cells.v"))
+        if args.simulator == "icarus":
+            sources = write_wrappers(used, os.path.join(args.out, "cells.v"))
+        else:
+            sources = write_two_state_cells(used, os.path.join(args.out, "cells.v"))
         sources += [block["path"] for block in blocks.values()] + [args.netlist]
         shifts = max(chain.flops for chain in chains.values()) + EXTRA_SHIFTS
         bench = os.path.join(args.out, "lrf_scan_shift_tb.v")
         write_bench(bench, args.top, top, chains, shifts)
-        output = simulate(args, sources, bench, args.out)
+        output = simulate(args, sources, bench, args.out, blocks)
     except InputError as error:
         print(f"FAIL  scan shift: {error}")
         print("SCAN SHIFT FAIL")
