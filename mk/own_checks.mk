@@ -46,18 +46,20 @@ OWN_LIBS="$(call corner_libs,SS) $(2)" OWN_LEFS="$(CELL_LEFS) $(3)" OWN_DEF=$(OW
 	  || { tail -5 $(OWN_INPUTS)/$(1).spef.log; exit 1; }
 endef
 
-# scan shift through every chain, in four states with the kit's cell models
+# Scan shift through every chain, compiled in two states with the kit's gates and its state
+# elements as always blocks. No unknown after reset is the four-state check xcheck.
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulator verilator --threads $(OWN_THREADS)
+
 scan-shift: scan-shift-tile scan-shift-strip
 
 scan-shift-tile: $(OWN_INPUTS)/stage
-	@python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_tile.v --top lrf_tile --simulator icarus \
+	@$(SCAN_SHIFT) --netlist $(OWN_INPUTS)/lrf_tile.v --top lrf_tile --timeout 1800 \
 	  --out $(OWN)/scan_tile > $(OWN)/scan_tile.txt; status=$$?; cat $(OWN)/scan_tile.txt; exit $$status
 
-# The strip's chains 0 to 7 pass all eight tiles, about 10,000 flip-flops, which took the
-# simulator two and a half hours on the routed strip.
+# The strip's chains 0 to 7 pass all eight tiles, about 9,900 flip-flops each.
 scan-shift-strip: $(OWN_INPUTS)/stage
-	@python3 scripts/scan_shift.py --netlist $(OWN_INPUTS)/lrf_strip.v --top lrf_strip --block $(OWN_INPUTS)/lrf_tile.v \
-	  --simulator icarus --timeout 14400 --out $(OWN)/scan_strip > $(OWN)/scan_strip.txt; status=$$?; \
+	@$(SCAN_SHIFT) --netlist $(OWN_INPUTS)/lrf_strip.v --top lrf_strip --block $(OWN_INPUTS)/lrf_tile.v \
+	  --timeout 3600 --out $(OWN)/scan_strip > $(OWN)/scan_strip.txt; status=$$?; \
 	  grep -v "^lrf_tile" $(OWN)/scan_strip.txt; exit $$status
 
 # the kit's libraries of the shell's corner
