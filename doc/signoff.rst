@@ -74,17 +74,32 @@ The script then writes a bench that holds ``scan_en``, ``test_mode`` and both
 resets at 1, drives ``clk`` and ``ring_clk`` from one 100 MHz source as the
 tester does, shifts a different PRBS-31 sequence into every chain at once and
 compares each scan output, before every rising edge, with the bit shifted in
-the chain's length earlier. It runs in Icarus Verilog (``--simulator
-verilator`` is the alternative) with the kit's own cell models from
-``$FLOW_HOME/platforms/asap7/verilog/stdcell``, read in place. The LVT and
-SLVT cells are the RVT models under their own names. Each flip-flop and latch
-output is delayed by 10 ps in these wrappers, because in a zero-delay netlist
-the clock reaches registers through different numbers of buffers and clock
-gates, and the data would otherwise race the clock.
+the chain's length earlier. A chain passes only if every bit from that shift
+on matches. A compile error, a crash, a time-out or a missing chain result
+fails the check.
 
-The strip's chains 0 to 7 pass all eight tiles, about 9,900 flip-flops each,
-and the routed strip took Icarus about two and a half hours on one thread. ``scan-shift-tile`` and
-``scan-shift-strip`` run the levels apart.
+``make scan-shift`` compiles the bench and the netlists in Verilator as a
+two-state model. The combinational cells are the kit's own models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, read in place, and the LVT and
+SLVT cells are the RVT models under their own names. Each flip-flop, latch and
+clock gate keeps the gates of its kit model, and its state element becomes an
+always block, so that registers update together after the clock tree has
+settled and no delay is needed against clock branches of different depth. At
+the strip the tile is compiled once as a separate model and used for all
+eight instances. Unknown values are outside this check, and the four-state
+check of the next section covers them. ``--simulator icarus`` runs the same
+bench in four states with the kit's models as they are, with each flip-flop
+and latch output delayed by 10 ps.
+
+The strip's chains 0 to 7 pass all eight tiles, about 9,900 flip-flops each.
+In four states the routed strip took Icarus about two and a half hours on
+one thread. In two states the routed tile took about 2.3 minutes and the
+routed strip about 10, almost all of it compiling, since the strip's shift
+itself ran in about 7 s. A flattened strip had not left the
+compiler's front end after 32 minutes, so the tile is kept as a model of its
+own. That model is built one job at a time, because the compiler's make file
+for a separate model verilates it twice at once under parallel make.
+``scan-shift-tile`` and ``scan-shift-strip`` run the levels apart.
 
 Unknown control outputs
 -----------------------
