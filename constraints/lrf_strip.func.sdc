@@ -48,8 +48,15 @@ set_load 10 $host_outputs
 set_load 10 $scan_outputs
 
 source /opt/signoff/sdc.tcl
-set fabric [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# Flat timing with the tiles sets port_reference to its own choice among the strip's registers, because the mean
+# over every tile register is not the strip's, and a fraction of a picosecond moves that choice across the tree.
+if {[info exists ::port_reference]} {
+    set fabric [$::port_reference clk]
+    set ring [$::port_reference ring_clk]
+} else {
+    set fabric [at_mean_arrival clk]
+    set ring [at_mean_arrival ring_clk]
+}
 
 # bonds
 set_input_delay {*}$fabric -max 311 $bond_inputs

@@ -125,7 +125,13 @@ Flat timing
 ``flat_timing.tcl`` reads the tile's and the strip's netlists, links the strip
 with every tile as gates, and reads the tile's parasitics once for each tile
 under its instance path (``read_spef -path``) and then the strip's. The
-strip's constraints of the mode follow. In ``func`` the tile's own exception
+strip's constraints of the mode follow. Their port budgets take as reference
+the register outside the tiles whose rising clock arrival at the loaded corner
+is nearest the mean of those registers, computed on the flat design. This is
+the rule of the strip's sign-off, which sees the tiles as macros. A mean over
+every tile register as well would move the reference to other branches of the
+tree with fractions of a picosecond. The report names the register of each
+clock. In ``func`` the tile's own exception
 at its scan inputs, which takes setup off them, is applied at each tile
 instance's scan inputs, because linked flat the tile's constraints are not
 read and chain data from one tile's scan output to the next tile's would

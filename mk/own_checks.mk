@@ -77,7 +77,7 @@ flat-timing: $(OWN_INPUTS)/stage
 	  OWN_BLOCK_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_strip.spef OWN_TREE=$(OWN_TREE) \
 	  OWN_SDC=constraints/lrf_strip.$$mode.sdc \
 	  $(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat_$$run.log 2>&1 || failed=1; \
-	  grep -hE "^(setup|FAIL|FLAT)" $(OWN)/flat_$$run.log || { echo "FAIL  flat timing $$run did not run"; failed=1; }; \
+	  grep -hE "^(reference|setup|FAIL|FLAT)" $(OWN)/flat_$$run.log || { echo "FAIL  flat timing $$run did not run"; failed=1; }; \
 	done; exit $$failed
 
 # the tile alone against 80 ps, and every register of the strip and its tiles against 100 ps

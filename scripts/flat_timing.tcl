@@ -2,6 +2,64 @@ set corner $::env(OWN_CORNER)
 set mode $::env(OWN_MODE)
 set report_file $::env(OWN_REPORT)
 
+# The top's port budgets are its own. Its sign-off, with the tiles as macros, measures them from the
+# register nearest the mean rising clock arrival of the top's registers. Linked flat, at_mean_arrival
+# would take that mean over every tile register too, and a fraction of a picosecond moves its choice
+# to the other half of the tree. The constraints call this instead, with the same rule applied to the
+# registers outside the tiles.
+proc top_reference {clock} {
+  if { !$::clock_tree_built } {
+    return [list -clock $clock]
+  }
+  set tile_names [lmap tile $::tiles { get_full_name $tile }]
+  set head "($clock ^) r "
+  set arrivals {}
+  set registers 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if { [lindex [split $name /] 0] in $tile_names } {
+      continue
+    }
+
+    # clock gates and dividers are no sinks of the tree
+    set cell [get_cells -of_objects $pin]
+    set drives_clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if { [sta::is_clock $output] } {
+        set drives_clock 1
+      }
+    }
+    if { $drives_clock } {
+      continue
+    }
+
+    incr registers
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first $head $text]
+    if { $at >= 0 && [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] == 2 } {
+      lappend arrivals [list $name [expr { ($early + $late) / 2 }] $pin]
+    }
+  }
+  if { $registers == 0 } {
+    puts "reference $clock none, no register of the top's own"
+    return [list -clock $clock]
+  }
+  if { [llength $arrivals] == 0 } {
+    puts "FAIL  no rising arrival of $clock at the $registers registers of the top's own"
+    exit 1
+  }
+
+  set mean [expr { [tcl::mathop::+ {*}[lmap arrival $arrivals { lindex $arrival 1 }]] / [llength $arrivals] }]
+  set ranked [lmap arrival $arrivals { list [expr { abs([lindex $arrival 1] - $mean) }] {*}$arrival }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name arrival pin
+  set line "reference $clock $name at [format %.1f $arrival] ps, mean [format %.1f $mean] ps of [llength $arrivals] registers of the top's own"
+  puts $line
+  lappend ::references $line
+  return [list -clock $clock -reference_pin $pin]
+}
+set references {}
+set port_reference top_reference
+
 source [file join [file dirname [info script]] read_levels.tcl]
 
 # The tile's functional constraints take setup off its scan inputs, which scan_en deselects
@@ -22,6 +80,9 @@ set report [open $report_file w]
 puts $report "flat timing of $::env(OWN_TOP) with [llength $tiles] tiles, mode $mode, corner $corner"
 puts $report "setup worst slack [format %.1f $setup] ps, total [format %.1f $setup_total] ps"
 puts $report "hold worst slack [format %.1f $hold] ps, total [format %.1f $hold_total] ps"
+foreach line $references {
+  puts $report $line
+}
 close $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end >> $report_file
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $report_file

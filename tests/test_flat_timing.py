@@ -56,3 +56,31 @@ def test_a_missing_netlist_fails(tmp_path):
     code, output = run(tmp_path, "flat_timing.tcl", netlists=("block.v", "absent.v"))
     assert code != 0
     assert "FLAT TIMING PASS" not in output
+
+
+def test_port_budgets_count_from_the_top_register_nearest_the_top_mean(tmp_path):
+    code, output = run(tmp_path, "flat_timing.tcl", sdc="port_reference.sdc",
+                       netlists=("block.v", "top_own_registers.v"))
+    assert code == 0, output
+    assert "FLAT TIMING PASS func SS" in output
+    assert "reference clk own_middle/CLK" in output
+    assert "of 3 registers of the top's own" in output
+    report = (tmp_path / "report.rpt").read_text()
+    assert "reference clk own_middle/CLK" in report
+    assert "^ own_middle/CLK" in report
+
+
+def test_an_output_hold_miss_against_the_top_reference_fails(tmp_path):
+    code, output = run(tmp_path, "flat_timing.tcl", sdc="port_reference_hold.sdc",
+                       netlists=("block.v", "top_own_registers.v"))
+    assert code == 1, output
+    assert "FLAT TIMING FAIL func SS" in output
+    report = (tmp_path / "report.rpt").read_text()
+    assert "q (output)" in report
+    assert "^ own_middle/CLK" in report
+
+
+def test_a_top_without_registers_of_its_own_keeps_the_clock_alone(tmp_path):
+    code, output = run(tmp_path, "flat_timing.tcl", sdc="port_reference.sdc")
+    assert code == 0, output
+    assert "reference clk none, no register of the top's own" in output
