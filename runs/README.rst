@@ -387,6 +387,17 @@ synthesis rows count the netlist.
      - 2,198.0
      - 18,973
      - ``strip_scan_lockup.rst``
+   * - global routes padded only under the hold margin
+     - tile
+     - routed, GDS, slack, electrical and clocks (trial, not kept)
+     - +46.8
+     - 0
+     - +3.0
+     - 0
+     - 0, deck not run
+     - 7,333.6
+     - 46,700
+     - ``tile_hold_classes.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
