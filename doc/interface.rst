@@ -357,8 +357,9 @@ Colliding requests
      - refused with an error response
    * - a ring access to a tile whose fabric domain is in reset, or enters it
        during the access
-     - error response; a write may or may not have taken effect if reset
-       asserted during its handshake
+     - error response, unless the node sampled the acknowledge before the
+       reset reached the tile, as the specification gives under Resets; the
+       reset clears the registers in either case
    * - a ring access during a ring reset
      - dropped; the host gets no response and ``ring_in_ready`` is low until
        16 ``ring_clk`` cycles after release

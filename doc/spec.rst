@@ -481,9 +481,9 @@ error response.
 A tile's registers live in its ``clk`` domain. The node passes each access
 through one four-phase request and acknowledge handshake into ``clk``, with
 the address and data held stable in ``ring_clk`` registers while the request
-is high. A request that reaches a tile whose fabric domain is in reset, or
-whose fabric domain enters reset during the handshake, gets an error
-response. The root answers the host with an error response when no response
+is high. A request that reaches a tile whose fabric domain is in reset gets
+an error response, and so does one whose fabric domain enters reset during
+the handshake before the node has sampled the acknowledge (see Resets). The root answers the host with an error response when no response
 returns within 256 ``ring_clk`` cycles, and drops a later response whose tag
 does not match. The root sets the tag of each request that it sends on the
 ring and inverts it for the next.
@@ -547,9 +547,43 @@ synchronizer and one register in ``ring_clk`` (4 cycles with the sampling
 edge, 20 ns), so that a handshake in progress is aborted. The ring reset's
 minimum covers its synchronizer and pipeline in ``ring_clk`` (5 cycles, 25
 ns); the ``clk`` side of a handshake follows within 3 ``clk`` cycles. A write
-that is in its handshake when either reset asserts may or may not take
+that is in its handshake when the ring reset asserts may or may not take
 effect. No port accepts a transfer while the logic behind it is in reset:
 ``flit_tx_ready`` and ``ring_in_ready`` are low, the receiver is disabled.
+
+A fabric reset that asserts during a ring access ends the tile's handshake
+on both sides. The node raises the request on a ``ring_clk`` edge. The fabric
+side performs the register access on the fourth ``clk`` edge after it and
+raises the acknowledge on the fifth. Five ``clk`` cycles (4.4 ns) fit in one
+``ring_clk`` cycle, so the next ``ring_clk`` edge always samples the
+acknowledge high, and the ring side takes the read data and error flag two
+``ring_clk`` edges after that. The fabric reset reaches the node's ``clk``
+registers on the fourth ``clk`` edge after ``rst_n`` falls. That edge clears
+the acknowledge, the read data, the error flag, the pending access and the
+request synchronizer, and no register access starts after it. The response
+follows from the order of that edge and the ``ring_clk`` edges of the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fourth ``clk`` edge after ``rst_n`` falls
+     - response
+   * - before the ``ring_clk`` edge that samples the acknowledge
+     - error response, sent as soon as the ring side sees the reset
+   * - after it, and before the second ``ring_clk`` edge after it
+     - response with data word 0, also for an access that the registers
+       refused
+   * - later
+     - the access's own response
+
+A write whose register access came before that ``clk`` edge has taken
+effect, and the reset then clears the register. The ring side sees the
+fabric domain out of reset from the third ``ring_clk`` edge after the fifth
+``clk`` edge after ``rst_n`` rises, at most 19.4 ns after it rises. A request
+whose data word the node registers before that edge gets an error response
+without a handshake. In the strip a request from the host port takes longer
+than that to reach the first tile, so an access that the host starts in the
+first ``ring_clk`` cycle after ``rst_n`` rises gets its own response.
 
 A reset reaches the ports behind it by the fourth rising edge of their clock
 after its pin falls, because the synchronizer asserts at once and the

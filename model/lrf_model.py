@@ -227,3 +227,39 @@ def latency_rx():
 
 def skew_limit(depth):
     return 4 * depth - 6
+
+
+# ring handshake under a fabric reset
+
+CLK_NS = 0.8888
+RING_NS = 5.0
+ACK_CLK_EDGES = 5
+PORT_CLK_EDGES = 4
+RELEASE_CLK_EDGES = 5
+RELEASE_RING_EDGES = 3
+
+
+def edge_after(time_ns, count, first_edge_ns, period_ns):
+    """Time of the count-th rising edge after time_ns, for edges at first_edge_ns + k * period_ns."""
+    passed = max(0, int((time_ns - first_edge_ns) // period_ns) + 1)
+    return first_edge_ns + (passed + count - 1) * period_ns
+
+
+def reset_during_handshake(request_ns, reset_ns, clk_edge_ns=0.0, clk_ns=CLK_NS, ring_ns=RING_NS):
+    """Response and data source of an access whose request rises on the ring_clk edge request_ns
+    when rst_n falls at reset_ns: 'error', 'zero' (a normal response whose data word is 0) or 'data'."""
+    sample = request_ns + ring_ns
+    if edge_after(request_ns, ACK_CLK_EDGES, clk_edge_ns, clk_ns) >= sample:
+        raise ValueError("the acknowledge is not ready by the next ring_clk edge")
+    ports = edge_after(reset_ns, PORT_CLK_EDGES, clk_edge_ns, clk_ns)
+    if ports < sample:
+        return "error"
+    if ports < sample + 2 * ring_ns:
+        return "zero"
+    return "data"
+
+
+def ring_side_release(rise_ns, clk_edge_ns=0.0, ring_edge_ns=0.0, clk_ns=CLK_NS, ring_ns=RING_NS):
+    """The ring_clk edge from which a tile's ring node sees its fabric domain out of reset."""
+    released = edge_after(rise_ns, RELEASE_CLK_EDGES, clk_edge_ns, clk_ns)
+    return edge_after(released, RELEASE_RING_EDGES, ring_edge_ns, ring_ns)

@@ -13,6 +13,9 @@ from lrf_model import (  # noqa: E402
     flit_beats, lane_bonds, latency_rx, latency_tx, repair_map, schedule,
     skew_limit, sustained_rate,
 )
+from lrf_model import (  # noqa: E402
+    CLK_NS, RING_NS, edge_after, reset_during_handshake, ring_side_release,
+)
 
 
 # group modes
@@ -267,3 +270,39 @@ def test_retrain_needs_minimum_down():
     for lag in range(9):
         assert retrain("armed", 0, ctrl_lag=lag).rx_state == "run"
         assert retrain("armed", lag).rx_state == "run"
+
+
+# ring handshake under a fabric reset
+
+def test_acknowledge_fits_in_one_ring_cycle():
+    assert 5 * CLK_NS < RING_NS
+
+
+@pytest.mark.parametrize("reset_ns, outcome", [
+    (10.0, "error"), (21.75, "error"), (22.5, "zero"), (30.0, "zero"), (32.5, "data"), (40.0, "data"),
+])
+def test_reset_during_handshake(reset_ns, outcome):
+    # request on the ring edge at 20 ns, acknowledge sampled at 25 ns, data taken at 35 ns;
+    # clk edges at multiples of 0.8888 ns, so the fourth after 22.5 ns is at 25.775 ns
+    assert reset_during_handshake(20.0, reset_ns) == outcome
+
+
+def test_outcome_turns_on_the_fourth_clk_edge():
+    sample = 25.0
+    for step in range(200):
+        reset_ns = 18.0 + 0.05 * step
+        ports = edge_after(reset_ns, 4, 0.0, CLK_NS)
+        assert (reset_during_handshake(20.0, reset_ns) == "error") == (ports < sample)
+
+
+def test_slow_fabric_clock_is_refused():
+    with pytest.raises(ValueError):
+        reset_during_handshake(20.0, 30.0, clk_ns=1.2)
+
+
+def test_release_seen_within_twenty_ns():
+    for step in range(100):
+        rise_ns = 100.0 + 0.073 * step
+        seen = ring_side_release(rise_ns, clk_edge_ns=0.4444, ring_edge_ns=4.2)
+        assert rise_ns + 4 * CLK_NS + 2 * RING_NS < seen <= rise_ns + 5 * CLK_NS + 3 * RING_NS
+        assert (seen - 4.2) / RING_NS == pytest.approx(round((seen - 4.2) / RING_NS))
