@@ -74,6 +74,7 @@
       "+test=bond_test",
       "+test=ring",
       "+test=resets",
+      "+test=ring_reset",
       "+test=credit_stall"
     ]
   },

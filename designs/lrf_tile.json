@@ -75,6 +75,7 @@
       "+test=bond_test",
       "+test=ring",
       "+test=resets",
+      "+test=ring_reset",
       "+test=credit_stall"
     ]
   },

@@ -1287,6 +1287,16 @@ module lrf_strip_tb;
     end
     if (status != 6)
       fail($sformatf("SEQ_STATUS %04x after a fabric reset in the sequence, expected 0006", status));
+
+    // tile 1 in bond test by the host's own writes, with no flag clear: errors in the first 8
+    // checked cycles are ignored, so the flags show the failed bond alone
+    far_tx_bond_test[1] = 1'b1;
+    repeat (20) @(posedge clk);
+    write_register(1, REG_CTRL, CTRL_RX_BOND_TEST);
+    repeat (100) @(posedge clk);
+    expect_map_words(1, REG_BT_FLAGS, rx_failed[1]);
+    write_register(1, REG_CTRL, 0);
+    far_tx_bond_test[1] = 1'b0;
   endtask
 
   task automatic expect_map_words(int t, int base, map_t map);
@@ -1718,6 +1728,114 @@ module lrf_strip_tb;
     expect_clean_training(ALL_TILES);
   endtask
 
+  // A fabric reset offset_ns after the host sends a read of tile 0's STATUS. The tile withdraws
+  // the acknowledge and clears its data on the fourth clk edge after rst_n falls, so the outcome
+  // depends only on the ring cycle of the access that this edge falls in. A cycle of -1 means
+  // that the edge lies within 50 ps of a ring_clk edge, where the order is not defined.
+  task automatic read_under_fabric_reset(real offset_ns, output int kind, output int value,
+                                         output int cycle_index);
+    real start_ns;
+    real ports_ns;
+    real position;
+    @(negedge ring_clk);
+    fork
+      access(1'b0, 0, REG_STATUS, 0, kind, value);
+      begin
+        @(posedge ring_clk);
+        start_ns = $realtime;
+        #(offset_ns);
+        fork
+          pulse_reset(RESET_FABRIC, RESET_MIN_NS);
+          begin
+            repeat (4) @(posedge clk);
+            ports_ns = $realtime;
+          end
+        join
+      end
+    join
+    position = (ports_ns - start_ns) / RING_PERIOD_NS;
+    cycle_index = int'($floor(position));
+    if (position - $floor(position) < 0.01 || position - $floor(position) > 0.99)
+      cycle_index = -1;
+    if (kind != RESPONSE_OK && kind != RESPONSE_ERROR)
+      fail($sformatf("read under a fabric reset %.2f ns into the access got %s", offset_ns,
+                     kind_name(kind)));
+
+    // the ring side sees the release within 20 ns
+    #(40.0);
+  endtask
+
+  task automatic run_ring_reset();
+    int kind;
+    int value;
+    int cycle_index;
+    int first;
+    int error_high;
+    int normal_low;
+    int normal_cycles [$];
+    int normal_values [$];
+    power_on(RESET_MIN_NS);
+    repeat (40) @(posedge ring_clk);
+
+    // fabric reset alone: the first access after it reads the cleared tile
+    @(negedge ring_clk);
+    #($urandom_range(4999) * 0.001);
+    pulse_reset(RESET_FABRIC, RESET_MIN_NS);
+    #(40.0);
+    expect_register(0, REG_STATUS, 'h4200);
+    expect_refusal(1'b0, 0, 'h007, 0);
+    expect_register(0, REG_STATUS, 'h4200);
+
+    // in mid-access: a probe in each ring cycle up to the first normal response, then finer
+    // steps across the cycles around it
+    error_high = -1;
+    normal_low = 1000;
+    for (first = 0; first < 40; first++) begin
+      read_under_fabric_reset(first * RING_PERIOD_NS + $urandom_range(4999) * 0.001, kind, value,
+                              cycle_index);
+      if (kind == RESPONSE_OK)
+        break;
+      if (cycle_index > error_high)
+        error_high = cycle_index;
+    end
+    if (first == 40)
+      fail("no read under a fabric reset got its normal response");
+    for (real offset = (first - 1) * RING_PERIOD_NS + 0.013; offset < (first + 3) * RING_PERIOD_NS;
+         offset += 0.41) begin
+      read_under_fabric_reset(offset, kind, value, cycle_index);
+      if (cycle_index < 0)
+        continue;
+      if (kind == RESPONSE_ERROR && cycle_index > error_high)
+        error_high = cycle_index;
+      if (kind == RESPONSE_OK) begin
+        normal_cycles.push_back(cycle_index);
+        normal_values.push_back(value);
+        if (cycle_index < normal_low)
+          normal_low = cycle_index;
+      end
+    end
+
+    // error responses end in the ring cycle before the acknowledge's sampling edge, and the
+    // data word holds the read data from the second ring cycle after it
+    $display("reads under a fabric reset: error responses up to ring cycle %0d, normal ones from %0d",
+             error_high, normal_low);
+    if (error_high + 1 != normal_low)
+      fail($sformatf("reads under a fabric reset: error responses up to ring cycle %0d, normal ones from %0d",
+                     error_high, normal_low));
+    foreach (normal_cycles[i])
+      if (normal_values[i] != (normal_cycles[i] >= normal_low + 2 ? 'h4200 : 0))
+        fail($sformatf("read under a fabric reset in ring cycle %0d of the access: STATUS %04x",
+                       normal_cycles[i], normal_values[i]));
+
+    // an access in the first ring cycle after the reset ends
+    for (int probe = 0; probe < 8; probe++) begin
+      @(negedge ring_clk);
+      #($urandom_range(4999) * 0.001);
+      pulse_reset(RESET_FABRIC, RESET_MIN_NS);
+      expect_register(0, REG_STATUS, 'h4200);
+    end
+  endtask
+
   task automatic run_credit_stall();
     bit [7:0] stalled;
     int falls [TILES];
@@ -1791,6 +1909,7 @@ module lrf_strip_tb;
       "bond_test": run_bond_test();
       "ring": run_ring();
       "resets": run_resets();
+      "ring_reset": run_ring_reset();
       "credit_stall": run_credit_stall();
       default: fail($sformatf("no run named %s", test_name));
     endcase
