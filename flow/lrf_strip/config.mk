@@ -19,7 +19,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 0.27
 export FOOTPRINT_TCL = $(LRF_ROOT)/flow/scripts/floorplan.tcl
 export PDN_TCL = $(LRF_ROOT)/flow/scripts/pdn_strip.tcl
-export POST_PDN_TCL = $(LRF_ROOT)/flow/scripts/bumps.tcl
+export POST_PDN_TCL = $(LRF_ROOT)/flow/scripts/post_pdn_strip.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

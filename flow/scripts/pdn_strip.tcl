@@ -8,12 +8,17 @@ global_connect
 
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
-# rails in the bands, M7 over the whole strip, M8 east-west over five eighths of its height
 define_pdn_grid -name {strip} -voltage_domains {CORE}
 add_pdn_stripe -grid {strip} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {strip} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {strip} -layer {M7} -width {0.544} -spacing {0.806} -pitch {2.7} -offset {2.7}
-add_pdn_stripe -grid {strip} -layer {M8} -width {2.0} -spacing {1.2} -pitch {6.4} -offset {1.0}
+
+# The drop forms where each tile's current leaves its M6 pins into M7 and spreads on M8. Over
+# the tiles M7 straps of 0.6 um stand every 0.675 um in turns of VDD and VSS. Outside the tiles
+# every other pair is cut away after the grid is built (post_pdn_strip.tcl), since the clock of
+# the south band climbs to M7 there. Long M8 straps need 1 um between them, and the pairs stand
+# at that spacing, offset so that both rails' worst tiles drop alike.
+add_pdn_stripe -grid {strip} -layer {M7} -width {0.6} -spacing {0.075} -pitch {1.35} -offset {2.7}
+add_pdn_stripe -grid {strip} -layer {M8} -width {2.0} -spacing {1.0} -pitch {6.0} -offset {4.0}
 
 # M9 straps of 2 um, the widest that the rules allow, in turns of VSS and VDD every 3.125 um, a
 # pair centred on each bump column, so that three straps of each rail lie under every 20 um pad
