@@ -15,18 +15,29 @@ if { $::env(OWN_SPEF) != "" } {
   estimate_parasitics -placement
 }
 
-# The design's power without its hardened blocks, which their own level counts.
-set results [open $::env(OWN_RESULTS) w]
-foreach dump $::env(OWN_DUMPS) {
-  read_vcd -scope $::env(OWN_SCOPE) $dump
+with_output_to_variable annotation { report_activity_annotation }
+if { ![regexp {unannotated\s+(\d+)} $annotation -> pins] || $pins == 0 } {
+  puts "FAIL  no pins to annotate in $::env(OWN_DEF)"
+  exit 1
+}
 
-  # A dump of another netlist leaves most pins without activity.
-  with_output_to_variable annotation { report_activity_annotation }
-  if { ![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing] } {
-    puts "FAIL  no activity annotation read from $dump"
+# The design's power without its hardened blocks, which their own level counts. Each file must
+# give activity to every pin, since a pin that it leaves out keeps the previous file's.
+set entries [open $::env(OWN_ENTRIES)]
+set results [open $::env(OWN_RESULTS) w]
+while { [gets $entries line] >= 0 } {
+  lassign $line name scope dump
+  if { ![file exists $dump] } {
+    puts "FAIL  missing $dump"
     exit 1
   }
-  if { $missing > 0.05 * ($annotated + $missing) } {
+  with_output_to_variable message { read_saif -scope $scope $dump }
+  if { ![regexp {Annotated (\d+) pin activities} $message -> annotated] } {
+    puts "FAIL  no activity read from $dump"
+    exit 1
+  }
+  set missing [expr { $pins - $annotated }]
+  if { $missing > 0.05 * $pins } {
     puts "FAIL  $dump gives activity to $annotated pins and none to $missing"
     exit 1
   }
@@ -36,7 +47,8 @@ foreach dump $::env(OWN_DUMPS) {
   set switching [expr { [lindex $power 1] - [lindex $power 17] }]
   set leakage [expr { [lindex $power 2] - [lindex $power 18] }]
   set clock [lindex $power 15]
-  puts $results "[file tail $dump] $total $internal $switching $leakage $clock $annotated $missing"
+  puts $results "$name $total $internal $switching $leakage $clock $annotated $missing"
   flush $results
 }
 close $results
+close $entries

@@ -1,31 +1,36 @@
 `timescale 1ns/1ps
 module lrf_power_tb;
 
-  int start_cycle;
-  int window_cycles;
-  string dump_file;
+  int stop_cycle;
+  real start_ns;
+  real stop_ns;
 
   lrf_strip_tb tb ();
 
-  // The window runs from the falling edge after cycle start_cycle for window_cycles periods.
-  // Only the cells of the strip and of tile 0 are written, the levels that power is read for.
-  // Without +dump the bench runs to its own end.
+  // The simulator counts activity from the time that it is given to the end of the run, so a run
+  // that stops at a window's end writes that window. +stop_cycle stops at the falling clock edge
+  // within cycle stop_cycle, +stop_ns at that time. Without either the bench runs to its own end.
   initial begin
-    if (!$value$plusargs("window_start=%d", start_cycle))
-      start_cycle = 0;
-    if (!$value$plusargs("window_cycles=%d", window_cycles))
-      window_cycles = 1000;
-    if (!$value$plusargs("dump=%s", dump_file))
+    if ($value$plusargs("stop_cycle=%d", stop_cycle)) begin
+      wait (tb.cycle >= stop_cycle);
+      @(negedge tb.clk);
+    end
+    else if ($value$plusargs("stop_ns=%f", stop_ns)) begin
+      #(stop_ns);
+    end
+    else begin
       wait (0);
-    wait (tb.cycle >= start_cycle);
-    @(negedge tb.clk);
-    $dumpfile(dump_file);
-    $dumpvars(2, tb.dut);
-    $dumpvars(2, tb.dut.u_tile_0);
-    repeat (window_cycles) @(negedge tb.clk);
-    $dumpflush;
-    $display("WINDOW %0d %0d", start_cycle, window_cycles);
+    end
+    $display("STOP cycle %0d ps %0d", tb.cycle, $realtime * 1000.0);
     $finish;
+  end
+
+  // the cycle in which a window given in time starts
+  initial begin
+    if ($value$plusargs("start_ns=%f", start_ns)) begin
+      #(start_ns);
+      $display("START cycle %0d ps %0d", tb.cycle, $realtime * 1000.0);
+    end
   end
 
 endmodule

@@ -1,11 +1,25 @@
 import os
+import re
 
-# The virus draws 10 mW in every window, the workload 8 mW but for one window given by CASE_PEAK.
-peak = os.environ.get("CASE_PEAK", "")
+# A milliwatt for every cell pin toggle a nanosecond. An instance name that keeps an escaped '$'
+# is not found, as in OpenROAD.
 with open(os.environ["OWN_RESULTS"], "w") as results:
-    for dump in os.environ["OWN_DUMPS"].split():
-        name = os.path.basename(dump)
-        power = 0.010 if name.startswith("virus") else 0.008
-        if name == peak:
-            power = 0.012
-        results.write(f"{name} {power} {power / 2} {power / 2} 0.0 0.001 1000 0\n")
+    for line in open(os.environ["OWN_ENTRIES"]):
+        name, scope, path = line.split()
+        text = open(path).read()
+        if "\\$" in text:
+            print(f"FAIL  {path} gives activity to 2 pins and none to 4")
+            raise SystemExit(0)
+        duration = int(re.search(r"\(DURATION (\d+)\)", text).group(1))
+        depth = scope.count("/") + 1
+        blocks = []
+        toggles = 0
+        for row in text.splitlines():
+            if row.startswith("(INSTANCE ") or row == "(NET":
+                blocks.append(row)
+            elif row == ")":
+                blocks = blocks[:-1]
+            elif sum(block != "(NET" for block in blocks) == depth + 1 and "(TC " in row:
+                toggles += int(re.search(r"\(TC (\d+)\)", row).group(1))
+        power = 1e-3 * toggles / (duration / 1000)
+        results.write(f"{name} {power} {power / 2} {power / 2} 0.0 0.0 10 0\n")
