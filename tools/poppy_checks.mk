@@ -7,7 +7,7 @@ KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 POPPY_OWN_OPTIONS := --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps -nospecify
 POPPY_KIT_MODELS := -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-case window-power
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-case window-power virus-activity
 
 # no control output of the strip unknown after reset, in four states, on the RTL and on both
 # levels' netlists
@@ -32,18 +32,30 @@ xcheck-netlist: $(OWN_INPUTS)/stage
 	if [ $$status = 0 ] && $(call sim_verdict,$(OWN)/xcheck/netlist.log); then echo "XCHECK PASS $$(cat $(OWN_INPUTS)/stage) netlists"; \
 	else echo "XCHECK FAIL netlists (see $(OWN)/xcheck/netlist.log)"; exit 1; fi
 
-# power of tile 0 and of the strip's own cells in each 1,000-cycle window of the workload and
-# the virus, from the bench on both levels' netlists
+# The power bench runs on both levels' netlists. The simulator writes the activity of the strip
+# and its tiles, from the given time to the end of the run, in SAIF.
+POWER_SIMULATE = poppy sim {sources} $(SIM_BENCH) tb/own/lrf_power_tb.sv --top lrf_power_tb $(POPPY_OWN_OPTIONS) \
+  --cache $(OWN)/power/cache {plusargs} {activity}
+POWER_ACTIVITY = --activity {file} --activity-scope lrf_power_tb.tb.dut --activity-from {from_ps}
+POWER_NETLISTS = --tile-netlist $(OWN_INPUTS)/lrf_tile.v --strip-netlist $(OWN_INPUTS)/lrf_strip.v
+
+# power of each tile, of the strip's own cells and of the whole strip in the workload's 1,000-cycle
+# windows and in the virus's full traffic
 window-power: $(OWN_INPUTS)/stage
 	@python3 scripts/window_power.py --out $(OWN)/power --jobs $(OWN_THREADS) --timer "$(OWN_POWER_TIMER)" \
-	  --simulate "poppy sim {sources} $(SIM_BENCH) tb/own/lrf_power_tb.sv --top lrf_power_tb $(POPPY_OWN_OPTIONS) \
-	  --cache $(OWN)/power/cache {plusargs}" \
-	  --tile-netlist $(OWN_INPUTS)/lrf_tile.v --strip-netlist $(OWN_INPUTS)/lrf_strip.v \
+	  --simulate "$(POWER_SIMULATE)" --activity "$(POWER_ACTIVITY)" $(POWER_NETLISTS) \
 	  --tile-def $(OWN_INPUTS)/lrf_tile.def --strip-def $(OWN_INPUTS)/lrf_strip.def \
 	  --tile-spef $(OWN_INPUTS)/lrf_tile.spef --strip-spef $(OWN_INPUTS)/lrf_strip.spef \
 	  --tile-sdc constraints/lrf_tile.func.sdc --strip-sdc constraints/lrf_strip.func.sdc \
 	  --tile-lef $(OWN_INPUTS)/lrf_tile.lef --tile-lib $(OWN_INPUTS)/lrf_tile_TT.lib \
 	  --lefs $(CELL_LEFS) --libs $(call corner_libs,TT) --rc $(PLATFORM_DIR)/setRC.tcl
+
+# the virus's full traffic as SAIF for the power analysis of the strip and of each tile, with its
+# window beside it
+virus-activity: $(OWN_INPUTS)/stage
+	@python3 scripts/window_power.py --virus-only --out $(OWN)/virus --timer "$(OWN_POWER_TIMER)" \
+	  --simulate "$(subst $(OWN)/power/cache,$(OWN)/virus/cache,$(POWER_SIMULATE))" --activity "$(POWER_ACTIVITY)" \
+	  $(POWER_NETLISTS)
 
 # the bench against a strip whose ring output register takes no reset, which it must fail
 xcheck-case:
