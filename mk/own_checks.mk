@@ -103,11 +103,11 @@ cell-mix: $(OWN_INPUTS)/stage
 	@python3 scripts/cell_mix.py --tile-def $(OWN_INPUTS)/lrf_tile.def --strip-def $(OWN_INPUTS)/lrf_strip.def \
 	  --lef $(OWN_INPUTS)/lrf_tile.lef
 
-$(OWN)/power/virus_peak.vcd:
+$(OWN)/power/virus.saif:
 	@echo "FAIL  missing $@, which make window-power writes"; exit 1
 
-# static drop of the tile under the virus window of highest power, fed at its M6 pins
-ir-map: $(OWN)/power/virus_peak.vcd
+# static drop of tile 0 under the virus's full traffic, fed at its M6 pins
+ir-map: $(OWN)/power/virus.saif
 	@OWN_LIBS="$(call corner_libs,TT)" OWN_LEFS="$(CELL_LEFS)" OWN_DEF=$(OWN_INPUTS)/lrf_tile.def \
 	OWN_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_SDC=constraints/lrf_tile.func.sdc OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
 	OWN_DUMP=$< OWN_SCOPE=lrf_power_tb/tb/dut/u_tile_0 OWN_VOLTAGES=$(OWN)/ir_tile_VDD.csv OWN_GROUND=$(OWN)/ir_tile_VSS.csv \

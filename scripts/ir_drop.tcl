@@ -14,9 +14,9 @@ if { $::env(OWN_SPEF) != "" } {
 }
 
 # activity of the virus window
-read_vcd -scope $::env(OWN_SCOPE) $::env(OWN_DUMP)
+read_saif -scope $::env(OWN_SCOPE) $::env(OWN_DUMP)
 with_output_to_variable annotation { report_activity_annotation }
-if { ![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing] } {
+if { ![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing] } {
   puts "FAIL  no activity annotation read from $::env(OWN_DUMP)"
   exit 1
 }
