@@ -50,9 +50,10 @@ estimated from placement for a placed level. Every check writes under
      - 52% within 4 points, SLVT at most 28% of cells
      - ``cell_mix.py``
    * - ``window-power``
-     - power of tile 0 and of the strip's own cells in each 1,000-cycle
-       window of the workload and the virus
-     - the virus at least the workload's highest window
+     - power of each tile, of the strip's own cells and of the whole strip in
+       the workload's 1,000-cycle windows and in the virus's full traffic
+     - the virus at least the workload's highest window, for every tile and
+       for the whole strip
      - ``window_power.py``
    * - ``ir-map``
      - static drop of each rail of the tile under the virus, as a map and a
@@ -170,28 +171,42 @@ Virus and workload power
 
 ``window_power.py`` runs the strip's testbench on both levels' netlists
 through the wrapper ``tb/own/lrf_power_tb.sv``, which instantiates the bench
-unchanged and writes a VCD of the strip's cells and of tile 0's cells for one
-window, from the falling edge after a given cycle for 1,000 cycles. The
-whole ``+test=workload`` and ``+test=virus`` runs must first pass on the
-netlists. Windows start every 250 cycles. OpenROAD then reads each window
-(``read_vcd``) on the level's DEF with its parasitics and the constraints of
-the functional mode, at the typical corner, and reports the power of tile 0
-and of the strip's own cells. A window whose dump leaves more than 5% of the
-pins without activity fails, since it comes from another netlist.
+unchanged and stops a run at the falling clock edge within a given cycle, or
+at a given time. The whole ``+test=workload`` and ``+test=virus`` runs must
+first pass on the netlists. The simulator writes the activity of the strip and
+its eight tiles as SAIF, from time 0 to each window edge every 250 cycles, and
+a 1,000-cycle window of the workload is the difference of two such files. The
+virus's window is its full traffic, from ``virus_start_ns`` to
+``virus_end_ns`` as the bench prints them, the window that the sign-off's
+power section uses.
 
-The check passes when the virus window of highest power draws at least as
-much as the workload's highest window, for the tile and for the strip's own
-cells. The virus window of highest power is kept as
-``build/own/power/virus_peak.vcd`` for the drop map. Power comes from
-OpenROAD itself. On the same placed tile and the same window the router's own
-timer gave a third more power, all of it in the flip-flops and the clock
-network.
+OpenROAD reads each part of a window (``read_saif``) on its level's DEF with
+its parasitics and the constraints of the functional mode, at the typical
+corner. Each tile is judged on the tile's own layout with that tile's activity,
+and the strip's own cells on the strip's layout. The whole strip is the sum of
+its own cells and its eight tiles. Power of one tile in one window takes about
+two minutes, so every window is first ranked by the toggles of its cell pins,
+and power is found for the two windows of most toggles of the whole strip and
+of each tile. A file that leaves more than 5% of a level's pins without
+activity fails, and so does a run that stops elsewhere than asked, or an
+activity line that the script can't read.
+
+The check passes when the virus draws at least as much as the workload's
+highest window, for every tile and for the whole strip. The strip's own cells
+are reported but not judged alone. The virus window is kept as
+``build/own/power/virus.saif``, with its start and end in ns and cycles in
+``virus_window.txt``, and ``make virus-activity`` writes the same two files
+alone into ``build/own/virus``. The file is read with the scope
+``lrf_power_tb/tb/dut`` for the strip and ``lrf_power_tb/tb/dut/u_tile_N``
+for tile N. Power comes from OpenROAD itself. On the same placed tile and the
+same window the router's own timer gave a third more power, all of it in the
+flip-flops and the clock network.
 
 Drop map
 --------
 
-``ir-map`` reads the tile's routed DEF in OpenROAD with the activity of
-``virus_peak.vcd`` and runs ``analyze_power_grid`` on ``VDD`` and ``VSS``,
+``ir-map`` reads the tile's routed DEF in OpenROAD with tile 0's activity
+in ``virus.saif`` and runs ``analyze_power_grid`` on ``VDD`` and ``VSS``,
 fed at the tile's M6 supply pins. ``ir_map.py`` draws the drop of each rail
 over the tile as a PNG, lists the ten worst points with the cells beside
 them, and judges the worst drop against the tile's share of the limit. The
