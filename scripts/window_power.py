@@ -345,7 +345,6 @@ def virus_activity(args):
         out.write("test virus\n")
         out.write(f"start_ns {virus['start_ns']}\nend_ns {virus['end_ns']}\n")
         out.write(f"start_cycle {window['start_cycle']}\nend_cycle {window['end_cycle']}\n")
-        out.write(f"period_ns {args.period_ns}\n")
         out.write(f"strip_scope {STRIP_SCOPE}\n")
         out.write(f"tile_scope {tile_scope(0)} to {tile_scope(TILES - 1)}\n")
     print(f"virus: {virus['cycles']} cycles, passes on the netlist, full traffic from {virus['start_ns']} ns to "
