@@ -358,6 +358,22 @@ def describe(window):
             f"(cycles {window['start_cycle']} to {window['end_cycle']})")
 
 
+def write_table(args, starts, windows, wanted, figures):
+    table = os.path.join(args.out, "windows.txt")
+    with open(table, "w") as out:
+        out.write("start  end    start_ns   end_ns     toggles    " + " ".join(f"{part:>9}" for part in PARTS)
+                  + "  power_mw\n")
+        for start in starts:
+            window = windows[start]
+            total = ""
+            if figures and start in wanted and wanted[start] == set(PARTS):
+                total = f"{1000 * sum(figures[f'{start}:{part}'] for part in PARTS):9.3f}"
+            out.write(f"{start:5d}  {window['end_cycle']:5d}  {window['start_ps'] / 1000:9.3f}  "
+                      f"{window['end_ps'] / 1000:9.3f}  {window['total']:9d}  "
+                      + " ".join(f"{window['toggles'][part]:9d}" for part in PARTS) + f"  {total}\n")
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser(description="power of the virus against each 1,000-cycle window of the workload")
     parser.add_argument("--simulate", required=True,
@@ -436,6 +452,8 @@ def main():
                 windows[start] = {"start_ps": found[start]["ps"], "end_ps": found[end]["ps"], "start_cycle": start,
                                   "end_cycle": end, "toggles": toggles, "total": sum(toggles.values())}
 
+            write_table(args, starts, windows, {}, {})
+
             # the windows of most toggles, for the whole strip and for each tile alone
             wanted = {}
             by_total = sorted(starts, key=lambda s: -windows[s]["total"])[:args.candidates]
@@ -478,18 +496,7 @@ def main():
         print("WINDOW POWER FAIL")
         return 1
 
-    table = os.path.join(args.out, "windows.txt")
-    with open(table, "w") as out:
-        out.write("start  end    start_ns   end_ns     toggles    " + " ".join(f"{part:>9}" for part in PARTS)
-                  + "  power_mw\n")
-        for start in starts:
-            window = windows[start]
-            total = ""
-            if start in wanted and wanted[start] == set(PARTS):
-                total = f"{1000 * sum(figures[f'{start}:{part}'] for part in PARTS):9.3f}"
-            out.write(f"{start:5d}  {window['end_cycle']:5d}  {window['start_ps'] / 1000:9.3f}  "
-                      f"{window['end_ps'] / 1000:9.3f}  {window['total']:9d}  "
-                      + " ".join(f"{window['toggles'][part]:9d}" for part in PARTS) + f"  {total}\n")
+    table = write_table(args, starts, windows, wanted, figures)
 
     failed = False
     virus_power = {part: figures[f"virus:{part}"] for part in PARTS}

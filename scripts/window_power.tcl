@@ -31,7 +31,8 @@ while { [gets $entries line] >= 0 } {
     puts "FAIL  missing $dump"
     exit 1
   }
-  with_output_to_variable message { read_saif -scope $scope $dump }
+  # the body runs in a scope of its own, so it gets the values and not the names
+  with_output_to_variable message [list read_saif -scope $scope $dump]
   if { ![regexp {Annotated (\d+) pin activities} $message -> annotated] } {
     puts "FAIL  no activity read from $dump"
     exit 1
