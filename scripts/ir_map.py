@@ -87,12 +87,12 @@ def colour(fraction):
     return stops[-1][1]
 
 
-def raster(drops, die, width, height, limit):
+def drop_grid(drops, die, width, height, pixels_per_um=PIXELS_PER_UM):
     x0, y0, _, _ = die
     cells = [[None] * width for _ in range(height)]
     for x, y, drop in drops:
-        column = min(width - 1, max(0, int((x - x0) * PIXELS_PER_UM)))
-        row = min(height - 1, max(0, height - 1 - int((y - y0) * PIXELS_PER_UM)))
+        column = min(width - 1, max(0, int((x - x0) * pixels_per_um)))
+        row = min(height - 1, max(0, height - 1 - int((y - y0) * pixels_per_um)))
         if cells[row][column] is None or drop > cells[row][column]:
             cells[row][column] = drop
 
@@ -104,6 +104,11 @@ def raster(drops, die, width, height, limit):
                 near = [cells[r][c] for r in range(max(0, row - 2), min(height, row + 3))
                         for c in range(max(0, column - 2), min(width, column + 3)) if cells[r][c] is not None]
                 filled[row][column] = max(near) if near else None
+    return filled
+
+
+def raster(drops, die, width, height, limit):
+    filled = drop_grid(drops, die, width, height)
     return [[(235, 235, 235) if value is None else colour(value / limit) for value in row] for row in filled]
 
 
