@@ -60,6 +60,11 @@ estimated from placement for a placed level. Every check writes under
        list of hot spots
      - the tile's share, 0.6% of 0.7 V at the virus power
      - ``ir_map.py``
+   * - ``ir-map-strip``
+     - drop of every cell of each of the eight tiles in the strip, the
+       strip's drop at the tile added to the tile's own, as one map per tile
+     - 3% of 0.7 V (21 mV) at 1.25 times the virus power
+     - ``ir_total.py``
 
 Scan shift
 ----------
@@ -213,6 +218,21 @@ them, and judges the worst drop against the tile's share of the limit. The
 specification allows 3% at 1.25 times the virus power, which is 2.4% at the
 virus power because static drop is linear in current. The tile holds 0.6% of
 that (4.2 mV), the strip the rest. The figures are also given at 1.25 times.
+
+``ir-map-strip`` gives the drop map of each tile in the strip. The strip's
+sign-off run writes the voltage of its grid at each tile's supply node into
+``VDD.voltage.csv`` and ``VSS.voltage.csv``. ``ir_total.py`` adds that drop to
+the tile's own drop at every cell of the tile's map, on each rail, scales the
+sum by 1.25 and compares every cell against 21 mV. It prints the worst cell of
+each tile and rail and writes one picture per tile, ``ir_total_u_tile_N.png``,
+with the map of ``VDD`` above that of ``VSS``, the tile's outline, a cross at
+the worst cell, and a scale in millivolts and in percent of 0.7 V with the
+limit marked. The pictures go to ``build/own/ir_strip`` unless ``IR_MAPS``
+names another folder, and ``IR_STRIP`` names the folder of the strip's voltage
+files. The tile's own map is computed for the activity of tile 0 only and is
+used for all eight tiles, taking the virus traffic of each tile as the same.
+A missing file, a line that does not parse, an empty map, or a tile that does
+not appear exactly once in the strip's file fails the check.
 
 Results on the routed levels
 ----------------------------

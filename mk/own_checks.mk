@@ -8,10 +8,10 @@ KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 OWN_TREE = $(if $(filter placed,$(OWN_STAGE)),0,1)
 OWN_ROUTED = $(if $(filter placed,$(OWN_STAGE)),0,1)
 
-.PHONY: own-checks own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map
+.PHONY: own-checks own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map ir-map-strip
 
 # every check of the project's own, on a fresh copy of the routed levels unless OWN_STAGE=placed
-own-checks: own-inputs scan-shift xcheck flat-timing clock-skew cell-mix window-power ir-map
+own-checks: own-inputs scan-shift xcheck flat-timing clock-skew cell-mix window-power ir-map ir-map-strip
 
 .NOTPARALLEL: own-checks
 
@@ -106,13 +106,27 @@ cell-mix: $(OWN_INPUTS)/stage
 $(OWN)/power/virus.saif:
 	@echo "FAIL  missing $@, which make window-power writes"; exit 1
 
-# static drop of tile 0 under the virus's full traffic, fed at its M6 pins
+IR_TILE ?= u_tile_0
+
+# static drop of one tile under the virus's full traffic, fed at its M6 pins
 ir-map: $(OWN)/power/virus.saif
 	@OWN_LIBS="$(call corner_libs,TT)" OWN_LEFS="$(CELL_LEFS)" OWN_DEF=$(OWN_INPUTS)/lrf_tile.def \
 	OWN_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_SDC=constraints/lrf_tile.func.sdc OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
-	OWN_DUMP=$< OWN_SCOPE=lrf_power_tb/tb/dut/u_tile_0 OWN_VOLTAGES=$(OWN)/ir_tile_VDD.csv OWN_GROUND=$(OWN)/ir_tile_VSS.csv \
+	OWN_DUMP=$< OWN_SCOPE=lrf_power_tb/tb/dut/$(IR_TILE) OWN_VOLTAGES=$(OWN)/ir_tile_VDD.csv OWN_GROUND=$(OWN)/ir_tile_VSS.csv \
 	$(OWN_POWER_TIMER) -threads $(OWN_THREADS) -exit scripts/ir_drop.tcl > $(OWN)/ir_tile.log 2>&1 \
 	  || { tail -5 $(OWN)/ir_tile.log; exit 1; }
 	@grep -h "^power" $(OWN)/ir_tile.log
 	@python3 scripts/ir_map.py --voltages $(OWN)/ir_tile_VDD.csv --ground $(OWN)/ir_tile_VSS.csv \
 	  --def $(OWN_INPUTS)/lrf_tile.def --supply 0.7 --limit-pct 0.6 --scale 1.25 --out $(OWN)/ir_tile
+
+# Drop of every tile in the strip, the strip's drop at the tile added to the tile's own map, against
+# the whole 3% at 1.25 times the virus power. The tile's own map is computed for the activity of
+# $(IR_TILE) only and used for all eight tiles, taking the virus traffic of each tile as the same.
+# The other tiles' activity is not analysed.
+IR_STRIP ?= $(BUILD)/signoff/lrf_strip/ir
+IR_MAPS ?= $(OWN)/ir_strip
+
+ir-map-strip:
+	@python3 scripts/ir_total.py --strip-voltages $(IR_STRIP)/VDD.voltage.csv --strip-ground $(IR_STRIP)/VSS.voltage.csv \
+	  --tile-voltages $(OWN)/ir_tile_VDD.csv --tile-ground $(OWN)/ir_tile_VSS.csv --def $(OWN_INPUTS)/lrf_tile.def \
+	  --activity-of $(IR_TILE) --supply 0.7 --limit-pct 3 --scale 1.25 --out $(IR_MAPS)
