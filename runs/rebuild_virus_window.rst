@@ -180,4 +180,4 @@ count each tile at the 34.33 mW of its own run::
    figures: power_mw=298.88
 
 The strip's grid therefore misses its share at the virus power; the hot spot and its fix are
-recorded under *Runs*, strip grid at the tiles' centres.
+recorded under *Runs*, strip grid where the tiles draw their current.
