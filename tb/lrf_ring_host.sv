@@ -64,6 +64,13 @@ module lrf_ring_host (
     data = result_data;
   endtask
 
+  // The request port idles from time zero. From a random start state it would otherwise hold a
+  // random frame until the first access, which the root takes once its start-up hold ends.
+  initial begin
+    in_valid <= 1'b0;
+    in_data <= '0;
+  end
+
   always @(posedge ring_clk) begin
     bit is_ready;
     bit waiting;
