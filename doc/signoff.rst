@@ -238,9 +238,8 @@ Results on the routed levels
 ----------------------------
 
 The table gives the last run of every check on one copy of the routed tile
-(47,234 cells, clock tree, hold repair) and the routed strip, both built at
-commit 48b984b from an empty build folder, except the strip's scan shift,
-which ran on the layouts of commit ad82b77.
+(47,234 cells, the layout of commit 48b984b, which later commits leave
+unchanged) and the routed strip of commit 7e43a99 with its new grid.
 
 .. list-table::
    :header-rows: 1
@@ -251,37 +250,48 @@ which ran on the layouts of commit ad82b77.
      - verdict
    * - ``scan-shift``
      - tile: eight chains of 1,238 to 1,240 flip-flops, every bit out after
-       exactly its chain's length. Strip: chains 0 to 7 of 9,904 to 9,920 flip-flops through the eight tiles were traced, but on the strip of commit ad82b77 the simulation timed out after 4 hours on a loaded machine
-     - fail (strip)
+       exactly its chain's length. Strip: chains 0 to 7 of 9,904 to 9,920
+       flip-flops through the eight tiles and chains 8 and 9 of 1,177, every
+       bit out after exactly its chain's length
+     - pass
    * - ``xcheck``
-     - no unknown control output in 646 ``clk`` and 114 ``ring_clk`` cycles
-       after reset, on the RTL and on both routed netlists
+     - no unknown control output after reset, on the RTL and on both routed
+       netlists
      - pass
    * - ``flat-timing``
-     - ``func`` and ``shift`` SS: setup -0.6 ps at ``scan_out[8]`` and
-       -0.2 ps at ``scan_out[9]``. Hold +4.8 ps at FF and +21.5 ps at SS in
-       both modes
+     - setup +4.2 ps in ``func`` and +4.4 ps in ``shift`` at SS (``scan_out[1]``).
+       Hold at FF -0.85 ps in ``func`` at ``flit_rx_data[244]`` and -2.7 ps in
+       ``shift`` at ``u_tile_6/u_ring_node.acc_write``, +20.6 ps at SS
      - fail
    * - ``clock-skew``
      - tile: ``clk`` 26.2 ps at SS and 19.0 ps at FF, ``ring_clk`` 5.9 ps.
-       Strip with its tiles: ``clk`` 45.8 ps at SS and 31.2 ps at FF over
-       80,855 registers, ``ring_clk`` 25.1 ps and 18.4 ps
+       Strip with its tiles: ``clk`` 53.9 ps at SS and 37.2 ps at FF over
+       80,855 registers, ``ring_clk`` 24.6 ps and 15.2 ps
      - pass
    * - ``cell-mix``
      - tile utilization 57.1% (53.9% placed), SLVT 0.5% of the tile's 47,234
-       cells and of the strip's 397,237 with its tiles
+       cells and of the strip's 397,693 with its tiles
      - fail
    * - ``window-power``
-     - tile 0: virus 34.99 mW (cycles 2,250 to 3,250) against the workload's highest window 30.15 mW (1.16 times). The strip's own cells: 21.17 mW against 13.29 mW
+     - virus over its full traffic (cycles 1,890 to 3,490) against the
+       workload's highest window (cycles 2,500 to 3,500): tile 0 34.98 mW
+       against 30.15 mW, tiles 1 to 7 35.00 mW against 30.16 mW (1.16
+       times), whole strip 301.1 mW against 254.6 mW (1.18 times)
      - pass
    * - ``ir-map``
-     - at the virus window of 34.99 mW, ``VDD`` drops 2.88 mV (0.411%) at x 47.5, y 21.3 um and ``VSS`` 2.85 mV (0.407%) at the bond registers of receive group 6, against 4.2 mV (0.6%)
+     - tile 0 at 34.98 mW: ``VDD`` drops 2.88 mV (0.411%) at x 47.5, y 21.3 um
+       and ``VSS`` 2.85 mV (0.407%) at the bond registers of receive group 6,
+       against 4.2 mV (0.6%)
+     - pass
+   * - ``ir-map-strip``
+     - at 1.25 times the virus power, the worst instance of every tile lies
+       between 10.2 and 18.0 mV; tile 4 ``VSS`` 18.03 mV (2.58%), of which
+       the strip 11.58 mV and the tile 2.85 mV before scaling, against 21 mV
      - pass
 
-The flat setup misses are on the paths from the strip's own scan-output
-lockup latches to ``scan_out[8]`` and ``scan_out[9]``. Their output budget
-counts from the mean clock arrival, which the flat run takes at a register of
-tile 3, and under the 5% derates that register's early clock comes 111 ps
-before the latch's late one. The strip's own run,
-which times each tile by its view, meets these paths. The tile's utilization
-rose from the placed 53.9% with the clock tree and hold cells.
+The flat hold misses at FF lie on paths that the tile alone and the strip
+with its tiles' views both meet. In shift, ``ring_clk`` data enters ``clk``
+registers inside tiles 6, 3 and 1, where the strip's two trees arrive a few
+picoseconds apart. The ``func`` miss is a flit output against the strip's own
+reference register. The tile's utilization rose from the placed 53.9% with
+the clock tree and hold cells.
