@@ -5,19 +5,19 @@ lrf_strip,bench_rx_latency_cycles,8
 lrf_strip,bench_tx_latency_cycles,7
 lrf_strip,bench_virus_end_ns,3099
 lrf_strip,bench_virus_start_ns,1678
-lrf_strip,cell_area_um2,2229.03
+lrf_strip,cell_area_um2,2286.14
 lrf_strip,core_area_um2,138316
 lrf_strip,die_area_um2,142682
 lrf_strip,excepted_endpoints,90
 lrf_strip,exceptions,10
-lrf_strip,hold_slack_ns,0.006334
+lrf_strip,hold_slack_ns,0.001613
 lrf_strip,max_delays_ns,2.8888
 lrf_strip,period_ns,0.8888
-lrf_strip,power_mw,298.88
-lrf_strip,setup_slack_ns,0.068184
+lrf_strip,power_mw,299.224
+lrf_strip,setup_slack_ns,0.082702
 lrf_strip,synth_cells,7284
 lrf_strip,timed_endpoints,18930
-lrf_strip,wire_length_um,162169
+lrf_strip,wire_length_um,164651
 lrf_tile,bench_cycles,5423
 lrf_tile,bench_flits_per_cycle,2
 lrf_tile,bench_rx_latency_cycles,8
