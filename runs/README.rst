@@ -398,6 +398,17 @@ synthesis rows count the netlist.
      - 7,333.6
      - 46,700
      - ``tile_hold_classes.rst``
+   * - M7 every 0.675 um over the tiles, M8 pairs at 6.0 um, scan latches on an earlier net
+     - strip
+     - routed, GDS, whole sign-off (OPEN)
+     - +82.7
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 2,286.1
+     - 19,821
+     - ``strip_grid_tiles.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule

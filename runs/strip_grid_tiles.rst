@@ -101,3 +101,43 @@ Cost
 
 M7 over the tiles is now 89% power, and the strip routes nothing there. In the south band and
 the channels M7 keeps the 2.7 um pattern of before, with 1.5 um free between pairs.
+
+Result
+------
+
+The strip built with this grid on commit 7e43a99, on the tile's views of 48b984b, routed with
+no overflow and no router marker, and its whole run
+(``signoff run signoff/lrf_strip.toml -j 8 --record``) read::
+
+   PASS  power        4 of 4 items passed, 1208 s
+           note: each lrf_tile counts with the 34.33 mW of its own run
+   PASS  ir           2 of 2 items passed, 1859 s
+   PASS  drc          3 of 3 items passed, 5357 s
+   figures: power_mw=299.22 setup_slack_ns=0.082702 hold_slack_ns=0.001613
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (48b984b)
+     - after (7e43a99)
+   * - ``VDD`` drop at the virus power
+     - 2.10% (14.7 mV)
+     - 1.60% (11.2 mV)
+   * - ``VSS`` drop at the virus power
+     - 2.17% (15.2 mV)
+     - 1.65% (11.6 mV)
+   * - worst instance, strip and tile, 1.25 times the virus power
+     - 22.51 mV (tile 4, ``VSS``)
+     - 18.03 mV (tile 4, ``VSS``)
+   * - setup and hold
+     - +68.2 and +6.3 ps
+     - +82.7 and +1.6 ps
+   * - routed cells of the strip's own
+     - 19,365
+     - 19,821
+
+The worst instance figures come from the project's own drop map per tile, with the tile's own
+map under tile 0's activity used for every tile; the figure before was read on the voltage
+files of the ``--only power,ir`` run above. The strip's cells rose with the south band's hold
+repair, and its hold margin is thinner. DRC, LVS and the router checks pass as before.
