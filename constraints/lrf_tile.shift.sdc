@@ -6,6 +6,13 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# In the strip the two clocks reach a tile's pins through two trees of their own, about 250 ps
+# deep at the fast corner, that share no cell, so their 5% derates part them. Flat timing of
+# the strip with its eight routed tiles, on the layouts of commit 5c3d1eb at the fast corner,
+# put the late clk arrival at a tile's pin up to 25.7 ps after the early ring_clk arrival (tile
+# 6), and missed hold by 2.7 ps on paths from ring_clk into clk that the tile alone met. Those
+# paths take 30 ps more. The other way, clk launches about 70 ps after ring_clk inside the tile.
+set_clock_uncertainty -hold 38 -from [get_clocks ring_clk] -to [get_clocks clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

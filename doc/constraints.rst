@@ -30,7 +30,11 @@ In the functional mode ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis. In the shift mode both are held at 1, and the tester drives both
 clocks at 100 MHz from one source, so paths between them are timed as between
 two phases of one clock. Every clock takes an uncertainty of 27 ps for setup
-and 8 ps for hold, in both modes. Cell and net delays are derated by 5% early
+and 8 ps for hold, in both modes. In the tile's shift mode, hold from
+``ring_clk`` into ``clk`` takes 38 ps: in the strip the two clocks reach each
+tile through trees of their own, which share no cell, so the 5% derates part
+their arrivals at the tile's pins (up to 25.7 ps at the fast corner in flat
+timing of the strip). Cell and net delays are derated by 5% early
 and late (0.95 and 1.05) at every corner.
 
 Once the clock tree is built (``clock_tree_built`` set to 1 before the file
