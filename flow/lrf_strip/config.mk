@@ -67,6 +67,9 @@ export MIN_CLK_ROUTING_LAYER = M6
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_strip.tcl
 export POST_DETAIL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/route_strip.tcl
+# after the last balance, data ports under 5 ps of hold on the extracted parasitics take a buffer
+export PORT_HOLD_MARGIN = 5
+export PORT_HOLD_CELL = BUFx2_ASAP7_75t_L
 export PRE_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_strip.tcl
 export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_report_strip.tcl
 export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds

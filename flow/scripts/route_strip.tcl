@@ -40,6 +40,188 @@ foreach clock {clk ring_clk} {
 }
 global_route -end_incremental
 
+# Port hold counts from one register of the strip's own, the one nearest the mean arrival, and
+# which register that is turns on fractions of a picosecond. The constraints that this session
+# reads took theirs at the clock tree stage, on estimates, and routing moved it by about 20 ps
+# against the mean: the flow read 24 ps of hold at the outputs where flat timing with the routed
+# tiles, against a register near the mean, missed by 0.85 ps at flit_rx_data[244]. Each port's
+# hold is therefore judged against both registers: the one that the constraints name and the one
+# nearest the mean on the extracted parasitics, whose early arrival launches an input and whose
+# late arrival captures an output, at every corner. A port under the margin against either gets
+# a buffer beside its port buffer, and the change is routed and extracted before it is judged
+# again.
+proc port_hold_arrival { pin scene clock side } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set found {}
+  foreach {all rise_early rise_late fall_early fall_late} \
+    [regexp -all -inline "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text] {
+    foreach value [expr { $side == "early" ? [list $rise_early $fall_early] : [list $rise_late $fall_late] }] {
+      if { [string is double -strict $value] } {
+        lappend found $value
+      }
+    }
+  }
+  if { [llength $found] == 0 } {
+    return ""
+  }
+  return [expr { $side == "early" ? [tcl::mathfunc::min {*}$found] : [tcl::mathfunc::max {*}$found] }]
+}
+
+# the register that the constraints of this session name for each clock's port delays
+proc port_hold_constraint_references { } {
+  set channel [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach clock {clk ring_clk} {
+    # braces as \x7b and \x7d, so that the pattern leaves the procedure's braces balanced
+    set pattern "set_(?:in|out)put_delay \\S+ -clock \\\[get_clocks \\x7b$clock\\x7d\\\] \[^\\n\]*-reference_pin \\\[get_pins \\x7b(\[^\\s\]+)\\x7d\\\]"
+    if { ![regexp $pattern $text -> name] } {
+      error "no reference pin for $clock in 5_1_grt.sdc"
+    }
+    dict set names $clock [get_pins $name]
+  }
+  return $names
+}
+
+# For each clock, how much later the register nearest the mean launches (early arrival) and
+# captures (late arrival) than the constraints' register, the worst over the corners.
+proc port_hold_shifts { } {
+  set scenes [clock_scenes $::env(CLOCK_REPORT_LIBS)]
+  set named [port_hold_constraint_references]
+  set shifts {}
+  foreach clock {clk ring_clk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if { ![get_property [$pin instance] is_macro] } {
+        lappend pins $pin
+      }
+    }
+    set offsets [lrepeat [llength $pins] 0.0]
+    foreach scene $scenes {
+      set arrivals [lmap pin $pins { clock_report_arrival $pin $scene $clock }]
+      set known [lsearch -all -inline -not -exact $arrivals ""]
+      set mean [expr { [tcl::mathop::+ {*}$known] / [llength $known] }]
+      set offsets [lmap offset $offsets arrival $arrivals {
+        expr { $arrival == "" ? 1e9 : max($offset, abs($arrival - $mean)) }
+      }]
+    }
+    set ranked [lsort -real -index 0 [lsort -index 1 [lmap offset $offsets pin $pins { list $offset [get_full_name $pin] $pin }]]]
+    lassign [lindex $ranked 0] offset name pin
+    set reference [dict get $named $clock]
+    set launch {}
+    set capture {}
+    foreach scene $scenes {
+      lappend launch [expr { [port_hold_arrival $pin $scene $clock early] - [port_hold_arrival $reference $scene $clock early] }]
+      lappend capture [expr { [port_hold_arrival $pin $scene $clock late] - [port_hold_arrival $reference $scene $clock late] }]
+    }
+    dict set shifts $clock launch [tcl::mathfunc::min 0.0 {*}$launch]
+    dict set shifts $clock capture [tcl::mathfunc::max 0.0 {*}$capture]
+    utl::info FLW 924 [format "Port hold %s: constraints' register %s, the mean's %s (%.1f ps off), launch %+.1f ps, capture %+.1f ps." \
+      $clock [get_full_name $reference] $name $offset [dict get $shifts $clock launch] [dict get $shifts $clock capture]]
+  }
+  return $shifts
+}
+
+# a port's hold slack against the worse of the two registers
+proc port_hold_slack { port shifts } {
+  set input [expr { [get_property $port direction] == "input" }]
+  set paths [expr { $input ? [find_timing_paths -path_delay min -from $port -group_path_count 1 -endpoint_path_count 1] \
+    : [find_timing_paths -path_delay min -to $port -group_path_count 1 -endpoint_path_count 1] }]
+  if { [llength $paths] == 0 } {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set clock [get_full_name [get_property $path [expr { $input ? "startpoint_clock" : "endpoint_clock" }]]]
+  if { ![dict exists $shifts $clock] } {
+    return $slack
+  }
+  return [expr { $input ? $slack + [dict get $shifts $clock launch] : $slack - [dict get $shifts $clock capture] }]
+}
+
+# the data ports, whose buffer is the only cell on the port's net
+proc port_hold_ports { } {
+  return [get_ports -filter "direction == input || direction == output" {bond_* flit_* ring_in_* ring_out_* scan_out*}]
+}
+
+# a port buffer's signal pin of one direction
+proc port_hold_iterm { inst direction } {
+  foreach iterm [$inst getITerms] {
+    if { $direction == "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no $direction pin"
+}
+
+set margin $::env(PORT_HOLD_MARGIN)
+set dbu [$block getDbUnitsPerMicron]
+for { set round 0 } { $round < 3 } { incr round } {
+  set touched {}
+  set padded {}
+  set shifts [port_hold_shifts]
+  foreach port [port_hold_ports] {
+    set slack [port_hold_slack $port $shifts]
+    if { $slack == "" || $slack >= $margin } {
+      continue
+    }
+    set name [get_full_name $port]
+    set input [expr { [get_property $port direction] == "input" }]
+    set side [expr { $input ? "input" : "output" }]
+    set pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == $side"]
+    if { [llength $pins] != 1 } {
+      utl::warn FLW 921 "Port $name has no single port buffer; left at [format %.2f $slack] ps."
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pins]]]
+    lassign [$inst getLocation] x y
+    set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    set label "port_hold_[regsub -all {[^A-Za-z0-9]} $name _]_$round"
+    if { $input } {
+      # after the input buffer, ahead of all that it drives
+      set iterm [port_hold_iterm $inst output]
+      lappend touched [$iterm getNet]
+      set pin [get_pins [get_full_name [get_cells -of_objects $pins]]/[[$iterm getMTerm] getName]]
+      insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name $label -net_name "${label}_output"
+      lappend touched [$iterm getNet]
+    } else {
+      # ahead of the output buffer
+      set iterm [port_hold_iterm $inst input]
+      lappend touched [$iterm getNet]
+      set pin [get_pins [get_full_name [get_cells -of_objects $pins]]/[[$iterm getMTerm] getName]]
+      insert_buffer -buffer_cell $::env(PORT_HOLD_CELL) -load_pins $pin \
+        -location $location -buffer_name $label -net_name "${label}_output"
+      lappend touched [$iterm getNet]
+    }
+    lappend padded "$name [format %.2f $slack]"
+  }
+  utl::info FLW 922 "Port hold round $round: [llength $padded] ports under $margin ps: [join $padded {, }]"
+  if { [llength $padded] == 0 } {
+    break
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach net [lsort -unique $touched] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  extract_for_timing
+}
+set worst ""
+set shifts [port_hold_shifts]
+foreach port [port_hold_ports] {
+  set slack [port_hold_slack $port $shifts]
+  if { $slack != "" && ($worst == "" || $slack < $worst) } {
+    set worst $slack
+  }
+}
+utl::info FLW 923 "Port hold after padding: worst [format %.2f $worst] ps against the margin of $margin ps."
+
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
