@@ -10,11 +10,11 @@ lrf_strip,core_area_um2,138316
 lrf_strip,die_area_um2,142682
 lrf_strip,excepted_endpoints,90
 lrf_strip,exceptions,10
-lrf_strip,hold_slack_ns,0.001613
+lrf_strip,hold_slack_ns,0.002002
 lrf_strip,max_delays_ns,2.8888
 lrf_strip,period_ns,0.8888
 lrf_strip,power_mw,299.224
-lrf_strip,setup_slack_ns,0.082702
+lrf_strip,setup_slack_ns,0.062994
 lrf_strip,synth_cells,7284
 lrf_strip,timed_endpoints,18930
 lrf_strip,wire_length_um,164651
