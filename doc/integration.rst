@@ -15,7 +15,9 @@ Hand-off views
 databases into ``build/handoff/lrf_tile/`` and ``build/handoff/lrf_strip/``.
 The routed levels must exist first (``make gds`` at each level), and the tile
 is written before the strip, because the strip is timed on the tile's own
-views. Both levels took about eight minutes on four threads, in under 2 GB.
+views. Both levels took about ten minutes on two threads. The sizes and
+figures below are those of release 1.0, commit 16d4978, and its ``make
+handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +44,8 @@ views. Both levels took about eight minutes on four threads, in under 2 GB.
      - each corner in a session of its own, on that corner's parasitics
    * - netlist
      - ``LEVEL.v``
-     - 6.0 MB, 47,234 instances
-     - 1.9 MB, 19,373 instances
+     - 6.0 MB, 47,260 instances
+     - 1.9 MB, 19,667 instances
      - the routed database, without taps, fill and decap cells
    * - parasitics
      - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -350,6 +352,11 @@ Clocks
 ``clk`` port in phase with the bond I/O cells, which retime receive data to
 it. ``ring_clk``, 5 ns, is unrelated to ``clk``. In scan shift, the tester
 drives both from one source at 100 MHz, and the two are timed together.
+Inside a tile, shift paths from ``ring_clk`` into ``clk`` registers hold
+against 38 ps of uncertainty, which leaves 30 ps for the late ``clk`` arrival
+at the tile's pins after the early ``ring_clk`` arrival. The strip's trees
+gave up to 25.7 ps at FF; a top that drives the tiles otherwise must keep
+within that.
 
 Both clocks enter the strip at the middle of its south edge and each tile at
 the middle of its own south edge, beside the flit ports. The strip's trees
@@ -368,19 +375,21 @@ against it.
      - FF
    * - ``clk``
      - 2,117
-     - 551 ps
-     - 419 ps
-     - 345 ps
+     - 548 ps
+     - 426 ps
+     - 356 ps
    * - ``ring_clk``
      - 241
-     - 461 ps
-     - 360 ps
-     - 303 ps
+     - 477 ps
+     - 374 ps
+     - 315 ps
 
-These are the mean arrivals after the strip's clock port, midway between
-early and late with the 5% derates, on the routed strip's extracted
-parasitics. The skew across the strip, tile registers included, is 54 ps for
-``clk`` at SS against the specification's 100 ps.
+These are the mean arrivals after the strip's clock port at the strip's own
+registers, as the sign-off command measures them in the strip's release run
+on commit 16d4978, on the routed strip's extracted parasitics. The skew
+across the strip, tile registers included, is 50 ps for ``clk`` at SS
+against the specification's 100 ps (the project's clock skew check on the
+same layout).
 
 Port budgets
 ------------

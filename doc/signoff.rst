@@ -237,9 +237,9 @@ not appear exactly once in the strip's file fails the check.
 Results on the routed levels
 ----------------------------
 
-The table gives the last run of every check on one copy of the routed tile
-(47,234 cells, the layout of commit 48b984b, which later commits leave
-unchanged) and the routed strip of commit 7e43a99 with its new grid.
+The table gives the run of every check (``make own-checks``) on the layouts
+of commit 16d4978, the routed tile (47,260 cells) and the routed strip on its
+views, which are the layouts of both levels' release runs.
 
 .. list-table::
    :header-rows: 1
@@ -259,39 +259,39 @@ unchanged) and the routed strip of commit 7e43a99 with its new grid.
        netlists
      - pass
    * - ``flat-timing``
-     - setup +4.2 ps in ``func`` and +4.4 ps in ``shift`` at SS (``scan_out[1]``).
-       Hold at FF -0.85 ps in ``func`` at ``flit_rx_data[244]`` and -2.7 ps in
-       ``shift`` at ``u_tile_6/u_ring_node.acc_write``, +20.6 ps at SS
-     - fail
+     - setup +1.8 ps in ``func`` and +2.0 ps in ``shift`` at SS
+       (``scan_out[1]``, the tiles' own scan-output latch). Hold +2.2 ps at FF
+       in both modes (``flit_rx_data[646]``), +21.5 ps at SS
+     - pass
    * - ``clock-skew``
-     - tile: ``clk`` 26.2 ps at SS and 19.0 ps at FF, ``ring_clk`` 5.9 ps.
-       Strip with its tiles: ``clk`` 53.9 ps at SS and 37.2 ps at FF over
-       80,855 registers, ``ring_clk`` 24.6 ps and 15.2 ps
+     - tile: ``clk`` 26.1 ps at SS and 19.3 ps at FF, ``ring_clk`` 5.9 ps.
+       Strip with its tiles: ``clk`` 50.2 ps at SS and 36.8 ps at FF over
+       80,855 registers, ``ring_clk`` 20.6 ps and 14.5 ps
      - pass
    * - ``cell-mix``
-     - tile utilization 57.1% (53.9% placed), SLVT 0.5% of the tile's 47,234
-       cells and of the strip's 397,693 with its tiles
+     - tile utilization 57.2% (7,429.2 um2 of cells and taps in 12,994.6 um2
+       of rows; 53.9% placed), SLVT 0.6% of the tile's 47,260 cells and 0.7%
+       of the strip's 397,739 with its tiles
      - fail
    * - ``window-power``
      - virus over its full traffic (cycles 1,890 to 3,490) against the
-       workload's highest window (cycles 2,500 to 3,500): tile 0 34.98 mW
-       against 30.15 mW, tiles 1 to 7 35.00 mW against 30.16 mW (1.16
-       times), whole strip 301.1 mW against 254.6 mW (1.18 times)
+       workload's highest window (cycles 2,500 to 3,500): tile 0 35.00 mW
+       against 30.16 mW, tiles 1 to 7 35.02 mW against 30.18 mW (1.16
+       times), whole strip 301.3 mW against 254.6 mW (1.18 times)
      - pass
    * - ``ir-map``
-     - tile 0 at 34.98 mW: ``VDD`` drops 2.88 mV (0.411%) at x 47.5, y 21.3 um
-       and ``VSS`` 2.85 mV (0.407%) at the bond registers of receive group 6,
+     - tile 0 at 35.00 mW: ``VDD`` drops 2.88 mV (0.411%) at x 47.4, y 21.3 um
+       and ``VSS`` 2.91 mV (0.416%) at the bond registers of receive group 6,
        against 4.2 mV (0.6%)
      - pass
    * - ``ir-map-strip``
      - at 1.25 times the virus power, the worst instance of every tile lies
-       between 10.2 and 18.0 mV; tile 4 ``VSS`` 18.03 mV (2.58%), of which
-       the strip 11.58 mV and the tile 2.85 mV before scaling, against 21 mV
+       between 10.2 and 18.1 mV; tile 4 ``VSS`` 18.12 mV (2.589%), of which
+       the strip 11.58 mV and the tile 2.91 mV before scaling, against 21 mV
      - pass
 
-The flat hold misses at FF lie on paths that the tile alone and the strip
-with its tiles' views both meet. In shift, ``ring_clk`` data enters ``clk``
-registers inside tiles 6, 3 and 1, where the strip's two trees arrive a few
-picoseconds apart. The ``func`` miss is a flit output against the strip's own
-reference register. The tile's utilization rose from the placed 53.9% with
-the clock tree and hold cells.
+Flat hold passed once the tile's shift constraints budgeted the strip's two
+clock trees into each tile and the strip's port hold was judged against the
+register nearest the mean on the routed database (*Runs*, flat hold across
+the hierarchy). The tile's utilization rose from the placed 53.9% with the
+clock tree and hold cells.

@@ -409,6 +409,28 @@ synthesis rows count the netlist.
      - 2,286.1
      - 19,821
      - ``strip_grid_tiles.rst``
+   * - shift hold from ``ring_clk`` into ``clk`` at 38 ps (release 1.0)
+     - tile
+     - routed, GDS, release run (PASS)
+     - +60.0
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 7,388.9
+     - 47,260
+     - ``flat_hold.rst``
+   * - port hold padded after the last balance (release 1.0)
+     - strip
+     - routed, GDS, release runs
+     - +63.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 2,244.9
+     - 19,659
+     - ``flat_hold.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
