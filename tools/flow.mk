@@ -25,6 +25,12 @@ CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(LEF_DIR)/
 # Flops without a scan twin are barred, and so is every RVT cell; the RTL's RVT clock gate
 # stays as instantiated until the floorplan moves it to the flops' Vt.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG* *_ASAP7_75t_R
+# the tile's hold repair on the global routes pads only the ends under the margin
+LAYOUT_HOLD_ARGS := -hold_missed_only
+# The strip's tree builder spends skew on timing unless bounded, and left the registers of one
+# spine up to 34 ps apart at FF against 11 ps without, while each must stand within a window of
+# its tile's mean: no skew on purpose, and repair keeps the tree.
+LAYOUT_CTS_ARGS := -max_skew 0
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* *_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # constraints
@@ -83,7 +89,7 @@ $(RESULTS)/1_2_yosys.v: $(LEVEL_DIR)/synth.v $(WORK)/floorplan.tcl $(SDC)
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SDC_FILE=$(SDC_PATH) LRF_SDC=$(SDC_PATH) SYNTH_NETLIST_FILES=$(CURDIR)/$(LEVEL_DIR)/synth.v \
   FLOORPLAN_DATA=$(WORK)/floorplan.tcl LRF_ROOT=$(CURDIR) LRF_OUT=$(CURDIR)/$(LEVEL_DIR) SCAN_FLOP_VT=$(FLOP_VT) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" REPAIR_HOLD_ARGS="$(LAYOUT_HOLD_ARGS)" LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # layout stages; FROM=3_3_place_gp restarts at that stage
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
@@ -146,7 +152,10 @@ eqcheck:
 
 # views of the placed tile for the strip, one corner a session; the constraints lose their
 # driving cells, which the model would count into every arc
-corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*.lib*)))
+# each kind's file of the date that the platform's own lists name, so that the later
+# SIMPLE_RVT_FF file of the kit is not read as well
+LIB_DATES := SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120
+corner_libs = $(foreach vt,LVT SLVT RVT,$(foreach entry,$(LIB_DATES),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(word 1,$(subst :, ,$(entry)))_$(vt)_$(1)_nldm_$(word 2,$(subst :, ,$(entry))).lib*)))
 
 abstract: $(foreach corner,SS TT FF,$(LEVEL_DIR)/$(LEVEL)_$(corner).lib)
 
@@ -193,12 +202,13 @@ ifeq ($(LEVEL),lrf_strip)
 endif
 
 # the routed level with its wiring above M2, which the picture draws only from 2,400 pixels
-# wide; the picture is then scaled to 1,600
+# wide; the picture is then scaled to 1,600, and to 900 with 256 colours for the README
 picture-final: $(LEVEL_DIR)/final.def
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LEVEL_DIR)/final.def PICTURE_WIDTH=2400 PICTURE_ROUTED=1 \
 	PICTURE_HIDE="M1 M2 V1 V2 V3 V4 V5" PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_routed_full.png QT_QPA_PLATFORM=offscreen \
 	openroad -exit flow/scripts/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || (tail $(LEVEL_DIR)/picture.log; exit 1)
 	convert $(LEVEL_DIR)/$(LEVEL)_routed_full.png -resize 1600x $(LEVEL_DIR)/$(LEVEL)_routed.png
+	convert $(LEVEL_DIR)/$(LEVEL)_routed_full.png -resize 900x -colors 256 $(LEVEL_DIR)/$(LEVEL)_routed_small.png
 ifeq ($(LEVEL),lrf_strip)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LEVEL_DIR)/final.def PICTURE_WIDTH=1600 PICTURE_ROUTED=1 \
 	PICTURE_AREA="0 0 250 $(word 2,$(STRIP_DIE))" PICTURE_OUT=$(LEVEL_DIR)/$(LEVEL)_routed_west.png QT_QPA_PLATFORM=offscreen \
