@@ -52,19 +52,41 @@ ci-early:
 	$(MAKE) synth LEVEL=lrf_strip
 	signoff run signoff/lrf_strip.toml --early $(BUILD)/lrf_strip/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_strip_early
 
-# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks.
-# The strip's run reads the tile's power and verdict from the tile's own run on the same GDS, so
-# the tile's run must end before the strip's starts, and a failed tile stops here.
-.NOTPARALLEL: signoff signoff-tile signoff-strip
+# Every level from a clean checkout to GDS, the sign-off command at each level, and the project's
+# own checks. The strip's run reads the tile's power and verdict from the tile's own run on the
+# same GDS, so it starts once that run has passed; the strip's layout is built beside the tile's
+# run, and every own check but the drop per instance, which reads the strip's run, beside the
+# strip's run. Each own check runs to its verdict. A release gives SIGNOFF_ARGS=--release.
+SIGNOFF_ARGS ?=
+OWN_EARLY_CHECKS = $(filter-out ir-map-strip,$(OWN_CHECKS))
 
-signoff: signoff-strip
-	$(MAKE) own-checks
+.PHONY: tile-layout strip-layout signoff-tile-run signoff-strip-run
 
-signoff-tile:
+signoff:
+	$(MAKE) tile-layout
+	$(MAKE) -j 2 -O signoff-tile-run strip-layout
+	$(MAKE) own-inputs
+	@rm -f $(OWN)/summary.txt
+	@$(MAKE) -j 2 -O signoff-strip-run own-run OWN_CHECKS="$(OWN_EARLY_CHECKS)"; status=$$?; \
+	$(MAKE) own-run OWN_CHECKS=ir-map-strip || status=1; \
+	echo "own checks:"; cat $(OWN)/summary.txt; \
+	grep -q "^FAIL" $(OWN)/summary.txt && status=1; exit $$status
+
+signoff-tile: tile-layout
+	$(MAKE) signoff-tile-run
+
+signoff-strip: signoff-tile strip-layout
+	$(MAKE) signoff-strip-run
+
+tile-layout:
 	$(MAKE) synth gds views tile-clocks LEVEL=lrf_tile
-	signoff run signoff/lrf_tile.toml -j $(THREADS)
 
-signoff-strip: signoff-tile
-	grep -q '"verdict": "PASS"' $(BUILD)/signoff/lrf_tile/report.json
+strip-layout:
 	$(MAKE) synth gds check-clocks LEVEL=lrf_strip
-	signoff run signoff/lrf_strip.toml -j $(THREADS)
+
+signoff-tile-run:
+	signoff run signoff/lrf_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-strip-run:
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/lrf_tile/report.json
+	signoff run signoff/lrf_strip.toml -j $(THREADS) $(SIGNOFF_ARGS)

@@ -8,12 +8,24 @@ KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 OWN_TREE = $(if $(filter placed,$(OWN_STAGE)),0,1)
 OWN_ROUTED = $(if $(filter placed,$(OWN_STAGE)),0,1)
 
-.PHONY: own-checks own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map ir-map-strip
+.PHONY: own-checks own-run own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map ir-map-strip
 
-# every check of the project's own, on a fresh copy of the routed levels unless OWN_STAGE=placed
-own-checks: own-inputs scan-shift xcheck flat-timing clock-skew cell-mix window-power ir-map ir-map-strip
+# Every check of the project's own, on a fresh copy of the routed levels unless OWN_STAGE=placed.
+# Each runs to its verdict even when an earlier one failed; a summary line each follows, and the
+# target fails if any check did. ir-map reads the activity that window-power writes.
+OWN_CHECKS := scan-shift xcheck flat-timing clock-skew cell-mix window-power ir-map ir-map-strip
 
-.NOTPARALLEL: own-checks
+own-checks: own-inputs
+	@rm -f $(OWN)/summary.txt
+	@$(MAKE) --no-print-directory own-run; status=$$?; echo "own checks:"; cat $(OWN)/summary.txt; exit $$status
+
+# the checks named in OWN_CHECKS, each added to the summary with its verdict and time
+own-run:
+	@mkdir -p $(OWN); failed=0; for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$verdict  $$check ($$(( $$(date +%s) - start )) s)" >> $(OWN)/summary.txt; \
+	done; exit $$failed
 
 # Every check reads one copy of both levels, so that a level rebuilt meanwhile can't mix in.
 # make own-inputs renews the copy.
@@ -77,7 +89,7 @@ flat-timing: $(OWN_INPUTS)/stage
 	  OWN_BLOCK_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_strip.spef OWN_TREE=$(OWN_TREE) \
 	  OWN_SDC=constraints/lrf_strip.$$mode.sdc \
 	  $(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat_$$run.log 2>&1 || failed=1; \
-	  grep -hE "^(reference|setup|FAIL|FLAT)" $(OWN)/flat_$$run.log || { echo "FAIL  flat timing $$run did not run"; failed=1; }; \
+	  grep -hE "^(reference|setup|hold through|FAIL|FLAT)" $(OWN)/flat_$$run.log || { echo "FAIL  flat timing $$run did not run"; failed=1; }; \
 	done; exit $$failed
 
 # the tile alone against 80 ps, and every register of the strip and its tiles against 100 ps
