@@ -60,27 +60,27 @@ set ring [at_mean_arrival ring_clk]
 
 # bonds
 set_input_delay {*}$fabric -max 371 $bond_inputs
-set_input_delay {*}$fabric -min -20 $bond_inputs
+set_input_delay {*}$fabric -min -5 $bond_inputs
 set_output_delay {*}$fabric -max 371 $bond_outputs
-set_output_delay {*}$fabric -min -20 $bond_outputs
+set_output_delay {*}$fabric -min -10 $bond_outputs
 
 # mesh flits through the spine
 set_input_delay {*}$fabric -max 170 $flit_inputs
-set_input_delay {*}$fabric -min -40 $flit_inputs
+set_input_delay {*}$fabric -min 5 $flit_inputs
 set_output_delay {*}$fabric -max 100 $flit_outputs
-set_output_delay {*}$fabric -min -70 $flit_outputs
+set_output_delay {*}$fabric -min -25 $flit_outputs
 
 # ring
 set_input_delay {*}$ring -max [expr {$ring_period - 2000}] $ring_inputs
-set_input_delay {*}$ring -min -100 $ring_inputs
+set_input_delay {*}$ring -min -40 $ring_inputs
 set_output_delay {*}$ring -max [expr {$ring_period - 2000}] $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan chains
 set_input_delay {*}$fabric -max [expr {$clk_period / 2 + 310}] $fabric_scan_inputs
-set_input_delay {*}$fabric -min -100 $fabric_scan_inputs
+set_input_delay {*}$fabric -min -40 $fabric_scan_inputs
 set_input_delay {*}$ring -max [expr {$ring_period / 2 + 310}] $ring_scan_inputs
-set_input_delay {*}$ring -min -100 $ring_scan_inputs
+set_input_delay {*}$ring -min -40 $ring_scan_inputs
 set_output_delay {*}$fabric -max [expr {$clk_period / 2 - 200}] $scan_outputs
 set_output_delay {*}$fabric -min 0 $scan_outputs
 

@@ -92,10 +92,17 @@ chains 0 to 7 (see below), less 40 ps for the strip's port buffer and wire.
 Tile
 ~~~~
 
-The tile is a partition of the strip, and its budgets are derived from the
-strip's budgets and from the logic on the far side of each port. The figures
-below are the ASAP7 LVT cells at SS 0.63 V with the 5% late derate, and at FF
-with the early derate for minimum delays.
+The tile is a partition of the strip. Its maximum delays are derived from the
+strip's budgets and from the logic on the far side of each port. Its minimum
+delays are the earliest changes and the latest hold requirements that the
+strip guarantees at each tile pin, counted from the tile's own mean clock
+arrival. A measured arrival is no guarantee, so each minimum rests on a
+target that the strip is built to and that its clock report checks (see the
+integration notes). Each mode's constraints are read at both corners, and the
+sign-off configuration keys budgets by mode, so a minimum delay is the worse
+of its values at SS and FF. The figures below are the ASAP7 LVT cells at SS
+0.63 V with the 5% late derate, and at FF with the early derate for minimum
+delays.
 
 .. list-table::
    :header-rows: 1
@@ -103,30 +110,45 @@ with the early derate for minimum delays.
    * - quantity
      - value
      - origin
-   * - strip port buffer and wire
+   * - strip port buffer and wire, maximum
      - 40 ps
      - ``BUFx4`` into 3 fF, 35 ps at SS, and a few micrometres of wire in the north band
-   * - offset between the tile's clock and the strip's
-     - 20 ps
-     - the trunk holds each tile's mean arrival within 20 ps of the strip's
-   * - spine register and wire, clock to tile pin
+   * - offset between the tile's mean clock and the strip's
+     - 20 ps at most
+     - strip target, each tile's mean at both corners
+   * - bond input delay through the strip, port to tile pin, at FF
+     - 15 ps at least
+     - strip target, the port buffer and any hold cell beside it (17.3 ps shortest on the routed strip of release 1.0)
+   * - bond output delay through the strip, tile pin to port, at FF
+     - 10 ps at least
+     - strip target, the port buffer (15.4 ps shortest on the same strip)
+   * - spine register's clock against its own tile's mean
+     - within 15 ps at FF, 20 ps at SS
+     - strip target for each of the 263 registers of ``u_spine_k`` under tile k
+   * - spine register clock to output, early
+     - 27 ps at FF, 50 ps at SS
+     - ``SDFHx1``, 28.8 and 53.1 ps at the smallest load, with the 0.95 derate
+   * - spine register hold
+     - -3 ps at FF, -4 ps at SS at most
+     - ``SDFHx1`` data pin
+   * - spine register and wire, clock to tile pin, late
      - 100 ps
      - ``SDFHx1`` into 8 fF, 96 ps at SS
-   * - spine register clock to output at FF
-     - 24 ps
+   * - spine register setup at SS
+     - 31 ps
      -
-   * - spine register setup at SS, hold at FF
-     - 31 ps, 5 ps
-     -
+   * - strip's share of on-chip variation at a tile pin
+     - 5 ps at FF, 8 ps at SS
+     - 5% of the strip's clock paths that the tile and its spine do not share
    * - wire from a tile pin to the spine
      - 5 ps
      - the spine lies under the tile's flit pins
-   * - flat skew between a spine register and the tile's mean
+   * - flat skew between a spine register and the tile's mean, maximum
      - 64 ps
      - spine registers within 44 ps of the strip's mean (5% of the period), plus the 20 ps above
-   * - flat skew between registers of two tiles
-     - 100 ps
-     - the specification's skew across the strip
+   * - offset between the mean clocks of two neighbouring tiles
+     - 40 ps at most
+     - twice the 20 ps above, on ``clk`` and on ``ring_clk``
    * - a tile's own share of a ring period
      - 2.0 ns
      - on each side of a port between two tiles
@@ -134,34 +156,39 @@ with the early derate for minimum delays.
      - 200 ps
      - latch clock to output and the scan output buffer, 78 ps at SS on the placed tile, with the latch's clock offset from the mean and the wire
 
-The bond budgets are the strip's, less the strip's port buffer and wire, and
-tightened by a further 20 ps at both ends for the offset between the tile's
-clock and the strip's. The maximum is 311 + 40 + 20 = 371 ps. The minimum is
-0 - 20 = -20 ps, because the port buffer's own minimum delay is not relied on.
+The bond budgets start from the strip's, 0 to 311 ps at the strip's ports.
+The maximum is 311 + 40 + 20 = 371 ps at both ends. A bond input changes no
+earlier than 0 + 15 - 20 = -5 ps after the tile's edge, and a bond output must
+change no earlier than 20 - 10 = 10 ps after it, so its minimum output delay
+is -10 ps. Both bind at FF, where the strip's buffers are fastest.
 
 The flit ports face a spine register. An input arrives at most 100 + 64 =
-164 ps after the tile's mean clock, rounded to 170 ps, and at the earliest
-24 - 64 = -40 ps. An output must reach the spine register 5 + 31 + 64 =
-100 ps before the next edge, and change no earlier than 5 + 64 = 69 ps after
-the tile's edge, rounded to 70 ps.
+164 ps after the tile's mean clock, rounded to 170 ps. At the earliest it
+arrives 27 - 15 - 5 = +7 ps after it at FF (50 - 20 - 8 = +22 ps at SS),
+rounded down to +5 ps. An output must reach the spine register 5 + 31 + 64
+= 100 ps before the next edge. It must change no earlier than 15 - 3 + 5 =
+17 ps after the tile's edge at FF and 20 - 4 + 8 = 24 ps at SS, rounded up to
+25 ps, so its minimum output delay is -25 ps.
 
 Ring ports face another tile, the ring root (``ring_in`` of tile 0) or the
 strip's wire back to the root (``ring_out`` of tile 7). Each tile may spend
 2.0 ns on its side of such a port, so a budget is T - 2.0 ns on both inputs
 and outputs. The two shares leave 1.0 ns of the 5 ns period for the channel
-wire, the skew between tiles and the uncertainty. An input may change up to
-the 100 ps of skew between tiles before the tile's edge, and an output
-changes no earlier than the tile's edge.
+wire, the skew between tiles and the uncertainty. An output changes no
+earlier than the tile's edge, so an input changes no earlier than the 40 ps
+by which its neighbour's clock may lead, -40 ps.
 
 Every scan chain ends in a lockup latch that opens at the falling edge of the
 last flip-flop's clock. A scan output therefore arrives by T/2 + 200 ps, and
 the next tile's scan input by T/2 + 200 + 10 + 100 = T/2 + 310 ps, with 10 ps
 for the channel wire and 100 ps of skew between tiles. In the functional mode
 this leaves the receiving tile 107 ps from ``scan_in`` to the first
-flip-flop, which sits beside the pin because chains are stitched west to east. Minimum delays are
-those of the ring ports. The chains whose head flip-flops are on ``ring_clk``
-(chain 7 of the tile, chains 7 and 9 of the strip) take their scan input
-against ``ring_clk``.
+flip-flop, which sits beside the pin because chains are stitched west to east.
+Minimum delays are those of the ring ports: a scan output changes no earlier
+than the tile's edge, and a scan input no earlier than -40 ps, whether it
+comes from the neighbour or from the strip's own port (0 - 20 ps). The chains
+whose head flip-flops are on ``ring_clk`` (chain 7 of the tile, chains 7 and 9
+of the strip) take their scan input against ``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -172,19 +199,19 @@ against ``ring_clk``.
      - output min, max
    * - ``bond_*``
      - ``clk``
-     - -20, 371 ps
-     - -20, 371 ps
+     - -5, 371 ps
+     - -10, 371 ps
    * - ``flit_*``
      - ``clk``
-     - -40, 170 ps
-     - -70, 100 ps
+     - +5, 170 ps
+     - -25, 100 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
-     - -100 ps, T - 2.0 ns
+     - -40 ps, T - 2.0 ns
      - 0, T - 2.0 ns
    * - ``scan_in``, ``scan_out``
      - ``clk`` (``ring_clk`` for chain 7)
-     - -100 ps, T/2 + 310 ps
+     - -40 ps, T/2 + 310 ps
      - 0, T/2 - 200 ps
    * - ``rst_n``, ``ring_rst_n`` in ``shift``
      - ``clk``, ``ring_clk``
@@ -192,7 +219,10 @@ against ``ring_clk``.
      -
 
 The tile's sign-off configuration holds these budgets, in ns, for both modes.
-They are the project's and not part of the locked limits.
+They are the project's and not part of the locked limits. Release 1.0 held
+the tile to bounds that needed no strip target (bond ports -20 ps at both
+ends, flit inputs -40 ps, flit outputs -70 ps, ring and scan inputs -100 ps),
+and its routed tile carried 3,487 hold cells.
 
 Drivers and loads
 -----------------

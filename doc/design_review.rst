@@ -185,3 +185,67 @@ Second review
        consecutive cycles, which traffic and training never produce
        (specification, Link state).
      - bench ``ctrl_loss`` with all control bonds failed and a far reset
+
+Review of the hold budgets between the tile and the strip
+---------------------------------------------------------
+
+Release 1.1 gives the tile the minimum port delays that the strip guarantees
+at each tile pin. A third review read that change against the budgets, with
+the requirements and the plan. The targets named below are the strip's,
+listed in the integration notes, and the budgets are derived in the
+constraints reference (Port budgets, Tile).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - Flit budgets taken from one layout's arrivals have nothing that
+       guarantees them. At FF a spine register 30 ps early under its tile
+       delivers ``flit_tx_data`` at -6 ps, against a budget of +13 ps, and
+       one 30 ps late needs ``flit_rx_data`` held to +35 ps. Bond inputs at
+       -10.8 ps likewise rely on the strip's port buffer delay at FF.
+     - high
+     - The strip balances each tile's clock to the middle of its own spine's
+       arrivals, its tree builder spends no skew on purpose, and it holds
+       every spine register within 15 ps of the tile's mean at FF and 20 ps
+       at SS. Routing spreads one spine's leaves by up to 30 ps at SS and
+       moves a tile by up to 13 ps against its spine at FF after the last
+       balance, so the window is wider than the 10 ps asked for, and the
+       flit budgets are derived from it (+5 and -25 ps). The strip holds at
+       least 15 ps at FF from each bond input port to its tile pin and 10 ps
+       from each tile pin to its bond output port, from which the bond
+       budgets follow (-5 and -10 ps).
+     - the strip's clock report against the window, per tile (``make
+       check-clocks LEVEL=lrf_strip``); flat timing at SS and FF in both
+       modes, with the worst hold through each kind of tile pin
+   * - DR-19
+     - Ring inputs budgeted at the measured -13 ps rely on the neighbour's
+       actual ``ring_out`` delay, while ring outputs are budgeted at 0. With
+       two neighbouring tiles' means 40 ps apart, ``ring_in`` sees -32 ps
+       before on-chip variation.
+     - medium
+     - Ring inputs, and scan inputs alike, are budgeted at -40 ps, which
+       allows two neighbouring tiles' means 40 ps apart; ring and scan
+       outputs keep 0.
+     - the tile's sign-off port budgets; flat hold at FF through the tiles'
+       ring pins
+   * - DR-20
+     - The aim is thin. Without any hold cell the tile fills about 55%, so
+       56% allows about 1,600 hold cells, and only with the spine target of
+       DR-18.
+     - medium
+     - The allowance is stated in the plan. The record of the change gives
+       hold cells by class before and after.
+     - run record of the change; own cell-mix check
+   * - DR-21
+     - Budgets by corner can't be written: each mode's constraints are read
+       at both corners, and the sign-off configuration keys budgets by mode.
+     - low
+     - One value per mode, the worse of SS and FF.
+     - the tile's sign-off port budgets

@@ -435,6 +435,40 @@ from the port to their synchronizers. The tile's own budgets,
 which the strip meets at its tiles' pins, are derived in the *Yssingeaux-LRF
 constraints*, section Port budgets.
 
+Targets that the tile's budgets rest on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's minimum port delays are what the strip guarantees at each tile
+pin, so they hold only where the tile sits in a top that meets the targets
+below. The strip is built to them, and its clock report
+(``make check-clocks LEVEL=lrf_strip``) fails where one is missed. A top that
+reuses the tile elsewhere must meet them too, or pad on its own side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - tile budgets that rest on it
+   * - each tile's mean clock arrival against the top's mean, ``clk`` and ``ring_clk``
+     - 20 ps at SS and FF
+     - bond inputs -5 ps and outputs -10 ps; ring and scan inputs -40 ps
+       (two neighbouring tiles at most 40 ps apart)
+   * - each register that faces a tile's flit pins (``u_spine_k`` under tile k), clock against that tile's mean
+     - 15 ps at FF, 20 ps at SS
+     - flit inputs +5 ps, flit outputs -25 ps
+   * - shortest delay from each bond input port to its tile pin, at FF
+     - 15 ps
+     - bond inputs -5 ps
+   * - shortest delay from each tile bond output pin to its port, at FF
+     - 10 ps
+     - bond outputs -10 ps
+   * - ring and scan outputs feeding a tile change no earlier than the
+       driving tile's clock edge (a tile's own output budget), or than the
+       top's clock edge for a top's own port
+     - 0 ps
+     - ring and scan inputs -40 ps
+
 Scan
 ----
 

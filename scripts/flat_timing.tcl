@@ -76,10 +76,41 @@ set setup_total [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
 set hold_total [sta::total_negative_slack -min]
 
+# worst hold through each kind of tile pin, where the tiles' minimum delays are tested
+set pin_holds {}
+foreach {kind pattern} {
+  "bond inputs" bond_rx* "bond outputs" bond_tx* "flit inputs" flit_tx_valid* "flit inputs" flit_tx_data*
+  "flit outputs" flit_rx* "flit outputs" flit_tx_credit* "flit outputs" flit_tx_ready "ring inputs" ring_in_*
+  "ring outputs" ring_out_* "scan inputs" scan_in*
+} {
+  set pins {}
+  foreach tile $tiles {
+    lappend pins {*}[get_pins -quiet "[get_full_name $tile]/$pattern"]
+  }
+  if { [llength $pins] == 0 } {
+    continue
+  }
+  foreach path [find_timing_paths -path_delay min -through $pins -group_path_count 1] {
+    set slack [get_property $path slack]
+    if { ![dict exists $pin_holds $kind] || $slack < [dict get $pin_holds $kind] } {
+      dict set pin_holds $kind $slack
+    }
+  }
+}
+if { [dict size $pin_holds] == 0 } {
+  puts "hold through tile pins: no pin of the tiles' port kinds"
+}
+dict for {kind slack} $pin_holds {
+  puts [format "hold through tile %s %.1f ps" $kind $slack]
+}
+
 set report [open $report_file w]
 puts $report "flat timing of $::env(OWN_TOP) with [llength $tiles] tiles, mode $mode, corner $corner"
 puts $report "setup worst slack [format %.1f $setup] ps, total [format %.1f $setup_total] ps"
 puts $report "hold worst slack [format %.1f $hold] ps, total [format %.1f $hold_total] ps"
+dict for {kind slack} $pin_holds {
+  puts $report [format "hold through tile %s %.1f ps" $kind $slack]
+}
 foreach line $references {
   puts $report $line
 }

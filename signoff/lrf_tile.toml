@@ -17,22 +17,22 @@ sdc = ["constraints/lrf_tile.shift.sdc"]
 # partition budgets, derived in the constraints reference
 [[timing.port]]
 name = ["bond_*"]
-input_ns = [-0.020, 0.371]
-output_ns = [-0.020, 0.371]
+input_ns = [-0.005, 0.371]
+output_ns = [-0.010, 0.371]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["flit_*"]
-input_ns = [-0.040, 0.170]
-output_ns = [-0.070, 0.100]
+input_ns = [0.005, 0.170]
+output_ns = [-0.025, 0.100]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
-input_ns = [-0.100, 3.0]
+input_ns = [-0.040, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
@@ -40,7 +40,7 @@ load_ff = 4
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["shift"]
-input_ns = [-0.100, 8.0]
+input_ns = [-0.040, 8.0]
 output_ns = [0.0, 8.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
@@ -48,7 +48,7 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.100, 0.7544]
+input_ns = [-0.040, 0.7544]
 output_ns = [0.0, 0.2444]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
@@ -56,7 +56,7 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [-0.100, 5.31]
+input_ns = [-0.040, 5.31]
 output_ns = [0.0, 4.80]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4

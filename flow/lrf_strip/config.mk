@@ -52,8 +52,9 @@ export CLOCK_TRUNK_SPACING = 100
 export CLOCK_BALANCE_TOLERANCE = 25
 export CLOCK_BALANCE_CELL = BUFx6f_ASAP7_75t_L
 # The tree builder grows the whole tree of clk and only the trees below the taps of ring_clk.
+# LAYOUT_CTS_ARGS holds the layout tool's own options, if any.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -clk_nets {clk $(foreach tile,0 1 2 3 4 5 6 7,clock_tap_ring_clk_$(tile))}
+  -clk_nets {clk $(foreach tile,0 1 2 3 4 5 6 7,clock_tap_ring_clk_$(tile))} $(LAYOUT_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LRF_ROOT)/flow/scripts/cts_strip.tcl
 export LRF_SHIFT_SDC = $(LRF_ROOT)/constraints/lrf_strip.shift.sdc

@@ -24,7 +24,12 @@ export SCAN_EXCLUDE = *_sync.*
 
 # placement, with the port registers held at their pins
 export PRE_GLOBAL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/guides.tcl
+# the smallest buffer at each of the 607 ports, in place of the flow's BUFx3
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_SL
 export PLACE_DENSITY = 0.62
+# Timing-driven placement buffered about 1,900 nets under ideal clocks (170 um2, 1.3 points of
+# the rows); setup is repaired once the clock tree stands instead.
+export GPL_TIMING_DRIVEN = 0
 export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL = $(LRF_ROOT)/flow/scripts/constraints.tcl
 export PRE_DETAIL_PLACE_TCL = $(LRF_ROOT)/flow/scripts/constraints.tcl
@@ -41,8 +46,10 @@ export LRF_SHIFT_SDC = $(LRF_ROOT)/constraints/lrf_tile.shift.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
-# global routing, with both modes again for the repair on routed wires
+# global routing, with both modes again for the tile's own repair on routed wires
 export PRE_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_tile.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_repair_tile.tcl
 
 # cells and timing of the routed tile
 export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_tile.tcl

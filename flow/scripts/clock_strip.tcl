@@ -146,17 +146,53 @@ proc clock_tile_mean { pin scene clock } {
   return [expr { [clock_report_arrival $pin $scene $clock] + $latency }]
 }
 
-# a tile's offsets from the strip's mean, by corner, less the offset aimed at
-proc clock_tile_offsets { pin clock scenes means aim } {
+# The registers of a tile's own spine, clocked by the strip, face its flit pins, and the tile's
+# flit budgets hold only while each of them stands within a window of the tile's mean at both
+# corners. A tile is therefore balanced on clk to the middle of its own spine's arrivals, and
+# on ring_clk to the strip's mean.
+proc clock_spine_arrivals { registers tile } {
+  set arrivals {}
+  dict for {name arrival} $registers {
+    if { [string match "u_spine_${tile}.*" [string map {\\ {}} $name]] } {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc clock_tile_references { clock scenes } {
+  set references {}
+  foreach scene $scenes {
+    set registers [clock_registers $clock $scene]
+    set mean [clock_mean $registers]
+    foreach pin [get_pins u_tile_*/$clock] {
+      regexp {u_tile_(\d+)/} [get_full_name $pin] -> tile
+      set reference $mean
+      if { $clock == "clk" } {
+        set arrivals [clock_spine_arrivals $registers $tile]
+        if { [llength $arrivals] == 0 } {
+          error "no register of u_spine_$tile is clocked by clk"
+        }
+        set reference [expr { ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0 }]
+      }
+      dict set references $tile [$scene name] $reference
+    }
+  }
+  return $references
+}
+
+# a tile's offsets from its reference, by corner, less the offset aimed at
+proc clock_tile_offsets { pin clock scenes references aim } {
+  regexp {u_tile_(\d+)/} [get_full_name $pin] -> tile
   set offsets {}
   foreach scene $scenes {
     set corner [$scene name]
-    dict set offsets $corner [expr { [clock_tile_mean $pin $scene $clock] - [dict get $means $corner] - $aim }]
+    dict set offsets $corner [expr { [clock_tile_mean $pin $scene $clock] - [dict get $references $tile $corner] - $aim }]
   }
   return $offsets
 }
 
-# Buffers ahead of a tile's clock pin bring an early tile to the strip's mean plus the aim: one
+# Buffers ahead of a tile's clock pin bring an early tile to its reference plus the aim: one
 # more is added only while it makes the worst offset over the corners smaller, and a late tile
 # is left as it stands. Taking a late tile's clock from higher up the tree loaded the registers'
 # branches there and spread them by 60 ps. The nets that each buffer touches are kept in
@@ -164,10 +200,7 @@ proc clock_tile_offsets { pin clock scenes means aim } {
 proc clock_balance_tiles { clock cell tile_libs aim estimate } {
   set block [ord::get_db_block]
   set scenes [clock_scenes $tile_libs]
-  set means {}
-  foreach scene $scenes {
-    dict set means [$scene name] [clock_mean [clock_registers $clock $scene]]
-  }
+  set references [clock_tile_references $clock $scenes]
   set step {}
   set added 0
   foreach pin [get_pins u_tile_*/$clock] {
@@ -175,7 +208,7 @@ proc clock_balance_tiles { clock cell tile_libs aim estimate } {
     set tile [$block findInst [lindex [split $name /] 0]]
     set iterm [$tile findITerm $clock]
     for { set k 0 } { $k < 8 } { incr k } {
-      set offsets [clock_tile_offsets $pin $clock $scenes $means $aim]
+      set offsets [clock_tile_offsets $pin $clock $scenes $references $aim]
       set worst [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr { abs($value) } }]]
       if { [llength $step] > 0 } {
         set predicted [tcl::mathfunc::max {*}[lmap {corner value} $offsets { expr { abs($value + [dict get $step $corner]) } }]]
@@ -195,7 +228,7 @@ proc clock_balance_tiles { clock cell tile_libs aim estimate } {
       incr added
       eval $estimate
       if { [llength $step] == 0 } {
-        set after [clock_tile_offsets $pin $clock $scenes $means $aim]
+        set after [clock_tile_offsets $pin $clock $scenes $references $aim]
         foreach corner [dict keys $offsets] {
           dict set step $corner [expr { [dict get $after $corner] - [dict get $offsets $corner] }]
         }
@@ -205,8 +238,80 @@ proc clock_balance_tiles { clock cell tile_libs aim estimate } {
   utl::info FLW 913 "Clock balance $clock: $added buffers ahead of tile clock pins."
 }
 
+# Each spine register must stand within a window of its own tile's mean clock arrival, by corner.
+set ::clock_spine_windows { slow 20 fast 15 }
+
+# the earliest arrival of a rising or falling change at a pin, launched from clk
+proc clock_report_early { pin scene } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set found {}
+  foreach {all rise_early rise_late fall_early fall_late} [regexp -all -inline {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
+    foreach value [list $rise_early $fall_early] {
+      if { [string is double -strict $value] } {
+        lappend found $value
+      }
+    }
+  }
+  if { [llength $found] == 0 } {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$found]
+}
+
+# The tile's bond budgets rest on the shortest delay through the strip between each bond port
+# and its tile pin at the fast corner: the input's port buffer and any hold cell beside it, and
+# the output's port buffer. The shortest of each kind, against its floor.
+proc clock_report_bond_delays { report scene floors } {
+  set failures 0
+  foreach {kind ports} [list input [get_ports bond_rx*] output [get_ports bond_tx*]] {
+    set delays {}
+    set unread 0
+    foreach port $ports {
+      set port_arrival [clock_report_early $port $scene]
+      set pins {}
+      set net [get_nets -of_objects $port]
+      for { set depth 0 } { $depth < 6 && [llength $pins] == 0 } { incr depth } {
+        set side [expr { $kind == "input" ? "input" : "output" }]
+        set next {}
+        foreach pin [get_pins -of_objects $net -filter "direction == $side"] {
+          if { [get_property [get_property $pin instance] is_macro] } {
+            lappend pins $pin
+          } else {
+            set other [expr { $kind == "input" ? "output" : "input" }]
+            lappend next {*}[get_nets -of_objects [get_pins -of_objects [get_property $pin instance] -filter "direction == $other"]]
+          }
+        }
+        set net $next
+      }
+      if { $port_arrival == "" || [llength $pins] != 1 } {
+        incr unread
+        continue
+      }
+      set pin_arrival [clock_report_early [lindex $pins 0] $scene]
+      if { $pin_arrival == "" } {
+        incr unread
+        continue
+      }
+      lappend delays [expr { $kind == "input" ? $pin_arrival - $port_arrival : $port_arrival - $pin_arrival }]
+    }
+    set floor [dict get $floors $kind]
+    if { [llength $delays] == 0 } {
+      puts $report "  bond ${kind}s: no delay read"
+      incr failures
+      continue
+    }
+    set shortest [tcl::mathfunc::min {*}$delays]
+    puts $report [format "  bond %ss: %d ports, shortest delay %.1f ps (floor %d), %d not read" \
+      $kind [llength $delays] $shortest $floor $unread]
+    if { $shortest < $floor || $unread > 0 } {
+      incr failures
+    }
+  }
+  return $failures
+}
+
 proc clock_report { out tile_libs } {
-  set limits { clk { skew 100 tile 20 port 44 } ring_clk { skew 100 tile 20 port 250 } }
+  set limits [list clk { skew 100 tile 20 port 44 } ring_clk { skew 100 tile 20 port 250 } spine $::clock_spine_windows]
   set report [open $out w]
   set failures 0
   set scenes [clock_scenes $tile_libs]
@@ -229,9 +334,10 @@ proc clock_report { out tile_libs } {
       set low [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
 
-      # tiles
+      # tiles, and on clk each tile's own spine registers against its mean
       set lib [dict get $tile_libs $corner]
       set worst_tile 0.0
+      set worst_spine 0.0
       set tile_lines {}
       foreach pin [get_pins u_tile_*/$clock] {
         lassign [clock_tile $pin $scene $clock $lib] arrival shortest longest
@@ -240,8 +346,22 @@ proc clock_report { out tile_libs } {
         set high [expr { max($high, $arrival + $longest) }]
         set offset [expr { $tile_mean - $mean }]
         set worst_tile [expr { max($worst_tile, abs($offset)) }]
-        lappend tile_lines [format "  %-18s pin %7.1f  latency %5.1f to %5.1f  mean %7.1f  offset %+6.1f" \
+        set line [format "  %-18s pin %7.1f  latency %5.1f to %5.1f  mean %7.1f  offset %+6.1f" \
           [get_full_name $pin] $arrival $shortest $longest $tile_mean $offset]
+        if { $clock == "clk" } {
+          regexp {u_tile_(\d+)/} [get_full_name $pin] -> tile
+          set spine [lmap value [clock_spine_arrivals $registers $tile] { expr { $value - $tile_mean } }]
+          if { [llength $spine] == 0 } {
+            puts $report "$clock $corner: no register of u_spine_$tile is clocked"
+            incr failures
+            continue
+          }
+          set spine_low [tcl::mathfunc::min {*}$spine]
+          set spine_high [tcl::mathfunc::max {*}$spine]
+          set worst_spine [expr { max($worst_spine, abs($spine_low), abs($spine_high)) }]
+          append line [format "  spine %+6.1f to %+6.1f" $spine_low $spine_high]
+        }
+        lappend tile_lines $line
       }
 
       # port registers
@@ -265,12 +385,24 @@ proc clock_report { out tile_libs } {
       puts $report [format "  worst tile offset %.1f ps (limit %d)" $worst_tile $tile_limit]
       puts $report [format "  worst of %d port registers %.1f ps from the mean (limit %d), %s" \
         $ports $worst_port $port_limit $worst_name]
+      set checks [list $skew $skew_limit $worst_tile $tile_limit $worst_port $port_limit]
+      if { $clock == "clk" } {
+        set spine_limit [dict get $limits spine $corner]
+        puts $report [format "  worst spine register %.1f ps from its tile's mean (limit %d)" $worst_spine $spine_limit]
+        lappend checks $worst_spine $spine_limit
+      }
       puts $report [join $tile_lines "\n"]
-      foreach {figure limit} [list $skew $skew_limit $worst_tile $tile_limit $worst_port $port_limit] {
+      foreach {figure limit} $checks {
         if { $figure > $limit } {
           incr failures
         }
       }
+    }
+  }
+  foreach scene $scenes {
+    if { [$scene name] == "fast" } {
+      puts $report "bond port delays at fast:"
+      incr failures [clock_report_bond_delays $report $scene { input 15 output 10 }]
     }
   }
   puts $report "clock targets missed: $failures"
