@@ -1,6 +1,6 @@
 LEVEL ?= lrf_tile
 
-.PHONY: all tile-place strip-place model test bench ci ci-layout ci-early signoff signoff-tile signoff-strip
+.PHONY: all tile-place strip-place model test bench ci ci-layout ci-early ci-test signoff signoff-tile signoff-strip
 
 all: tile-place strip-place
 
@@ -29,22 +29,44 @@ test:
 # the testbench in both simulators
 bench: sim-verilator sim-poppy
 
-# every landing: own tests, then side by side the bench with coverage and mutants at each level,
-# and the tile through placement with its proof followed by the early sign-off of both levels
-CI_THREADS ?= 5
+# Every landing runs its parts side by side: the own tests, each level's sign-off checks split
+# into three runs (design and bench, coverage, mutants), and the tile through placement with its
+# proof followed by the early sign-off of both levels. A sign-off run builds its models one at a
+# time, so split runs build them side by side. The strip's mutants end last and take the most
+# threads; the parts ask for more than the 15 cores because the bench, coverage and layout parts
+# end in about 10 minutes.
+CI_MUTANT_THREADS_lrf_strip ?= 7
+CI_MUTANT_THREADS_lrf_tile ?= 5
+CI_BENCH_THREADS ?= 2
+CI_LAYOUT_THREADS ?= 3
+CI_PARTS := $(foreach level,lrf_strip lrf_tile,ci-mutants-$(level) ci-coverage-$(level) ci-bench-$(level)) ci-layout ci-test
 
-ci: test
-	$(MAKE) -j 3 ci-bench-lrf_tile ci-bench-lrf_strip ci-layout
+ci:
+	$(MAKE) -j $(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-layout:
-	$(MAKE) -j 1 ci-flow THREADS=$(CI_THREADS)
-	$(MAKE) -j 1 ci-early THREADS=$(CI_THREADS)
+	$(MAKE) -j 1 ci-flow THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) -j 1 ci-early THREADS=$(CI_LAYOUT_THREADS)
 
-# each level's log is printed whole once its run ends, so that runs side by side don't interleave
+# each part's log is printed whole once it ends, so that parts side by side don't interleave
+CI_LOG = $(BUILD)/ci/$@.log
+ci_signoff = mkdir -p $(BUILD)/ci; signoff run signoff/$*.toml --only $(1) -j $(2) --out $(BUILD)/signoff/$@ \
+  > $(CI_LOG) 2>&1; status=$$?; cat $(CI_LOG); exit $$status
+
+CI_BENCH_CHECKS := lock,design,bench
+
 ci-bench-%:
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci_$* \
-	  > $(BUILD)/signoff/ci_$*.log 2>&1; status=$$?; cat $(BUILD)/signoff/ci_$*.log; exit $$status
+	$(call ci_signoff,$(CI_BENCH_CHECKS),$(CI_BENCH_THREADS))
+
+ci-coverage-%:
+	$(call ci_signoff,coverage,$(CI_BENCH_THREADS))
+
+ci-mutants-%:
+	$(call ci_signoff,mutants,$(CI_MUTANT_THREADS_$*))
+
+ci-test:
+	mkdir -p $(BUILD)/ci
+	python3 -m pytest -q tests > $(CI_LOG) 2>&1; status=$$?; cat $(CI_LOG); exit $$status
 
 ci-early:
 	signoff run signoff/lrf_tile.toml --early $(BUILD)/lrf_tile/placed.def -j $(THREADS) --out $(BUILD)/signoff/ci_tile_early
