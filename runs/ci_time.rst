@@ -1,51 +1,117 @@
 Time of the continuous-integration run
 ======================================
 
-The run of every landing aims at 20 minutes. The last landed run took 1,628 s (27 minutes).
-Its test command runs the project's own tests, then three parts side by side: each level's
-design, bench, coverage and mutant checks, and the tile's flow through placement with its
-equivalence proof and the early sign-off of both levels.
+The run of every landing aims at 20 minutes, and the last one landed in 29. The test command
+used to run the project's own tests first, then three parts side by side at five threads each:
+each level's lock, design, bench, coverage and mutant checks in one sign-off run, and the tile's
+flow through placement with its checks, equivalence proof and the early sign-off of both levels.
 
-Where the time goes
--------------------
+Cause
+-----
 
-Both levels' bench, coverage and mutant checks were run side by side with
-``--only lock,design,bench,coverage,mutants`` at two jobs each (CI gives five), on a machine
-loaded by other runs, after the ``ring_reset`` run was added:
+A sign-off run builds its three simulation models (bench, coverage and mutants) one after the
+other, and each build is held up by one generated file that compiles alone for 130 to 200 s.
+More threads barely shorten a build, so about 20 minutes of each level's run went into model
+conversion and builds before the mutant runs began. The layout part ended after about 9 minutes
+and left its five cores idle for the rest of the run, and the tests ran alone before everything
+else.
+
+The bench runs cannot be shortened from outside the testbench. Their only argument is the run's
+name, so every run length is set in the locked testbench. No run was shortened.
+
+Measurements on four cores
+--------------------------
+
+Each part below ran alone, pinned to four cores, with a fresh output folder. The phases come
+from the sign-off's logs and a sample of its processes every 5 s.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - tile
+     - threads
+     - wall time
+     - where the time goes
+   * - tile, all five checks in one run (as landed)
+     - 4
+     - 1,813 s
+     - conversion 190 s, bench build 384 s, coverage build 245 s, mutant build 331 s (done at
+       1,160 s), then the runs 650 s
+   * - strip, mutants alone
+     - 4
+     - 1,381 s
+     - reading, proofs and conversion 400 s, build 330 s, mutant runs 646 s with all four
+       cores busy
+   * - tile, mutants alone
+     - 4
+     - 1,083 s
+     - model ready at 476 s, mutant runs 607 s
+   * - strip, lock, design and bench alone, beside the coverage run
+     - 2
+     - 551 s
+     - conversion 125 s, build 388 s, the 12 runs 28 s (51 s of run time in all)
+   * - strip, coverage alone, beside the bench run
+     - 2
+     - 619 s
+     - conversion 125 s, build 418 s, runs and report 76 s
+   * - layout part, beside the tests
+     - 3
+     - 569 s
+     - synthesis and placement 103 s, checks and proof 30 s, the tile's early sign-off 312 s,
+       the views, the strip's synthesis and its early sign-off 124 s
+   * - own tests (150), beside the layout part
+     - 1 to 2
+     - 133 s
+     -
+
+The bench build took 388 s at two threads and 384 s at four. It used 650 s of processor time at
+two threads and 910 s at four, because its generated code is split into as many groups as there
+are threads. The mutant runs kept every thread busy, so that phase shortens in proportion to the
+threads.
+
+Change
+------
+
+``make ci`` now starts eight parts at once: the tests, the layout part at three threads, and for
+each level three sign-off runs, each with its own output folder. These are lock, design and bench
+at two threads, coverage at two threads, and mutants at seven threads for the strip and five for
+the tile. The checks are the same ones, and their builds now overlap. The parts ask for 23
+threads in all, but the bench, coverage and layout parts end after about 10 minutes and leave
+the cores to the mutant runs. The thread counts are make variables (``CI_MUTANT_THREADS_lrf_strip``,
+``CI_MUTANT_THREADS_lrf_tile``, ``CI_BENCH_THREADS`` and ``CI_LAYOUT_THREADS``).
+
+Prediction for 15 cores
+-----------------------
+
+The prediction replays the phases measured above on 15 cores. Only the mutant runs are scaled
+with their threads, and every other phase keeps the wall time and threads it showed here. Where
+the parts ask for more than 15 cores, all of them slow down by the same factor. The same model
+gives 31 minutes for the run as landed, against 29 measured, so it errs on the long side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - predicted
+     - last part to end
+   * - as landed: tests, then three parts at 5, 5 and 5 threads
+     - 31.0 min
+     - strip, 28.8 min after the tests
+   * - one run a level at 6 threads, layout at 3, tests beside
+     - 27.2 min
      - strip
-   * - whole run
-     - 3,574 s
-     - 3,631 s
-   * - bench check
-     - 2,253 s
-     - 1,947 s
-   * - mutant check
-     - 3,571 s
-     - 3,626 s
-   * - mutants drawn, caught
-     - 56, 47
-     - 50, 44
-   * - bench runs, summed
-     - 84 s
-     - 84 s
+   * - split runs, mutants at 4 and 4
+     - 22.6 min
+     - strip mutants
+   * - split runs, mutants at 7 (strip) and 5 (tile)
+     - 18.1 min
+     - strip mutants; the tile's end at 16.2 min, the others by 10.6 min
 
-More than half of each level's time goes into building its models: the simulator's
-conversion took 75 to 90 s for each model (185 s for the strip's mutant model), compiling the
-bench about 9 minutes, and the mutant bench was ready 33 minutes after the start. Half the
-mutants are caught by the short latency run (1.7 s). Survivors and equivalent mutants go
-through all twelve runs, about 84 s each. The longest bench runs are ``fallback`` (about 17 s),
-``ring`` (14 to 15 s), ``resets`` (12 to 14 s) and ``bond_test`` (12 s).
+What was not checked
+--------------------
 
-What was not done
------------------
-
-No check was dropped and no bench run shortened, and the run was not brought to 20 minutes.
-The time of the model builds is the sign-off command's, and the project's part lies in the
-length of the bench runs. The own tests grew by the schedule builder's check (12 to 16 s) and
-the two-state scan shift cases (about 97 s).
+No whole run of ``make ci`` was made on 15 cores, so 18 minutes is a prediction. The measured
+parts each ran on four cores, without the memory and disk traffic of eight parts at once. The
+conversion and proof phases of the mutant check were not measured at more than four threads
+and were taken as unchanged. The tile's bench and coverage runs alone were not measured and
+were taken as equal to the strip's, because both levels build the same testbench.
