@@ -56,8 +56,8 @@ estimated from placement for a placed level. Every check writes under
        for the whole strip
      - ``window_power.py``
    * - ``ir-map``
-     - static drop of each rail of the tile under the virus, as a map and a
-       list of hot spots
+     - static drop of each rail of each of the eight tiles under its own
+       share of the virus, as a map and a list of hot spots
      - the tile's share, 0.6% of 0.7 V at the virus power
      - ``ir_map.py``
    * - ``ir-map-strip``
@@ -210,29 +210,31 @@ flip-flops and the clock network.
 Drop map
 --------
 
-``ir-map`` reads the tile's routed DEF in OpenROAD with tile 0's activity
-in ``virus.saif`` and runs ``analyze_power_grid`` on ``VDD`` and ``VSS``,
-fed at the tile's M6 supply pins. ``ir_map.py`` draws the drop of each rail
-over the tile as a PNG, lists the ten worst points with the cells beside
-them, and judges the worst drop against the tile's share of the limit. The
-specification allows 3% at 1.25 times the virus power, which is 2.4% at the
-virus power because static drop is linear in current. The tile holds 0.6% of
-that (4.2 mV), the strip the rest. The figures are also given at 1.25 times.
+``ir-map`` reads the tile's routed DEF in OpenROAD once for each of the
+eight tiles, with that tile's own activity in ``virus.saif``
+(``lrf_power_tb/tb/dut/u_tile_N``), and runs ``analyze_power_grid`` on
+``VDD`` and ``VSS``, fed at the tile's M6 supply pins. The eight runs take one
+thread each and go side by side. ``ir_map.py`` draws the drop of each rail of
+each tile as a PNG, lists the ten worst points with the cells beside them, and
+judges the worst drop of the eight tiles against the tile's share of the
+limit. The specification allows 3% at 1.25 times the virus power, which is
+2.4% at the virus power because static drop is linear in current. The tile
+holds 0.6% of that (4.2 mV), the strip the rest. The figures are also given at
+1.25 times. The files of tile N are ``build/own/ir_tiles/u_tile_N*``.
 
 ``ir-map-strip`` gives the drop map of each tile in the strip. The strip's
 sign-off run writes the voltage of its grid at each tile's supply node into
 ``VDD.voltage.csv`` and ``VSS.voltage.csv``. ``ir_total.py`` adds that drop to
-the tile's own drop at every cell of the tile's map, on each rail, scales the
-sum by 1.25 and compares every cell against 21 mV. It prints the worst cell of
-each tile and rail and writes one picture per tile, ``ir_total_u_tile_N.png``,
-with the map of ``VDD`` above that of ``VSS``, the tile's outline, a cross at
-the worst cell, and a scale in millivolts and in percent of 0.7 V with the
-limit marked. The pictures go to ``build/own/ir_strip`` unless ``IR_MAPS``
-names another folder, and ``IR_STRIP`` names the folder of the strip's voltage
-files. The tile's own map is computed for the activity of tile 0 only and is
-used for all eight tiles, taking the virus traffic of each tile as the same.
-A missing file, a line that does not parse, an empty map, or a tile that does
-not appear exactly once in the strip's file fails the check.
+the tile's own drop at every cell of that tile's own map, on each rail, scales
+the sum by 1.25 and compares every cell against 21 mV. It prints the worst
+cell of each tile and rail and writes one picture per tile,
+``ir_total_u_tile_N.png``, with the map of ``VDD`` above that of ``VSS``, the
+tile's outline, a cross at the worst cell, and a scale in millivolts and in
+percent of 0.7 V with the limit marked. The pictures go to
+``build/own/ir_strip`` unless ``IR_MAPS`` names another folder, and
+``IR_STRIP`` names the folder of the strip's voltage files. A missing file, a
+line that does not parse, an empty map, or a tile that does not appear exactly
+once in the strip's file fails the check.
 
 Results on the routed levels
 ----------------------------

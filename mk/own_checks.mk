@@ -118,27 +118,34 @@ cell-mix: $(OWN_INPUTS)/stage
 $(OWN)/power/virus.saif:
 	@echo "FAIL  missing $@, which make window-power writes"; exit 1
 
-IR_TILE ?= u_tile_0
+IR_TILES ?= $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
+IR_TILE_MAPS ?= $(OWN)/ir_tiles
 
-# static drop of one tile under the virus's full traffic, fed at its M6 pins
+# Static drop of each tile under its own share of the virus's full traffic, fed at its M6 pins.
+# The runs go side by side on one thread each, and the worst tile decides.
 ir-map: $(OWN)/power/virus.saif
+	@rm -rf $(IR_TILE_MAPS)
+	@mkdir -p $(IR_TILE_MAPS)
+	@$(MAKE) --no-print-directory -j $(OWN_THREADS) $(addprefix ir-drop-,$(IR_TILES))
+	@python3 scripts/ir_map.py --voltages "$(IR_TILE_MAPS)/{tile}_VDD.csv" --ground "$(IR_TILE_MAPS)/{tile}_VSS.csv" \
+	  $(addprefix --tile ,$(IR_TILES)) --def $(OWN_INPUTS)/lrf_tile.def --supply 0.7 --limit-pct 0.6 --scale 1.25 \
+	  --out "$(IR_TILE_MAPS)/{tile}"
+
+ir-drop-%: $(OWN)/power/virus.saif
 	@OWN_LIBS="$(call corner_libs,TT)" OWN_LEFS="$(CELL_LEFS)" OWN_DEF=$(OWN_INPUTS)/lrf_tile.def \
 	OWN_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_SDC=constraints/lrf_tile.func.sdc OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
-	OWN_DUMP=$< OWN_SCOPE=lrf_power_tb/tb/dut/$(IR_TILE) OWN_VOLTAGES=$(OWN)/ir_tile_VDD.csv OWN_GROUND=$(OWN)/ir_tile_VSS.csv \
-	$(OWN_POWER_TIMER) -threads $(OWN_THREADS) -exit scripts/ir_drop.tcl > $(OWN)/ir_tile.log 2>&1 \
-	  || { tail -5 $(OWN)/ir_tile.log; exit 1; }
-	@grep -h "^power" $(OWN)/ir_tile.log
-	@python3 scripts/ir_map.py --voltages $(OWN)/ir_tile_VDD.csv --ground $(OWN)/ir_tile_VSS.csv \
-	  --def $(OWN_INPUTS)/lrf_tile.def --supply 0.7 --limit-pct 0.6 --scale 1.25 --out $(OWN)/ir_tile
+	OWN_DUMP=$< OWN_SCOPE=lrf_power_tb/tb/dut/$* OWN_VOLTAGES=$(IR_TILE_MAPS)/$*_VDD.csv \
+	OWN_GROUND=$(IR_TILE_MAPS)/$*_VSS.csv $(OWN_POWER_TIMER) -threads 1 -exit scripts/ir_drop.tcl \
+	  > $(IR_TILE_MAPS)/$*.log 2>&1 || { echo "FAIL  drop run of $*"; tail -5 $(IR_TILE_MAPS)/$*.log; exit 1; }
+	@power=$$(grep -h "^power" $(IR_TILE_MAPS)/$*.log) || { echo "FAIL  no power in $(IR_TILE_MAPS)/$*.log"; exit 1; }; \
+	echo "$* $$power"
 
-# Drop of every tile in the strip, the strip's drop at the tile added to the tile's own map, against
-# the whole 3% at 1.25 times the virus power. The tile's own map is computed for the activity of
-# $(IR_TILE) only and used for all eight tiles, taking the virus traffic of each tile as the same.
-# The other tiles' activity is not analysed.
+# Drop of every tile in the strip, the strip's drop at the tile added to that tile's own map, against
+# the whole 3% at 1.25 times the virus power.
 IR_STRIP ?= $(BUILD)/signoff/lrf_strip/ir
 IR_MAPS ?= $(OWN)/ir_strip
 
 ir-map-strip:
 	@python3 scripts/ir_total.py --strip-voltages $(IR_STRIP)/VDD.voltage.csv --strip-ground $(IR_STRIP)/VSS.voltage.csv \
-	  --tile-voltages $(OWN)/ir_tile_VDD.csv --tile-ground $(OWN)/ir_tile_VSS.csv --def $(OWN_INPUTS)/lrf_tile.def \
-	  --activity-of $(IR_TILE) --supply 0.7 --limit-pct 3 --scale 1.25 --out $(IR_MAPS)
+	  --tile-voltages "$(IR_TILE_MAPS)/{tile}_VDD.csv" --tile-ground "$(IR_TILE_MAPS)/{tile}_VSS.csv" \
+	  --def $(OWN_INPUTS)/lrf_tile.def --supply 0.7 --limit-pct 3 --scale 1.25 --out $(IR_MAPS)

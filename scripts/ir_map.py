@@ -96,14 +96,19 @@ def drop_grid(drops, die, width, height, pixels_per_um=PIXELS_PER_UM):
         if cells[row][column] is None or drop > cells[row][column]:
             cells[row][column] = drop
 
-    # Cells are a few pixels apart, so each empty pixel takes the worst of its neighbours.
+    # Cells are a few pixels apart, so each empty pixel takes the worst of its neighbours within two
+    # pixels, found along the rows and then along the columns.
+    across = []
+    for row in cells:
+        across.append([max((value for value in row[max(0, column - 2):column + 3] if value is not None), default=None)
+                       for column in range(width)])
     filled = [row[:] for row in cells]
     for row in range(height):
+        near_rows = across[max(0, row - 2):row + 3]
         for column in range(width):
             if cells[row][column] is None:
-                near = [cells[r][c] for r in range(max(0, row - 2), min(height, row + 3))
-                        for c in range(max(0, column - 2), min(width, column + 3)) if cells[r][c] is not None]
-                filled[row][column] = max(near) if near else None
+                filled[row][column] = max((near[column] for near in near_rows if near[column] is not None),
+                                          default=None)
     return filled
 
 
@@ -127,41 +132,25 @@ def write_png(path, pixels):
         out.write(chunk(b"IEND", b""))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="drop map and hot spots of a level from its rails' voltage files")
-    parser.add_argument("--voltages", required=True, help="voltage file of the supply rail")
-    parser.add_argument("--ground", required=True, help="voltage file of the ground rail")
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--supply", type=float, required=True, help="supply in volts")
-    parser.add_argument("--limit-pct", type=float, required=True, help="limit on each rail's drop, % of the supply")
-    parser.add_argument("--scale", type=float, default=1.25, help="power factor at which the drop is also given")
-    parser.add_argument("--out", required=True, help="stem of the picture and the hot-spot list")
-    args = parser.parse_args()
-
-    try:
-        die, masters = read_def(args.def_file)
-        rails = []
-        for name, path, drop_of in (("VDD", args.voltages, lambda v: args.supply - v),
-                                    ("VSS", args.ground, lambda v: v)):
-            points = read_voltages(path)
-            rails.append((name, [(instance, terminal, x, y, drop_of(volts)) for instance, terminal, x, y, volts in points]))
-    except InputError as error:
-        print(f"FAIL  drop map: {error}")
-        print("DROP MAP FAIL")
-        return 1
+def tile_map(args, die, masters, tile, voltages, ground, out):
+    prefix = f"{tile} " if tile else ""
+    rails = []
+    for name, path, drop_of in (("VDD", voltages, lambda v: args.supply - v), ("VSS", ground, lambda v: v)):
+        points = read_voltages(path)
+        rails.append((name, [(instance, terminal, x, y, drop_of(volts)) for instance, terminal, x, y, volts in points]))
 
     limit = args.supply * args.limit_pct / 100
     width = int((die[2] - die[0]) * PIXELS_PER_UM) + 1
     height = int((die[3] - die[1]) * PIXELS_PER_UM) + 1
     pixels = []
     lines = []
-    failed = False
+    worsts = []
     for name, points in rails:
         worst = max(points, key=lambda point: point[4])
+        worsts.append((worst[4], tile, name, worst))
         mean = sum(point[4] for point in points) / len(points)
         ok = worst[4] <= limit
-        failed |= not ok
-        print(f"{'PASS' if ok else 'FAIL'}  {name} worst drop {1000 * worst[4]:.2f} mV "
+        print(f"{'PASS' if ok else 'FAIL'}  {prefix}{name} worst drop {1000 * worst[4]:.2f} mV "
               f"({100 * worst[4] / args.supply:.3f}%) at {worst[0]} ({worst[2]:.1f}, {worst[3]:.1f}) um, "
               f"mean {1000 * mean:.2f} mV, {args.scale:g} times the power {1000 * args.scale * worst[4]:.2f} mV "
               f"({100 * args.scale * worst[4] / args.supply:.3f}%), limit {1000 * limit:.2f} mV "
@@ -185,14 +174,54 @@ def main():
     bar = [colour(column / (0.9 * width)) for column in range(width)]
     pixels += [bar[:] for _ in range(BAR)]
 
-    picture = args.out + ".png"
-    hot_spots = args.out + "_hot_spots.txt"
+    picture = out + ".png"
+    hot_spots = out + "_hot_spots.txt"
     write_png(picture, pixels)
-    with open(hot_spots, "w") as out:
-        out.write(f"drop at the analysed power; colour scale 0 to {1000 * limit:.2f} mV, magenta above\n")
-        out.write("\n".join(lines) + "\n")
-    print(f"map {picture} (VDD above VSS, north up, scale 0 to {1000 * limit:.2f} mV, magenta above), "
+    with open(hot_spots, "w") as listing:
+        if tile:
+            listing.write(f"{tile} under its own activity\n")
+        listing.write(f"drop at the analysed power; colour scale 0 to {1000 * limit:.2f} mV, magenta above\n")
+        listing.write("\n".join(lines) + "\n")
+    print(f"{prefix}map {picture} (VDD above VSS, north up, scale 0 to {1000 * limit:.2f} mV, magenta above), "
           f"hot spots {hot_spots}")
+    return worsts
+
+
+def main():
+    parser = argparse.ArgumentParser(description="drop map and hot spots of a level from its rails' voltage files")
+    parser.add_argument("--voltages", required=True, help="voltage file of the supply rail, with {tile} if --tile")
+    parser.add_argument("--ground", required=True, help="voltage file of the ground rail, with {tile} if --tile")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tile", action="append", default=[],
+                        help="tile instance whose own files are read, once for each tile; the verdict is the worst")
+    parser.add_argument("--supply", type=float, required=True, help="supply in volts")
+    parser.add_argument("--limit-pct", type=float, required=True, help="limit on each rail's drop, % of the supply")
+    parser.add_argument("--scale", type=float, default=1.25, help="power factor at which the drop is also given")
+    parser.add_argument("--out", required=True, help="stem of the picture and the hot-spot list, with {tile} if --tile")
+    args = parser.parse_args()
+
+    if args.tile and any("{tile}" not in path for path in (args.voltages, args.ground, args.out)):
+        parser.error("with --tile, --voltages, --ground and --out must hold {tile}")
+    if len(set(args.tile)) != len(args.tile):
+        parser.error("a tile is given twice")
+    worsts = []
+    try:
+        die, masters = read_def(args.def_file)
+        for tile in args.tile or [None]:
+            paths = [path.replace("{tile}", tile) if tile else path for path in (args.voltages, args.ground, args.out)]
+            worsts += tile_map(args, die, masters, tile, *paths)
+    except InputError as error:
+        print(f"FAIL  drop map: {error}")
+        print("DROP MAP FAIL")
+        return 1
+
+    limit = args.supply * args.limit_pct / 100
+    drop, tile, name, worst = max(worsts, key=lambda entry: entry[0])
+    failed = drop > limit
+    if args.tile:
+        print(f"{'FAIL' if failed else 'PASS'}  worst of {len(args.tile)} tiles: {tile} {name} {1000 * drop:.2f} mV "
+              f"({100 * drop / args.supply:.3f}%) at {worst[0]}, {args.scale:g} times the power "
+              f"{1000 * args.scale * drop:.2f} mV, limit {1000 * limit:.2f} mV ({args.limit_pct:g}%)")
     print("DROP MAP FAIL" if failed else "DROP MAP PASS")
     return 1 if failed else 0
 

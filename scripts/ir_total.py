@@ -117,11 +117,12 @@ def main():
     parser = argparse.ArgumentParser(description="drop of each tile of the strip, the strip's grid and the tile's own added")
     parser.add_argument("--strip-voltages", required=True, help="strip's voltage file of the supply rail")
     parser.add_argument("--strip-ground", required=True, help="strip's voltage file of the ground rail")
-    parser.add_argument("--tile-voltages", required=True, help="tile's own voltage file of the supply rail")
-    parser.add_argument("--tile-ground", required=True, help="tile's own voltage file of the ground rail")
+    parser.add_argument("--tile-voltages", required=True,
+                        help="each tile's own voltage file of the supply rail, {tile} standing for its instance")
+    parser.add_argument("--tile-ground", required=True,
+                        help="each tile's own voltage file of the ground rail, {tile} standing for its instance")
     parser.add_argument("--def", dest="def_file", required=True, help="tile's DEF")
     parser.add_argument("--tiles", type=int, default=8, help="tile instances u_tile_0 on")
-    parser.add_argument("--activity-of", default="u_tile_0", help="tile whose activity gave the tile's own map")
     parser.add_argument("--supply", type=float, required=True, help="supply in volts")
     parser.add_argument("--limit-pct", type=float, required=True, help="limit on each rail's drop, % of the supply")
     parser.add_argument("--scale", type=float, default=1.25, help="power factor applied to the sum")
@@ -129,6 +130,8 @@ def main():
     args = parser.parse_args()
 
     tiles = [f"u_tile_{index}" for index in range(args.tiles)]
+    if any("{tile}" not in path for path in (args.tile_voltages, args.tile_ground)):
+        parser.error("--tile-voltages and --tile-ground must hold {tile}")
     try:
         die, _ = read_def(args.def_file)
         rails = []
@@ -136,7 +139,9 @@ def main():
                 ("VDD", args.strip_voltages, args.tile_voltages, lambda v: args.supply - v),
                 ("VSS", args.strip_ground, args.tile_ground, lambda v: v)):
             strip = strip_drops(strip_path, drop_of, tiles)
-            own = [(instance, x, y, drop_of(volts)) for instance, _, x, y, volts in read_voltages(tile_path)]
+            own = {tile: [(instance, x, y, drop_of(volts))
+                          for instance, _, x, y, volts in read_voltages(tile_path.replace("{tile}", tile))]
+                   for tile in tiles}
             rails.append((name, strip, own))
     except InputError as error:
         print(f"FAIL  strip drop: {error}")
@@ -144,36 +149,39 @@ def main():
         return 1
 
     limit = args.supply * args.limit_pct / 100
-    # one tile's activity stands for every tile, whose own activity is not analysed
-    print(f"tile map: the tile's own drop under the activity of {args.activity_of} only, used for all {args.tiles} "
-          f"tiles, taking the virus traffic of each tile as the same")
+    print(f"tile maps: each tile's own drop under its own activity, {args.tile_voltages} and {args.tile_ground}")
 
     pixels_per_um = (WIDTH - 2 * MARGIN) / (die[2] - die[0])
     map_width = int((die[2] - die[0]) * pixels_per_um)
     map_height = int((die[3] - die[1]) * pixels_per_um)
-    grids = [drop_grid([(x, y, drop) for _, x, y, drop in own], die, map_width, map_height, pixels_per_um)
-             for _, _, own in rails]
-    worsts = [max(own, key=lambda point: point[3]) for _, _, own in rails]
 
     os.makedirs(args.out, exist_ok=True)
     failed = False
+    worst_total = None
     for tile in tiles:
         tile_failed = False
         tile_rails = []
-        for (name, strip, _), worst in zip(rails, worsts):
-            instance, x, y, own = worst
-            total = args.scale * (strip[tile] + own)
+        grids = []
+        for name, strip, own in rails:
+            instance, x, y, drop = max(own[tile], key=lambda point: point[3])
+            total = args.scale * (strip[tile] + drop)
             ok = total <= limit
             tile_failed |= not ok
-            tile_rails.append((name, strip[tile], worst))
+            tile_rails.append((name, strip[tile], (instance, x, y, drop)))
+            grids.append(drop_grid([(x, y, drop) for _, x, y, drop in own[tile]], die, map_width, map_height,
+                                   pixels_per_um))
+            if worst_total is None or total > worst_total[0]:
+                worst_total = (total, tile, name)
             print(f"{'PASS' if ok else 'FAIL'}  {tile} {name} worst {1000 * total:.2f} mV "
                   f"({100 * total / args.supply:.3f}%) at {tile}/{instance} ({x:.1f}, {y:.1f}) um, "
-                  f"{args.scale:g} times strip {1000 * strip[tile]:.2f} mV plus tile {1000 * own:.2f} mV, "
+                  f"{args.scale:g} times strip {1000 * strip[tile]:.2f} mV plus tile {1000 * drop:.2f} mV, "
                   f"limit {1000 * limit:.2f} mV ({args.limit_pct:g}%)")
         failed |= tile_failed
         path = os.path.join(args.out, f"ir_total_{tile}.png")
         picture(path, tile, "FAIL" if tile_failed else "PASS", tile_rails, grids, die, pixels_per_um, args, limit)
 
+    print(f"worst {worst_total[1]} {worst_total[2]} {1000 * worst_total[0]:.2f} mV "
+          f"({100 * worst_total[0] / args.supply:.3f}%) against {1000 * limit:.2f} mV")
     print(f"maps {args.out}/ir_total_u_tile_*.png (VDD above VSS, north up, cross at the worst cell)")
     print("STRIP DROP FAIL" if failed else "STRIP DROP PASS")
     return 1 if failed else 0

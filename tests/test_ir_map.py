@@ -42,3 +42,34 @@ def test_a_missing_voltage_file_fails(tmp_path):
     code, output = run(tmp_path, supply_rail="absent.csv")
     assert code == 1
     assert "missing voltage file" in output
+
+
+def test_each_tile_is_judged_on_its_own_map_and_the_worst_decides(tmp_path):
+    folder = tmp_path / "tiles"
+    folder.mkdir()
+    for index in range(8):
+        supply = "hot_VDD.csv" if index == 6 else "quiet_VDD.csv"
+        (folder / f"u_tile_{index}_VDD.csv").write_text((CASES / supply).read_text())
+        (folder / f"u_tile_{index}_VSS.csv").write_text((CASES / "quiet_VSS.csv").read_text())
+    command = [sys.executable, str(SCRIPT), "--voltages", str(folder / "{tile}_VDD.csv"),
+               "--ground", str(folder / "{tile}_VSS.csv"), "--def", str(CASES / "tile.def"), "--supply", "0.7",
+               "--limit-pct", "0.6", "--out", str(tmp_path / "{tile}")]
+    for index in range(8):
+        command += ["--tile", f"u_tile_{index}"]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    assert result.returncode == 1
+    assert "PASS  u_tile_5 VDD worst drop 2.00 mV (0.286%) at cell_20" in result.stdout
+    assert "FAIL  u_tile_6 VDD worst drop 6.00 mV (0.857%) at cell_20" in result.stdout
+    assert "FAIL  worst of 8 tiles: u_tile_6 VDD 6.00 mV (0.857%) at cell_20" in result.stdout
+    assert result.stdout.rstrip().endswith("DROP MAP FAIL")
+    assert (tmp_path / "u_tile_7.png").read_bytes().startswith(b"\x89PNG")
+    assert (tmp_path / "u_tile_3_hot_spots.txt").read_text().startswith("u_tile_3 under its own activity")
+
+
+def test_a_tile_whose_files_are_missing_fails(tmp_path):
+    command = [sys.executable, str(SCRIPT), "--voltages", str(CASES / "{tile}_VDD.csv"),
+               "--ground", str(CASES / "{tile}_VSS.csv"), "--def", str(CASES / "tile.def"), "--supply", "0.7",
+               "--limit-pct", "0.6", "--out", str(tmp_path / "{tile}"), "--tile", "u_tile_0"]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    assert result.returncode == 1
+    assert "missing voltage file" in result.stdout
