@@ -52,8 +52,8 @@ estimated from placement for a placed level. Every check writes under
    * - ``window-power``
      - power of each tile, of the strip's own cells and of the whole strip in
        the workload's 1,000-cycle windows and in the virus's full traffic
-     - the virus at least the workload's highest window, for every tile and
-       for the whole strip
+     - the virus above a bound of every 1,000-cycle window, whatever its
+       start, for every tile and for the whole strip
      - ``window_power.py``
    * - ``ir-map``
      - static drop of each rail of each of the eight tiles under its own
@@ -190,22 +190,41 @@ its parasitics and the constraints of the functional mode, at the typical
 corner. Each tile is judged on the tile's own layout with that tile's activity,
 and the strip's own cells on the strip's layout. The whole strip is the sum of
 its own cells and its eight tiles. Power of one tile in one window takes about
-two minutes, so every window is first ranked by the toggles of its cell pins,
-and power is found for the two windows of most toggles of the whole strip and
-of each tile. A file that leaves more than 5% of a level's pins without
-activity fails, and so does a run that stops elsewhere than asked, or an
-activity line that the script can't read.
+three minutes, so exact power is found for the virus and, for the whole strip
+and for each tile, the window of most toggles and the one of fewest. A file
+that leaves more than 5% of a level's pins without activity fails, and so does
+a run that stops elsewhere than asked, or an activity line that the script
+can't read.
 
-The check passes when the virus draws at least as much as the workload's
-highest window, for every tile and for the whole strip. The strip's own cells
-are reported but not judged alone. The virus window is kept as
-``build/own/power/virus.saif``, with its start and end in ns and cycles in
-``virus_window.txt``, and ``make virus-activity`` writes the same two files
-alone into ``build/own/virus``. The file is read with the scope
-``lrf_power_tb/tb/dut`` for the strip and ``lrf_power_tb/tb/dut/u_tile_N``
-for tile N. Power comes from OpenROAD itself. On the same placed tile and the
-same window the router's own timer gave a third more power, all of it in the
-flip-flops and the clock network.
+Every other window is covered by a bound, and so is every window that starts
+between two grid points. A window that starts between grid starts *a* and *b*
+lies inside the span from *a* to *b* plus 1,000 cycles, so it has at most the
+span's toggles. For each part the bound takes the highest leakage and clock
+network power among the timed entries. Its dynamic power is that of the timed
+window of fewest toggles, plus, for the span's toggle rate above that window's,
+the steepest rise in dynamic power per toggle from that window to any other
+timed entry. The line so drawn lies on or above every timed entry, and it
+charges a quiet window's fixed power to every window, which one energy per
+toggle would not (a quiet window's power per toggle is up to a fifth higher
+than a busy one's). Where a bound reaches the virus, the grid between *a* and
+*b* is halved by two more simulations, down to 25 cycles. A span that still
+reaches the virus there is timed exactly, and its dynamic energy, all of which
+a window inside it could draw, replaces the toggle bound. The bound assumes
+that the dynamic power of an untimed window lies under that line, and
+``bounds.txt`` lists every start range with its span, toggles, bound and how
+it was found. An interrupted run can be resumed on the same inputs with
+``--resume``, which keeps the simulations and power figures that it left.
+
+The check passes when the virus draws more than the bound of every start
+range, for every tile and for the whole strip. Each line also gives the
+highest timed window. The strip's own cells are reported but not judged alone.
+The virus window is kept as ``build/own/power/virus.saif``, with its start and
+end in ns and cycles in ``virus_window.txt``, and ``make virus-activity``
+writes the same two files alone into ``build/own/virus``. The file is read
+with the scope ``lrf_power_tb/tb/dut`` for the strip and
+``lrf_power_tb/tb/dut/u_tile_N`` for tile N. Power comes from OpenROAD itself.
+On the same placed tile and the same window the router's own timer gave a
+third more power, all of it in the flip-flops and the clock network.
 
 Drop map
 --------
@@ -277,14 +296,18 @@ views, which are the layouts of both levels' release runs.
      - fail
    * - ``window-power``
      - virus over its full traffic (cycles 1,890 to 3,490) against the
-       workload's highest window (cycles 2,500 to 3,500): tile 0 35.00 mW
-       against 30.16 mW, tiles 1 to 7 35.02 mW against 30.18 mW (1.16
-       times), whole strip 301.3 mW against 254.6 mW (1.18 times)
+       workload's highest timed window (cycles 2,500 to 3,500): tile 0
+       35.00 mW against 30.16 mW, tiles 1 to 7 35.02 mW against 30.18 mW,
+       whole strip 301.3 mW against 254.6 mW. Bound of every window,
+       whatever its start, on a grid halved to 125 cycles over starts 1,875
+       to 3,125: at most 33.87 mW for a tile (1.033 times below the virus,
+       tile 0) and 285.4 mW for the whole strip (1.056 times)
      - pass
    * - ``ir-map``
-     - tile 0 at 35.00 mW: ``VDD`` drops 2.88 mV (0.411%) at x 47.4, y 21.3 um
-       and ``VSS`` 2.91 mV (0.416%) at the bond registers of receive group 6,
-       against 4.2 mV (0.6%)
+     - each tile under its own activity (35.00 mW tile 0, 35.02 mW tiles 1
+       to 7): ``VDD`` drops 2.88 mV (0.411%) at x 47.4, y 21.3 um and
+       ``VSS`` 2.91 mV (0.416%) at the bond registers of receive group 6 in
+       every tile, against 4.2 mV (0.6%)
      - pass
    * - ``ir-map-strip``
      - at 1.25 times the virus power, the worst instance of every tile lies

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import glob
 import os
 import re
 import shlex
@@ -37,7 +38,10 @@ def run(command, log, timeout, env=None):
     return open(log).read()
 
 
+# A resumed run takes a simulation's log, and its activity file where it writes one, as they stand.
 def simulate(args, plusargs, log, activity=None, from_ps=0):
+    if args.resume and os.path.isfile(log) and (activity is None or os.path.isfile(activity)):
+        return open(log).read()
     command = shlex.split(args.simulate)
     words = []
     if activity:
@@ -98,7 +102,7 @@ def point_run(args, point):
     cycle, ps = mark(output, "STOP", log)
     if cycle != point:
         raise InputError(f"the run meant to stop in cycle {point} stopped in cycle {cycle} (see {log})")
-    duration, totals = toggle_totals(saif)
+    duration, totals = count(args, saif)
     if duration != ps:
         raise InputError(f"{saif} lasts {duration} ps, not the {ps} ps of its run")
     return {"ps": ps, "saif": saif, "toggles": totals}
@@ -107,6 +111,8 @@ def point_run(args, point):
 def virus_run(args, virus):
     saif = os.path.join(args.out, "virus_raw.saif")
     log = os.path.join(args.out, "virus_window.log")
+    if args.resume and not os.path.isfile(saif):
+        saif = os.path.join(args.out, "virus.saif")
     start_ps, end_ps = 1000 * virus["start_ns"], 1000 * virus["end_ns"]
     output = simulate(args, ["+test=virus", f"+period_ns={args.period_ns}", f"+start_ns={virus['start_ns']}",
                              f"+stop_ns={virus['end_ns']}"], log, saif, start_ps)
@@ -114,7 +120,11 @@ def virus_run(args, virus):
     end_cycle, at_end = mark(output, "STOP", log)
     if (at_start, at_end) != (start_ps, end_ps) or figure(output, "virus_start_ns", log) != virus["start_ns"]:
         raise InputError(f"the virus window run does not repeat the whole run's window (see {log})")
-    return {"saif": saif, "start_ps": start_ps, "end_ps": end_ps, "start_cycle": start_cycle, "end_cycle": end_cycle}
+    duration, toggles = count(args, saif)
+    if duration != end_ps - start_ps:
+        raise InputError(f"{saif} lasts {duration} ps, not the {end_ps - start_ps} ps of the virus window")
+    return {"saif": saif, "start_ps": start_ps, "end_ps": end_ps, "start_cycle": start_cycle, "end_cycle": end_cycle,
+            "toggles": toggles}
 
 
 # The simulator writes one SAIF entry a line. OpenROAD finds an instance whose name holds an
@@ -197,6 +207,11 @@ def relative_path(path, stack):
     if stack[:len(TOP)] != TOP[:len(stack)]:
         raise InputError(f"{path}: instance {'/'.join(stack)} is outside {STRIP_SCOPE}")
     return stack[len(TOP):] if len(stack) >= len(TOP) else None
+
+
+# Counting runs in processes of its own, since a thread of this one would hold the others up.
+def count(args, path):
+    return args.counters.submit(toggle_totals, path).result()
 
 
 # toggles summed over the cell pins of each part, the ranking of windows before their power
@@ -316,15 +331,24 @@ def power(args, level, entries):
     failure = re.search(r"^FAIL .*$", output, re.M)
     if failure:
         raise InputError(failure.group(0)[6:])
+    figures = read_power(results)
+    missing = [name for name, _, _ in entries if name not in figures]
+    if missing:
+        raise InputError(f"no {level} power for {', '.join(missing)} (see {log})")
+    return figures
+
+
+def read_power(results):
     figures = {}
     for line in open(results):
         words = line.split()
         if len(words) != 8:
             raise InputError(f"{results}: unparsed line: {line.strip()}")
-        figures[words[0]] = float(words[1])
-    missing = [name for name, _, _ in entries if name not in figures]
-    if missing:
-        raise InputError(f"no {level} power for {', '.join(missing)} (see {log})")
+        try:
+            total, leakage, clock = float(words[1]), float(words[4]), float(words[5])
+        except ValueError:
+            raise InputError(f"{results}: unparsed line: {line.strip()}")
+        figures[words[0]] = {"total": total, "leakage": leakage, "clock": clock}
     return figures
 
 
@@ -340,7 +364,8 @@ def virus_activity(args):
     virus = whole_run(args, "virus")
     window = virus_run(args, virus)
     whole = os.path.join(args.out, "virus.saif")
-    write_window(window["saif"], None, {"whole": whole})
+    if window["saif"] != whole:
+        write_window(window["saif"], None, {"whole": whole})
     with open(os.path.join(args.out, "virus_window.txt"), "w") as out:
         out.write("test virus\n")
         out.write(f"start_ns {virus['start_ns']}\nend_ns {virus['end_ns']}\n")
@@ -358,7 +383,7 @@ def describe(window):
             f"(cycles {window['start_cycle']} to {window['end_cycle']})")
 
 
-def write_table(args, starts, windows, wanted, figures):
+def write_table(args, starts, windows, timed):
     table = os.path.join(args.out, "windows.txt")
     with open(table, "w") as out:
         out.write("start  end    start_ns   end_ns     toggles    " + " ".join(f"{part:>9}" for part in PARTS)
@@ -366,12 +391,130 @@ def write_table(args, starts, windows, wanted, figures):
         for start in starts:
             window = windows[start]
             total = ""
-            if figures and start in wanted and wanted[start] == set(PARTS):
-                total = f"{1000 * sum(figures[f'{start}:{part}'] for part in PARTS):9.3f}"
+            if all((f"{start}:{part}") in timed for part in PARTS):
+                total = f"{1000 * sum(timed[f'{start}:{part}']['total'] for part in PARTS):9.3f}"
             out.write(f"{start:5d}  {window['end_cycle']:5d}  {window['start_ps'] / 1000:9.3f}  "
                       f"{window['end_ps'] / 1000:9.3f}  {window['total']:9d}  "
                       + " ".join(f"{window['toggles'][part]:9d}" for part in PARTS) + f"  {total}\n")
     return table
+
+
+def span_of(found, first, last):
+    toggles = {part: found[last]["toggles"][part] - found[first]["toggles"][part] for part in PARTS}
+    return {"start_ps": found[first]["ps"], "end_ps": found[last]["ps"], "start_cycle": first, "end_cycle": last,
+            "toggles": toggles, "total": sum(toggles.values())}
+
+
+# Every start cycle lies between two neighbouring starts of the grid, first and next, so its window
+# lies inside the span from first to next plus one window, and draws at most the span's toggles.
+def start_ranges(starts, window):
+    pairs = list(zip(starts, starts[1:])) or [(starts[0], starts[0])]
+    return [(first, following, following + window) for first, following in pairs]
+
+
+# Power of a window from its toggles: the highest leakage and clock network power of the timed
+# entries of that part, and a dynamic power that rises with the toggle rate along a line from the
+# timed entry of fewest toggles, steep enough to pass over every other timed entry. The line
+# charges the fixed part of a quiet window's power to every window, which a single energy per
+# toggle would not.
+def toggle_model(timed, sources, part):
+    leakage = clock = 0.0
+    points = []
+    for name, (toggles, duration) in sources.items():
+        if not name.endswith(f":{part}"):
+            continue
+        figure = timed[name]
+        leakage = max(leakage, figure["leakage"])
+        clock = max(clock, figure["clock"])
+        if toggles <= 0:
+            raise InputError(f"{name} has no toggles")
+        points.append((toggles / duration, max(0.0, figure["total"] - figure["leakage"] - figure["clock"]),
+                       name.split(":")[0]))
+    if not points:
+        raise InputError(f"no timed entry of {part}")
+    rate, dynamic, base = min(points, key=lambda point: (point[0], -point[1]))
+    slope = 0.0
+    steepest = base
+    for other_rate, other_dynamic, label in points:
+        if other_rate > rate and (other_dynamic - dynamic) / (other_rate - rate) >= slope:
+            slope = (other_dynamic - dynamic) / (other_rate - rate)
+            steepest = label
+    return {"leakage": leakage, "clock": clock, "rate": rate, "dynamic": dynamic, "slope": slope, "base": base,
+            "from": steepest}
+
+
+def toggle_bound(model, toggles, window_ps):
+    rise = max(0.0, toggles / window_ps - model["rate"])
+    return model["leakage"] + model["clock"] + model["dynamic"] + model["slope"] * rise
+
+
+# A span's own power gives its energy, all of which a window inside it can at most draw.
+def span_bound(model, figure, span_ps, window_ps):
+    dynamic = max(0.0, figure["total"] - figure["leakage"] - figure["clock"])
+    return model["leakage"] + model["clock"] + dynamic * span_ps / window_ps
+
+
+class Power:
+    def __init__(self, args, pool):
+        self.args = args
+        self.pool = pool
+        self.timed = {}
+        self.rounds = 0
+
+    # the figures of an interrupted run whose entry read the same file in the same scope
+    def earlier(self, entries):
+        wanted = {f"{name} {scope} {saif}": name for name, scope, saif in entries}
+        found = {}
+        for listing in glob.glob(os.path.join(self.args.out, "*_power.list")):
+            results = listing[:-len(".list")] + ".txt"
+            if not os.path.isfile(results):
+                continue
+            figures = read_power(results)
+            for line in open(listing):
+                name = wanted.get(line.strip())
+                if name and name in figures:
+                    found[name] = figures[name]
+        return found
+
+    # Each OpenROAD run takes one thread; the strip's entries go first, since they are few and quick.
+    def run(self, entries):
+        if self.args.resume:
+            self.timed.update(self.earlier(entries))
+        entries = [entry for entry in entries if entry[0] not in self.timed]
+        if not entries:
+            return
+        self.rounds += 1
+        strip = [entry for entry in entries if entry[0].endswith(":strip")]
+        tile = [entry for entry in entries if not entry[0].endswith(":strip")]
+        groups = max(1, self.args.jobs)
+        jobs = []
+        if strip:
+            jobs.append(self.pool.submit(power, self.args, f"strip_{self.rounds}", strip))
+        for group in range(groups):
+            share = tile[group::groups]
+            if share:
+                jobs.append(self.pool.submit(power, self.args, f"tile_{self.rounds}_{group}", share))
+        for job in jobs:
+            self.timed.update(job.result())
+
+
+def split(args, pool, found, pieces):
+    files = {}
+    jobs = []
+    for (first, last), parts in pieces.items():
+        name = f"workload_{first:05d}_{last:05d}"
+        files[(first, last)] = split_files(args, name, sorted(parts))
+        if args.resume and all(os.path.isfile(path) for path in files[(first, last)].values()):
+            continue
+        jobs.append(pool.submit(write_window, found[last]["saif"], found[first]["saif"] if first else None,
+                                files[(first, last)]))
+    for job in jobs:
+        job.result()
+    return files
+
+
+def entries_of(files, label):
+    return [(f"{label(key)}:{part}", scope_of(part), path) for key, parts in files.items() for part, path in parts.items()]
 
 
 def main():
@@ -386,7 +529,9 @@ def main():
     parser.add_argument("--timer", default="openroad", help="OpenROAD command")
     parser.add_argument("--window", type=int, default=1000)
     parser.add_argument("--step", type=int, default=250)
-    parser.add_argument("--candidates", type=int, default=2,
+    parser.add_argument("--finest-step", type=int, default=25,
+                        help="the grid is halved where the bound needs it, down to this step")
+    parser.add_argument("--candidates", type=int, default=1,
                         help="windows of most toggles, for the whole strip and for each tile, whose power is found")
     parser.add_argument("--period-ns", default="0.8888")
     parser.add_argument("--tile-def")
@@ -403,6 +548,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--resume", action="store_true",
+                        help="resume an interrupted run on the same inputs from the files that it left in --out")
     args = parser.parse_args()
 
     if args.virus_only:
@@ -412,7 +559,8 @@ def main():
                 if os.path.exists(os.path.join(args.out, stale)):
                     os.remove(os.path.join(args.out, stale))
             args.sources = cell_models(args) + [args.tile_netlist, args.strip_netlist]
-            virus_activity(args)
+            with concurrent.futures.ProcessPoolExecutor(1) as args.counters:
+                virus_activity(args)
             os.remove(os.path.join(args.out, "virus_raw.saif"))
         except InputError as error:
             print(f"FAIL  virus activity: {error}")
@@ -425,7 +573,8 @@ def main():
         parser.error("window power needs " + ", ".join("--" + name.replace("_", "-") for name in absent))
     try:
         os.makedirs(args.out, exist_ok=True)
-        for stale in ("virus.saif", "virus_window.txt", "windows.txt"):
+        for stale in ("windows.txt", "bounds.txt") if args.resume else \
+                ("virus.saif", "virus_window.txt", "windows.txt", "bounds.txt"):
             if os.path.exists(os.path.join(args.out, stale)):
                 os.remove(os.path.join(args.out, stale))
         args.sources = cell_models(args) + [args.tile_netlist, args.strip_netlist]
@@ -433,99 +582,181 @@ def main():
         cycles = workload["cycles"]
         if cycles < args.window:
             raise InputError(f"the workload run has {cycles} cycles, under one window")
-        starts = list(range(0, cycles - args.window + 1, args.step))
-        points = sorted({start + offset for start in starts for offset in (0, args.window)} - {0}, reverse=True)
+        last = cycles - args.window
+        starts = sorted(set(range(0, last + 1, args.step)) | {last})
         print(f"workload: {cycles} cycles, passes on the netlist, {len(starts)} windows of {args.window} cycles "
               f"every {args.step}")
 
-        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool, \
+                concurrent.futures.ProcessPoolExecutor(args.jobs) as args.counters:
+            found = {0: {"ps": 0, "saif": None, "toggles": dict.fromkeys(PARTS, 0)}}
+
+            def simulate_points(points):
+                jobs = {point: pool.submit(point_run, args, point)
+                        for point in sorted(set(points) - set(found), reverse=True)}
+                for point, job in jobs.items():
+                    found[point] = job.result()
+
             virus_job = pool.submit(virus_activity, args)
-            point_jobs = {point: pool.submit(point_run, args, point) for point in points}
+            simulate_points({start + offset for start in starts for offset in (0, args.window)})
             virus, virus_window, _ = virus_job.result()
-            found = {point: job.result() for point, job in point_jobs.items()}
-            found[0] = {"ps": 0, "saif": None, "toggles": dict.fromkeys(PARTS, 0)}
+            virus_ps = virus_window["end_ps"] - virus_window["start_ps"]
 
-            windows = {}
-            for start in starts:
-                end = start + args.window
-                toggles = {part: found[end]["toggles"][part] - found[start]["toggles"][part] for part in PARTS}
-                windows[start] = {"start_ps": found[start]["ps"], "end_ps": found[end]["ps"], "start_cycle": start,
-                                  "end_cycle": end, "toggles": toggles, "total": sum(toggles.values())}
+            windows = {start: span_of(found, start, start + args.window) for start in starts}
+            window_ps = min(window["end_ps"] - window["start_ps"] for window in windows.values())
+            write_table(args, starts, windows, {})
 
-            write_table(args, starts, windows, {}, {})
-
-            # the windows of most toggles, for the whole strip and for each tile alone
-            wanted = {}
-            by_total = sorted(starts, key=lambda s: -windows[s]["total"])[:args.candidates]
-            for start in by_total:
-                wanted[start] = set(PARTS)
-            for part in PARTS[1:]:
-                for start in sorted(starts, key=lambda s: -windows[s]["toggles"][part])[:args.candidates]:
-                    wanted.setdefault(start, set()).add(part)
-
+            # timed exactly: the virus, and the windows of most and of fewest toggles of each part
+            picked = {}
+            for start in sorted(starts, key=lambda s: -windows[s]["total"])[:args.candidates]:
+                picked.setdefault(start, set()).update(PARTS)
+            for part in PARTS:
+                ranked = sorted(starts, key=lambda s: -windows[s]["toggles"][part])
+                for start in ranked[:args.candidates] + ranked[-1:]:
+                    picked.setdefault(start, set()).add(part)
             virus_files = split_files(args, "virus", PARTS)
-            split = {"virus": pool.submit(write_window, virus_window["saif"], None, virus_files)}
-            window_files = {}
-            for start, parts in wanted.items():
-                window_files[start] = split_files(args, f"workload_{start:05d}", sorted(parts))
-                split[start] = pool.submit(write_window, found[start + args.window]["saif"], found[start]["saif"],
-                                           window_files[start])
-            for job in split.values():
-                job.result()
-            os.remove(virus_window["saif"])
-            for point in points:
-                os.remove(found[point]["saif"])
+            if args.resume and all(os.path.isfile(path) for path in virus_files.values()):
+                virus_split = None
+            else:
+                virus_split = pool.submit(write_window, virus_window["saif"], None, virus_files)
+            files = split(args, pool, found, {(start, start + args.window): parts for start, parts in picked.items()})
+            if virus_split:
+                virus_split.result()
+            if virus_window["saif"].endswith("virus_raw.saif"):
+                os.remove(virus_window["saif"])
 
-            entries = {"tile": [], "strip": []}
-            for part, path in virus_files.items():
-                entries["tile" if part != "strip" else "strip"].append((f"virus:{part}", scope_of(part), path))
-            for start, files in window_files.items():
-                for part, path in files.items():
-                    entries["tile" if part != "strip" else "strip"].append((f"{start}:{part}", scope_of(part), path))
-            groups = max(1, args.jobs - 1)
-            levels = {"strip": pool.submit(power, args, "strip", entries["strip"])}
-            for group in range(groups):
-                share = entries["tile"][group::groups]
-                if share:
-                    levels[f"tile_{group}"] = pool.submit(power, args, f"tile_{group}", share)
-            figures = {}
-            for job in levels.values():
-                figures.update(job.result())
+            timer = Power(args, pool)
+            timer.run([(f"virus:{part}", scope_of(part), path) for part, path in virus_files.items()]
+                      + entries_of(files, lambda key: str(key[0])))
+            sources = {f"virus:{part}": (virus_window["toggles"][part], virus_ps) for part in PARTS}
+            for start, parts in picked.items():
+                for part in parts:
+                    sources[f"{start}:{part}"] = (windows[start]["toggles"][part], window_ps)
+            models = {part: toggle_model(timer.timed, sources, part) for part in PARTS}
+            virus_power = {part: timer.timed[f"virus:{part}"]["total"] for part in PARTS}
+
+            # Halve the grid where a start range's bound reaches the virus, then time what is
+            # left at the finest step over its whole span.
+            def bounds_of(ranges):
+                verdicts = {}
+                for first, following, end in ranges:
+                    span = span_of(found, first, end)
+                    figures = {}
+                    for part in PARTS:
+                        figures[part] = ("toggles", toggle_bound(models[part], span["toggles"][part], window_ps))
+                        name = f"span_{first}_{end}:{part}"
+                        if name in timer.timed:
+                            exact = span_bound(models[part], timer.timed[name], span["end_ps"] - span["start_ps"],
+                                               window_ps)
+                            if exact < figures[part][1]:
+                                figures[part] = ("span power", exact)
+                    verdicts[(first, following, end)] = {"span": span, "figures": figures}
+                return verdicts
+
+            def over(verdict):
+                return set(PARTS) if whole_over(verdict) else {part for part in PARTS[1:] if tile_over(verdict, part)}
+
+            def tile_over(verdict, part):
+                return verdict["figures"][part][1] >= virus_power[part]
+
+            def whole_over(verdict):
+                return sum(value for _, value in verdict["figures"].values()) >= sum(virus_power.values())
+
+            refined = set()
+            while True:
+                ranges = start_ranges(starts, args.window)
+                verdicts = bounds_of(ranges)
+                split_here = [(first, following) for (first, following, _), verdict in verdicts.items()
+                              if over(verdict) and following - first > args.finest_step]
+                if not split_here:
+                    break
+                middles = {(first + following) // 2 for first, following in split_here}
+                refined |= middles
+                simulate_points({middle + offset for middle in middles for offset in (0, args.window)})
+                starts = sorted(set(starts) | middles)
+                for middle in middles:
+                    windows[middle] = span_of(found, middle, middle + args.window)
+
+            pending = {(first, end): over(verdict) for (first, _, end), verdict in verdicts.items() if over(verdict)}
+            if pending:
+                span_files = split(args, pool, found, pending)
+                timer.run(entries_of(span_files, lambda key: f"span_{key[0]}_{key[1]}"))
+                verdicts = bounds_of(ranges)
+            for point in list(found):
+                if found[point]["saif"]:
+                    os.remove(found[point]["saif"])
     except InputError as error:
         print(f"FAIL  window power: {error}")
         print("WINDOW POWER FAIL")
         return 1
 
-    table = write_table(args, starts, windows, wanted, figures)
+    return report(args, starts, windows, virus_window, virus_power, picked, timer.timed, models, verdicts, refined,
+                  window_ps)
+
+
+def report(args, starts, windows, virus_window, virus_power, picked, timed, models, verdicts, refined, window_ps):
+    table = write_table(args, starts, windows, timed)
+    bounds = os.path.join(args.out, "bounds.txt")
+    with open(bounds, "w") as out:
+        out.write("first  last   span_end  part     toggles    bound_mw  virus_mw  from\n")
+        for (first, following, end), verdict in verdicts.items():
+            for part in PARTS:
+                how, value = verdict["figures"][part]
+                out.write(f"{first:5d}  {following:5d}  {end:8d}  {part:7s}  {verdict['span']['toggles'][part]:9d}  "
+                          f"{1000 * value:8.3f}  {1000 * virus_power[part]:8.3f}  {how}\n")
 
     failed = False
-    virus_power = {part: figures[f"virus:{part}"] for part in PARTS}
-    print(f"windows by toggles in {table}; power found for the {args.candidates} windows of most toggles "
-          f"of the whole strip and of each tile")
+    timed_starts = sorted(picked)
+    print(f"windows by toggles in {table}; power timed exactly for the virus and for the windows from cycles "
+          + ", ".join(str(start) for start in timed_starts)
+          + f" ({args.candidates} of most toggles and the one of fewest, of the whole strip and of each tile)")
+    step_note = ""
+    if refined:
+        finest = min(b - a for a, b in zip(starts, starts[1:]) if a in refined or b in refined)
+        step_note = f", halved down to {finest} cycles in cycles {min(refined)} to {max(refined)}"
+    by_span = sum(1 for verdict in verdicts.values()
+                  if any(how == "span power" for how, _ in verdict["figures"].values()))
+    print(f"every start cycle from {starts[0]} to {starts[-1]} is covered: its window lies inside the span from "
+          f"the grid start before it to one window past the grid start after it (grid every {args.step} cycles"
+          f"{step_note}); {len(verdicts) - by_span} of {len(verdicts)} start ranges are bounded by their toggles, "
+          f"{by_span} by the exact power of their span; bounds in {bounds}")
     lowest = None
     for part in PARTS[1:]:
-        best = max((start for start in wanted if part in wanted[start]), key=lambda s: figures[f"{s}:{part}"])
-        workload_power = figures[f"{best}:{part}"]
-        ratio = virus_power[part] / workload_power
-        ok = ratio >= 1.0
+        model = models[part]
+        best = max((start for start in picked if part in picked[start]), key=lambda s: timed[f"{s}:{part}"]["total"])
+        workload_power = timed[f"{best}:{part}"]["total"]
+        (first, following, _), (how, bound) = max(((key, verdict["figures"][part]) for key, verdict in verdicts.items()),
+                                                  key=lambda item: item[1][1])
+        ok = bound < virus_power[part]
         failed |= not ok
+        ratio = virus_power[part] / bound
         print(f"{'PASS' if ok else 'FAIL'}  tile {part[4:]}: virus {1000 * virus_power[part]:.3f} mW from "
               f"{describe(virus_window)} against the workload's highest window {1000 * workload_power:.3f} mW from "
-              f"{describe(windows[best])}, ratio {ratio:.3f}")
+              f"{describe(windows[best])}, ratio {virus_power[part] / workload_power:.3f}; any window at most "
+              f"{1000 * bound:.3f} mW (starts {first} to {following}, {how} bound), ratio {ratio:.3f}")
         if lowest is None or ratio < lowest[0]:
             lowest = (ratio, part)
-    whole = [start for start in wanted if wanted[start] == set(PARTS)]
-    best = max(whole, key=lambda s: sum(figures[f"{s}:{part}"] for part in PARTS))
-    workload_power = sum(figures[f"{best}:{part}"] for part in PARTS)
+    whole = [start for start in picked if picked[start] == set(PARTS)]
+    best = max(whole, key=lambda s: sum(timed[f"{s}:{part}"]["total"] for part in PARTS))
+    workload_power = sum(timed[f"{best}:{part}"]["total"] for part in PARTS)
     strip_virus = sum(virus_power.values())
-    ok = strip_virus >= workload_power
+    (first, following, _), bound = max(((key, sum(value for _, value in verdict["figures"].values()))
+                                        for key, verdict in verdicts.items()), key=lambda item: item[1])
+    ok = bound < strip_virus
     failed |= not ok
     print(f"{'PASS' if ok else 'FAIL'}  whole strip: virus {1000 * strip_virus:.3f} mW from {describe(virus_window)} "
           f"against the workload's highest window {1000 * workload_power:.3f} mW from {describe(windows[best])}, "
-          f"ratio {strip_virus / workload_power:.3f}")
-    own = max(whole, key=lambda s: figures[f"{s}:strip"])
-    print(f"info  strip's own cells: virus {1000 * virus_power['strip']:.3f} mW, workload {1000 * figures[f'{own}:strip']:.3f} mW "
-          f"from {describe(windows[own])}")
+          f"ratio {strip_virus / workload_power:.3f}; any window at most {1000 * bound:.3f} mW "
+          f"(starts {first} to {following}), ratio {strip_virus / bound:.3f}")
+    own = max(whole, key=lambda s: timed[f"{s}:strip"]["total"])
+    print(f"info  strip's own cells: virus {1000 * virus_power['strip']:.3f} mW, workload "
+          f"{1000 * timed[f'{own}:strip']['total']:.3f} mW from {describe(windows[own])}")
+    print("bound by toggles: leakage and clock network power at their highest timed figures, plus the dynamic "
+          "power of the timed window of fewest toggles and, for every toggle beyond its rate, the steepest rise "
+          "to any timed entry: "
+          + ", ".join(f"{'strip' if part == 'strip' else 'tile ' + part[4:]} {1000 * models[part]['dynamic']:.3f} mW "
+                      f"(window {models[part]['base']}) and {1000 * models[part]['slope']:.3f} fJ a toggle "
+                      f"(to {models[part]['from']})" for part in PARTS))
     print(f"lowest tile ratio {lowest[0]:.3f} at tile {lowest[1][4:]}")
     print(f"virus activity in {os.path.join(args.out, 'virus.saif')}, its window in "
           f"{os.path.join(args.out, 'virus_window.txt')}")

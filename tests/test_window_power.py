@@ -14,7 +14,7 @@ def run(tmp_path, tile_def=ANY, virus_only=False, **case):
     env = dict(os.environ)
     env.update(case)
     command = [
-        sys.executable, str(SCRIPT), "--out", str(tmp_path / "power"), "--jobs", "2", "--step", "500",
+        sys.executable, str(SCRIPT), "--out", str(tmp_path / "power"), "--jobs", "2", "--step", "500", "--finest-step", "125",
         "--simulate", f"{sys.executable} {CASES / 'fake_simulator.py'} {{sources}} {{plusargs}} {{activity}}",
         "--activity", "--activity {file} --activity-from {from_ps}",
         "--timer", f"{sys.executable} {CASES / 'fake_timer.py'}",
@@ -52,6 +52,51 @@ def test_a_workload_window_above_the_virus_fails(tmp_path):
             "ratio 0.667") in output
     assert "FAIL  whole strip: virus 72.000 mW" in output
     assert output.rstrip().endswith("WINDOW POWER FAIL")
+
+
+def test_a_burst_that_every_grid_window_cuts_fails(tmp_path):
+    code, output = run(tmp_path, CASE_BURST="1")
+    assert code == 1
+    assert "against the workload's highest window 7.600 mW from 500.000 to 1500.000 ns (cycles 500 to 1500), ratio 1.053" \
+        in output
+    assert "FAIL  tile 4:" in output and "any window at most 8.700 mW (starts 500 to 625, toggles bound), ratio 0.920" \
+        in output
+    assert "halved down to 125 cycles" in output
+    assert output.rstrip().endswith("WINDOW POWER FAIL")
+
+
+def test_the_grid_is_halved_until_the_bound_clears_the_virus(tmp_path):
+    code, output = run(tmp_path, CASE_BUSY="1")
+    assert code == 0, output
+    assert "grid every 500 cycles, halved down to 125 cycles in cycles 125 to 1875" in output
+    assert "16 of 16 start ranges are bounded by their toggles" in output
+    assert "PASS  tile 6: virus 8.000 mW" in output and "any window at most 7.656 mW (starts 0 to 125" in output
+    bounds = (tmp_path / "power" / "bounds.txt").read_text().splitlines()
+    assert len(bounds) == 1 + 16 * 9
+    assert "  875   1000      2000  tile6         7644     7.644     8.000  toggles" in bounds
+
+
+def test_a_virus_below_the_workload_fails(tmp_path):
+    code, output = run(tmp_path, CASE_VIRUS_SCALE="0.45")
+    assert code == 1
+    assert "FAIL  tile 0: virus 3.600 mW" in output and "FAIL  whole strip" in output
+    assert output.rstrip().endswith("WINDOW POWER FAIL")
+
+
+def test_the_bound_rises_from_the_quietest_timed_entry_over_every_other():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import window_power
+    timed = {"virus:tile0": {"total": 10.0, "leakage": 1.0, "clock": 2.0},
+             "2500:tile0": {"total": 6.0, "leakage": 1.0, "clock": 2.0},
+             "0:tile0": {"total": 5.0, "leakage": 1.5, "clock": 2.5},
+             "0:strip": {"total": 9.0, "leakage": 0.0, "clock": 0.0}}
+    sources = {"virus:tile0": (800, 100), "2500:tile0": (200, 50), "0:tile0": (50, 50), "0:strip": (1, 1)}
+    model = window_power.toggle_model(timed, sources, "tile0")
+    assert model == {"leakage": 1.5, "clock": 2.5, "rate": 1.0, "dynamic": 1.0, "slope": 6.0 / 7.0, "base": "0",
+                     "from": "virus"}
+    assert abs(window_power.toggle_bound(model, 800, 100) - 11.0) < 1e-9
+    assert window_power.toggle_bound(model, 10, 100) == 5.0
+    assert window_power.span_bound(model, {"total": 5.0, "leakage": 1.0, "clock": 2.0}, 125, 100) == 6.5
 
 
 def test_one_tile_below_its_window_fails_though_the_strip_passes(tmp_path):

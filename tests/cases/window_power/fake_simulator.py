@@ -3,7 +3,9 @@ import re
 import sys
 
 # One cycle a nanosecond. Every cell pin toggles once a cycle, twice in the virus's full traffic
-# from 1000 to 2000 ns (every other cycle in CASE_WEAK_TILE), and three times in the workload window that CASE_PEAK names.
+# from 1000 to 2000 ns (every other cycle in CASE_WEAK_TILE), three times in the workload window that CASE_PEAK names,
+# two and a half times in the workload's cycles from 900 to 1600 in CASE_BURST, which every window of the grid
+# every 500 cycles cuts, and 1.7 times on average all through the workload in CASE_BUSY.
 CYCLES = {"workload": 3000, "virus": 2500}
 TILES = 8
 
@@ -19,6 +21,10 @@ def rate(part, cycle):
         return 1
     if part == "strip" and os.environ.get("CASE_STRIP_WORKLOAD"):
         return int(os.environ["CASE_STRIP_WORKLOAD"])
+    if os.environ.get("CASE_BUSY"):
+        return 2 if cycle % 10 < 7 else 1
+    if os.environ.get("CASE_BURST") and 900 <= cycle < 1600:
+        return 2 + cycle % 2
     peak = os.environ.get("CASE_PEAK")
     if peak and int(peak) <= cycle < int(peak) + 1000:
         return 3
