@@ -118,7 +118,7 @@ delays.
      - strip target, each tile's mean at both corners
    * - bond input delay through the strip, port to tile pin, at FF
      - 15 ps at least
-     - strip target, the port buffer and any hold cell beside it (17.3 ps shortest on the routed strip of release 1.0)
+     - strip target, the port buffer and any hold cell beside it (17.3 ps shortest on the routed strip of commit 16d4978)
    * - bond output delay through the strip, tile pin to port, at FF
      - 10 ps at least
      - strip target, the port buffer (15.4 ps shortest on the same strip)
