@@ -225,14 +225,18 @@ to 30 ps against the registers and only an early tile can be mended with a buffe
 
 #. The tree builder reads the tile views with their clock tree latency 25% longer, so that it
    puts every tile's pin early.
-#. On the global routes, buffers ahead of the pins bring each tile to 20 ps before the
-   strip's mean. Each buffer is routed before the next is judged.
+#. On the global routes, buffers ahead of the pins bring each tile's ``clk`` to 20 ps before
+   the middle of its own spine's arrivals, and its ``ring_clk`` to 20 ps before the strip's
+   mean. Each buffer is routed before the next is judged.
 #. After detailed routing, on extracted parasitics, further buffers bring each tile to the
-   mean. Each is placed beside the tile's pin with every other cell held, routed, and
-   extracted before the next is judged.
+   middle of its spine (``clk``) or to the strip's mean (``ring_clk``). Each is placed beside
+   the tile's pin with every other cell held, routed, and extracted before the next is judged.
 
 A buffer goes ahead of a pin only while it makes the tile's worst offset over both corners
-smaller. The clock nets are routed on M6 and M7 only, because on M4 to M7 each tile's branch
+smaller. The tile's flit budgets rest on each spine register standing within 15 ps of its
+tile's mean at FF and 20 ps at SS (*Yssingeaux-LRF constraints*, Port budgets), so the tree
+builder is held to no skew on purpose: left free, it spread one spine's registers over 34 ps
+at FF. The clock report checks the window at every stage. The clock nets are routed on M6 and M7 only, because on M4 to M7 each tile's branch
 took other layers in the routes than in the estimates. Once the tree stands, its cells are
 fixed in place, so that the hold cells added later do not push them.
 
@@ -457,7 +461,12 @@ and the leaves follow from west to east, which took the hold buffers at the tree
 
 Global routing is judged before detailed routing. With the platform's 75% of the tracks the
 reroute after repair left one gcell edge a track over, and at 80% every global route of the
-tile ends without overflow. Repair runs again on the global routes in both modes. Detailed
+tile ends without overflow. Repair runs again on the global routes in both modes, in a hook
+in place of the flow's step, and pads only the ends under the hold margin; the flow's step
+also padded ends that met it against coupling, which sign-off does not count. Placement is
+not timing-driven: under ideal clocks it buffered about 1,900 nets (1.3 points of the rows),
+and the routed tile came out 0.1 points smaller and 3.8 ps faster with setup repaired on the
+built tree alone. The 607 port buffers are ``BUFx2``. Detailed
 routing ends without a marker, and the final report extracts the
 parasitics and streams the GDS from the final DEF with KLayout. ``make gds`` builds the tile
 from its netlist to ``build/lrf_tile/final.def`` and ``final.gds`` in about two
