@@ -5,35 +5,35 @@ lrf_strip,bench_rx_latency_cycles,8
 lrf_strip,bench_tx_latency_cycles,7
 lrf_strip,bench_virus_end_ns,3099
 lrf_strip,bench_virus_start_ns,1678
-lrf_strip,cell_area_um2,2286.14
+lrf_strip,cell_area_um2,2417.38
 lrf_strip,core_area_um2,138316
 lrf_strip,die_area_um2,142682
 lrf_strip,excepted_endpoints,90
 lrf_strip,exceptions,10
-lrf_strip,hold_slack_ns,0.002002
+lrf_strip,hold_slack_ns,0.002538
 lrf_strip,max_delays_ns,2.8888
 lrf_strip,period_ns,0.8888
-lrf_strip,power_mw,299.224
-lrf_strip,setup_slack_ns,0.062994
-lrf_strip,synth_cells,7284
+lrf_strip,power_mw,279.243
+lrf_strip,setup_slack_ns,0.074459
+lrf_strip,synth_cells,7286
 lrf_strip,timed_endpoints,18930
-lrf_strip,wire_length_um,164651
+lrf_strip,wire_length_um,163597
 lrf_tile,bench_cycles,5423
 lrf_tile,bench_flits_per_cycle,2
 lrf_tile,bench_rx_latency_cycles,8
 lrf_tile,bench_tx_latency_cycles,7
 lrf_tile,bench_virus_end_ns,3099
 lrf_tile,bench_virus_start_ns,1678
-lrf_tile,cell_area_um2,7378.41
+lrf_tile,cell_area_um2,7188.8
 lrf_tile,core_area_um2,12994.6
 lrf_tile,die_area_um2,13615
 lrf_tile,excepted_endpoints,118
 lrf_tile,exceptions,9
-lrf_tile,hold_slack_ns,0.003075
+lrf_tile,hold_slack_ns,0.006852
 lrf_tile,max_delays_ns,2.8888
 lrf_tile,period_ns,0.8888
-lrf_tile,power_mw,34.3261
-lrf_tile,setup_slack_ns,0.04771
+lrf_tile,power_mw,31.7588
+lrf_tile,setup_slack_ns,0.062541
 lrf_tile,synth_cells,40976
 lrf_tile,timed_endpoints,40234
-lrf_tile,wire_length_um,294388
+lrf_tile,wire_length_um,280458
