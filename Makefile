@@ -100,11 +100,12 @@ signoff-tile: tile-layout
 signoff-strip: signoff-tile strip-layout
 	$(MAKE) signoff-strip-run
 
+# each level's stages in order, also where the caller runs targets side by side
 tile-layout:
-	$(MAKE) synth gds views tile-clocks LEVEL=lrf_tile
+	$(MAKE) -j 1 synth gds views tile-clocks LEVEL=lrf_tile
 
 strip-layout:
-	$(MAKE) synth gds check-clocks LEVEL=lrf_strip
+	$(MAKE) -j 1 synth gds check-clocks LEVEL=lrf_strip
 
 signoff-tile-run:
 	signoff run signoff/lrf_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
