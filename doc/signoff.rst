@@ -258,9 +258,17 @@ once in the strip's file fails the check.
 Results on the routed levels
 ----------------------------
 
-The table gives the run of every check (``make own-checks``) on the layouts
-of commit 16d4978, the routed tile (47,260 cells) and the routed strip on its
-views, which are the layouts of both levels' release runs.
+The release 1.1 run of ``make signoff`` on commit 6ee7e84 passed every check:
+scan shift of every chain at both levels, the four-state check, flat timing
+(setup +3.5 ps at SS, hold +3.7 ps at FF, both modes), clock skew (22.9 ps tile,
+57.4 ps strip with its tiles, at SS), cell mix (tile 55.6%, SLVT 1.1% and
+1.0%), window power (virus 32.39 mW per tile against 28.57 mW, whole strip
+281.1 mW against 242.2 mW), each tile's drop map (worst 3.00 mV, 0.429%, on
+``VSS``) and the drop per instance in the strip (worst 17.16 mV on ``VSS`` of
+tile 3 against 21 mV). The check lines are in the run record of release 1.1.
+The table below gives the earlier run of every check on the layouts of commit
+16d4978, the routed tile (47,260 cells) and the routed strip on its views,
+release 1.0's layouts.
 
 .. list-table::
    :header-rows: 1

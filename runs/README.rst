@@ -431,6 +431,28 @@ synthesis rows count the netlist.
      - 2,244.9
      - 19,659
      - ``flat_hold.rst``
+   * - hold budgets from the strip's guarantees (release 1.1)
+     - tile
+     - routed, GDS, release run (PASS)
+     - +62.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,188.8
+     - 44,973
+     - ``tile_hold_budgets.rst``, ``release_1_1.rst``
+   * - tiles balanced to their spines, no skew on purpose (release 1.1)
+     - strip
+     - routed, GDS, release run (PASS)
+     - +74.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 2,417.4
+     - 21,696
+     - ``tile_hold_budgets.rst``, ``release_1_1.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
