@@ -518,11 +518,15 @@ Bring-up
 
 1. Release ``ring_rst_n`` and ``rst_n`` (each low for at least its minimum
    time) and wait for ``ring_in_ready``.
-2. With both dies' transmitters disabled, set ``SEQ_CTRL.start`` on this die
+2. For each tile, read ``STATUS`` until a read gets a normal response, then
+   read ``REVISION`` (0x006). A normal response of 0x0002 is revision 2, and
+   an error response is revision 1 (release 1.1). Take the revision again in
+   the same way after every fabric reset of the die.
+3. With both dies' transmitters disabled, set ``SEQ_CTRL.start`` on this die
    while the far die sends the bond test on every bond; wait for
    ``SEQ_STATUS.done``. Read each tile's ``RX_MAP`` and write it to the far
    die's ``TX_MAP``. Do the same in the other direction.
-3. Enable each receiver (``CTRL.rx_enable``), then the far transmitter. The
+4. Enable each receiver (``CTRL.rx_enable``), then the far transmitter. The
    receiver trains and ``STATUS`` shows run. ``flit_tx_ready`` rises on the
    transmitting die, with 12 credits.
 
@@ -536,6 +540,20 @@ which the far receiver sees as a link-down. The host must then enable this
 die's receiver again and restart the far transmitter, in that order. Flits in
 flight during a reset or a disable are lost. Order is kept for every flit
 that is delivered.
+
+Error counts
+------------
+
+On revision 2 the host estimates a bond group's error rate by reading its
+``BT_COUNT`` at any interval and summing the values, with no clearing write.
+Each read restarts the count, so no error is counted twice or lost while the
+reads reach the host. After a read that timed out, or after a ring reset, the
+host reads ``STATUS`` of the tile until a read gets a normal response and
+counts the ``BT_COUNT`` values of that interval as lost, because a read that
+the tile performed without a response has restarted the count. A value of
+0xFFFF means the count saturated since the previous read. On revision 1 the
+host must clear the count by a write after each read, and errors between the
+two are lost.
 
 Mesh stop
 ---------

@@ -286,6 +286,10 @@ registers are in the ``clk`` domain and are cleared by the fabric reset.
      - ``RX_MODE``
      - ro
      - as ``TX_MODE``, for the receive map
+   * - 0x006
+     - ``REVISION``
+     - ro
+     - tile revision, 0x0002 (not listed in revision 1)
    * - 0x020 + 2g, 0x021 + 2g
      - ``TX_MAP``
      - rw
@@ -303,7 +307,45 @@ registers are in the ``clk`` domain and are cleared by the fabric reset.
    * - 0x080 + g
      - ``BT_COUNT``
      - rw
-     - error count of receive group ``g`` (0 to 8), saturating at 0xFFFF; any write clears it
+     - error count of receive group ``g`` (0 to 8), saturating at 0xFFFF. Any write clears
+       it. In revision 2 a read also restarts it
+
+Revisions
+~~~~~~~~~
+
+Release 1.1 holds revision 1 of the tile and release 1.2 revision 2. They
+differ in two registers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 1
+     - revision 2
+   * - ``REVISION`` (0x006)
+     - not listed: a read or write gets an error response
+     - reads 0x0002; a write is ignored and gets a response
+   * - ``BT_COUNT`` read
+     - returns the count and leaves it. Errors between the read and the
+       clearing write are lost
+     - returns the count and restarts it on the clock edge that loads the
+       read data, from the error of that cycle
+
+In revision 2 every error of a group is therefore in exactly one value that a
+read returns, until the count reaches 0xFFFF. It stays there until the next
+read or write. The read restarts the count whether or not the group's bonds
+are checked, because the read opens the group's clock gate for that edge.
+
+Every access to a tile whose fabric clock is stopped or whose fabric domain
+is in reset also gets an error response, so an error response from 0x006
+alone does not show revision 1. Software takes the revision from a read of
+0x006 only after a normal response from ``STATUS`` of the same tile, and
+takes it again after every fabric reset.
+
+A read whose value never reaches the host still restarts the count. After a
+timeout or a ring reset, software reads ``STATUS`` of the tile until a read
+gets a normal response, and counts the ``BT_COUNT`` values of that interval
+as lost. The cases are listed under Colliding requests.
 
 Strip registers
 ---------------
@@ -382,5 +424,29 @@ Colliding requests
      - the flag stays set
    * - ``BT_COUNT`` write in the same cycle as a new error
      - the count reads 0 afterwards; the error of that cycle is lost
+   * - ``BT_COUNT`` read in the same cycle as a new error (revision 2)
+     - the read returns the count without that error, and the count restarts
+       at 1, so the error is in the next read's value
+   * - ``BT_COUNT`` read while no bond of the group is checked, its clock gate
+       closed (after the bond test, or with both spares carrying lanes;
+       revision 2)
+     - the gate opens for the read's edge, and the count restarts at 0
+   * - ``BT_COUNT`` read at 0xFFFF (revision 2)
+     - the read returns 0xFFFF and the count restarts from the error of that
+       cycle
+   * - ``BT_COUNT`` read that times out while the tile's fabric clock is
+       stopped (revision 2)
+     - the host gets an error response at the timeout. The tile performs the
+       read once its clock runs, which restarts the count, and its late
+       response is dropped by the root. After two timeouts in a row the
+       root's tag is back at the late response's, so a later request with
+       that tag takes the late response as its own and credits the first
+       read's value to its own address
+   * - ``BT_COUNT`` read under way at the tile during a ring reset
+       (revision 2)
+     - the count restarts and the access is dropped with no response
+   * - read of ``REVISION`` while the tile's fabric domain is in reset or its
+       fabric clock is stopped
+     - error response, as for any access to such a tile
    * - ``STICKY`` clear in the same cycle as a new event
      - the bit stays set

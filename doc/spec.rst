@@ -440,6 +440,16 @@ is down are not checked. Each error sets the bond's sticky flag and adds one,
 saturating, to the error count of its group (one count per cycle with any
 error in the group).
 
+In revision 2 of the tile (release 1.2) a read of a group's count returns it
+and restarts it in the same access. The count restarts on the ``clk`` edge
+that loads the read data, from the error of that cycle, so that each error of
+the group is in exactly one value that a read returns until the count
+saturates. The read strobe is decoded from the access without a register and
+joins the enable of the group's clock gate, since the gate is closed whenever
+no bond of the group is checked. The revisions are told apart by the
+``REVISION`` register, as the *Yssingeaux-LRF interface reference* gives under
+Tile registers.
+
 Register ring
 -------------
 
