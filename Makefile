@@ -9,6 +9,7 @@ include tools/sim.mk
 include tools/poppy_checks.mk
 include mk/own_checks.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 tile-place:
 	$(MAKE) synth place LEVEL=lrf_tile

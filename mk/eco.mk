@@ -1,0 +1,16 @@
+# Revision 2 of the tile is a patch to the locked RTL, reference model and testbench. make applies
+# it to a copy, which the revision's synthesis, configurations and bench read.
+ECO_SRC := $(BUILD)/eco/src
+ECO_SOURCES := $(shell find rtl tb model -type f 2>/dev/null)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done
+	touch $@
