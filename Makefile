@@ -10,6 +10,7 @@ include tools/poppy_checks.mk
 include mk/own_checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include tools/eco.mk
 
 tile-place:
 	$(MAKE) synth place LEVEL=lrf_tile

@@ -6,9 +6,13 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 THREADS ?= 8
 DESKEW_DEPTH ?= 2
 BUILD := build
-LEVEL_DIR := $(BUILD)/$(LEVEL)
+# a revision's sources and level folder: RTL_ROOT=build/eco/src/ LEVEL_SUFFIX=_eco
+RTL_ROOT ?=
+LEVEL_SUFFIX ?=
+LEVEL_DIR := $(BUILD)/$(LEVEL)$(LEVEL_SUFFIX)
 WORK := $(CURDIR)/$(BUILD)/flow_$(LEVEL)
-RESULTS := $(WORK)/results/asap7/$(LEVEL)/base
+FLOW_VARIANT ?= base
+RESULTS := $(WORK)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
 CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
 
 SYNTH := gatesyn
@@ -38,7 +42,7 @@ SDC ?= constraints/$(LEVEL).func.sdc
 SDC_PATH := $(abspath $(SDC))
 
 # levels
-RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
+RTL_FILES := $(addprefix $(RTL_ROOT),$(shell cat rtl/files.f 2>/dev/null))
 ifeq ($(LEVEL),lrf_tile)
 SYNTH_PARAMETERS := -parameter DESKEW_DEPTH=$(DESKEW_DEPTH)
 SYNTH_BLACKBOXES :=
@@ -86,7 +90,7 @@ $(RESULTS)/1_2_yosys.v: $(LEVEL_DIR)/synth.v $(WORK)/floorplan.tcl $(SDC)
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb
 
-LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) \
+LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SDC_FILE=$(SDC_PATH) LRF_SDC=$(SDC_PATH) SYNTH_NETLIST_FILES=$(CURDIR)/$(LEVEL_DIR)/synth.v \
   FLOORPLAN_DATA=$(WORK)/floorplan.tcl LRF_ROOT=$(CURDIR) LRF_OUT=$(CURDIR)/$(LEVEL_DIR) SCAN_FLOP_VT=$(FLOP_VT) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" REPAIR_HOLD_ARGS="$(LAYOUT_HOLD_ARGS)" LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -109,7 +113,7 @@ place: $(RESULTS)/1_2_yosys.v restart
 # later stages: the clock tree, global routing, detailed routing with fill cells, the final
 # report, and the GDS merged with the macros' own; the hand-off views go beside the netlist
 STAGES += 4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
-LAYOUT_LOGS = $(WORK)/logs/asap7/$(LEVEL)/base
+LAYOUT_LOGS = $(WORK)/logs/asap7/$(LEVEL)/$(FLOW_VARIANT)
 
 cts grt route: $(RESULTS)/1_2_yosys.v restart
 	$(LAYOUT_MAKE) $@
