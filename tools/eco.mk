@@ -35,7 +35,8 @@ eco-points: | $(BUILD)/lrf_tile/synth.v $(LEVEL_DIR)/synth.v
 eco-cones: | $(LEVEL_DIR)/changed.txt
 	python3 scripts/eco_cones.py --revised $(LEVEL_DIR)/synth.v --start $(BUILD)/lrf_tile/synth.v \
 	  --routed $(BUILD)/lrf_tile/final.v --changed $(LEVEL_DIR)/changed.txt --top lrf_tile \
-	  --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) --tcl $(LEVEL_DIR)/eco_edit.tcl --summary $(LEVEL_DIR)/eco_cones.json
+	  --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) --tcl $(LEVEL_DIR)/eco_edit.tcl --summary $(LEVEL_DIR)/eco_cones.json \
+	  --removed $(LEVEL_DIR)/removed.toml
 
 # the edit, placement and repair of the new logic, and the incremental routes
 eco-layout: | $(LEVEL_DIR)/eco_edit.tcl
@@ -53,6 +54,27 @@ eco-layout: | $(LEVEL_DIR)/eco_edit.tcl
 eco-final: | $(RESULTS)/5_2_route.odb
 	$(LAYOUT_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(RESULTS)/6_final.def $(LEVEL_DIR)/final.def
+	cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final.v
+	$(LAYOUT_MAKE) do-gds
+	cp $(RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds
+
+# The strip keeps its netlist, placement, clock tree and wires, and takes the new tile's views:
+# its final report, clock report and GDS are made again on them in a variant of its own.
+ECO_STRIP_START = $(WORK)/results/asap7/lrf_strip/base
+ECO_STRIP = $(MAKE) --no-print-directory LEVEL=lrf_strip LEVEL_SUFFIX=_eco FLOW_VARIANT=eco \
+  TILE_VIEWS=$(CURDIR)/$(BUILD)/lrf_tile_eco
+
+.PHONY: eco-strip eco-strip-final
+
+eco-strip:
+	$(ECO_STRIP) eco-strip-final
+	$(ECO_STRIP) check-clocks
+
+eco-strip-final:
+	mkdir -p $(RESULTS) $(LEVEL_DIR)
+	cp $(ECO_STRIP_START)/6_1_fill.odb $(ECO_STRIP_START)/6_1_fill.sdc $(ECO_STRIP_START)/5_route.sdc $(RESULTS)/
+	$(LAYOUT_MAKE) do-6_final.sdc do-6_report
 	cp $(RESULTS)/6_final.def $(LEVEL_DIR)/final.def
 	cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final.v
 	$(LAYOUT_MAKE) do-gds

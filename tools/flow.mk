@@ -188,7 +188,8 @@ tile-clocks:
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,REPORT_MODE=$(mode) REPORT_CORNER=$(corner) \
 	  REPORT_LIBS="$(call corner_libs,$(corner))" REPORT_DB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
 	  REPORT_SDC=constraints/lrf_tile.$(mode).sdc REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
-	  REPORT_OUT=$(LEVEL_DIR)/clocks_$(mode)_$(corner).rpt $(LAYOUT) -exit flow/scripts/clock_tile.tcl \
+	  REPORT_OUT=$(LEVEL_DIR)/clocks_$(mode)_$(corner).rpt REPORT_SINKS=$(LEVEL_DIR)/sinks_$(mode)_$(corner).txt \
+	  $(LAYOUT) -exit flow/scripts/clock_tile.tcl \
 	  > $(LEVEL_DIR)/clocks_$(mode)_$(corner).log 2>&1 || (tail $(LEVEL_DIR)/clocks_$(mode)_$(corner).log; exit 1);))
 	grep -hv "^  " $(foreach mode,func shift,$(foreach corner,SS TT FF,$(LEVEL_DIR)/clocks_$(mode)_$(corner).rpt))
 
