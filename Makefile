@@ -31,19 +31,21 @@ test:
 # the testbench in both simulators
 bench: sim-verilator sim-poppy
 
-# Every landing runs its parts side by side: the own tests, each level's sign-off checks split
-# into three runs (design and bench, coverage, mutants), and the tile through placement with its
-# proof followed by the early sign-off of both levels. A sign-off run builds its models one at a
+# Every landing runs its parts side by side: the own tests, the sign-off checks of each level's
+# revision 2 split into three runs (design and bench, coverage, mutants), and the tile of release
+# 1.1 through placement with its proof followed by the early sign-off of both levels. A sign-off run builds its models one at a
 # time, so split runs build them side by side. The strip's mutants end last and take the most
 # threads; the parts ask for more than the 15 cores because the bench, coverage and layout parts
 # end in about 10 minutes.
-CI_MUTANT_THREADS_lrf_strip ?= 7
-CI_MUTANT_THREADS_lrf_tile ?= 5
+CI_MUTANT_THREADS_lrf_strip_eco ?= 7
+CI_MUTANT_THREADS_lrf_tile_eco ?= 5
 CI_BENCH_THREADS ?= 2
 CI_LAYOUT_THREADS ?= 3
-CI_PARTS := $(foreach level,lrf_strip lrf_tile,ci-mutants-$(level) ci-coverage-$(level) ci-bench-$(level)) ci-layout ci-test
+CI_PARTS := $(foreach level,lrf_strip_eco lrf_tile_eco,ci-mutants-$(level) ci-coverage-$(level) ci-bench-$(level)) ci-layout ci-test
 
+# the revision's sources are patched once, before the parts that read them
 ci:
+	$(MAKE) eco-sources
 	$(MAKE) -j $(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-layout:
@@ -76,17 +78,47 @@ ci-early:
 	$(MAKE) synth LEVEL=lrf_strip
 	signoff run signoff/lrf_strip.toml --early $(BUILD)/lrf_strip/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_strip_early
 
-# Every level from a clean checkout to GDS, the sign-off command at each level, and the project's
-# own checks. The strip's run reads the tile's power and verdict from the tile's own run on the
-# same GDS, so it starts once that run has passed; the strip's layout is built beside the tile's
-# run, and every own check but the drop per instance, which reads the strip's run, beside the
-# strip's run. Each own check runs to its verdict. A release gives SIGNOFF_ARGS=--release.
+# Release 1.2 from a clean checkout: the layouts of release 1.1, the ECO of revision 2 on the
+# routed tile, the strip on the new tile's views, the sign-off command on both ECO configurations
+# and every own check on the ECO layouts. The strip's run reads the tile's power and verdict from
+# the tile's own run on the same GDS, so it starts once that run has passed; the own checks run
+# beside both, but the drop per instance, which reads the strip's run, and the clock arrivals. Each
+# own check runs to its verdict. A release gives SIGNOFF_ARGS=--release.
 SIGNOFF_ARGS ?=
 OWN_EARLY_CHECKS = $(filter-out ir-map-strip,$(OWN_CHECKS))
+ECO_OWN = OWN=$(BUILD)/own_eco OWN_TILE=$(BUILD)/lrf_tile_eco OWN_STRIP=$(BUILD)/lrf_strip_eco \
+  IR_STRIP=$(BUILD)/signoff/lrf_strip_eco/ir RTL_ROOT=$(ECO_SRC)/
 
-.PHONY: tile-layout strip-layout signoff-tile-run signoff-strip-run
+.PHONY: tile-layout strip-layout signoff-tile-run signoff-strip-run signoff-base signoff-tile-eco-run \
+  signoff-strip-eco-run eco-layouts
 
-signoff:
+signoff: eco-layouts
+	$(MAKE) own-inputs $(ECO_OWN)
+	@rm -f $(BUILD)/own_eco/summary.txt
+	@$(MAKE) -j 2 -O signoff-tile-eco-run own-run OWN_CHECKS="$(OWN_EARLY_CHECKS)" $(ECO_OWN); status=$$?; \
+	$(MAKE) signoff-strip-eco-run || status=1; \
+	$(MAKE) own-run OWN_CHECKS="ir-map-strip eco-clock-arrivals" $(ECO_OWN) || status=1; \
+	echo "own checks:"; cat $(BUILD)/own_eco/summary.txt; \
+	grep -q "^FAIL" $(BUILD)/own_eco/summary.txt && status=1; exit $$status
+
+# release 1.1's layouts, then the ECO of the tile beside the strip of release 1.1, then the strip
+# on the new tile
+eco-layouts:
+	$(MAKE) tile-layout
+	$(MAKE) -j 2 -O eco-tile strip-layout
+	$(MAKE) eco-strip
+
+signoff-tile-eco-run:
+	signoff run signoff/lrf_tile_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-strip-eco-run:
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/lrf_tile_eco/report.json
+	signoff run signoff/lrf_strip_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Release 1.1: every level from a clean checkout to GDS, the sign-off command at each level, and
+# the project's own checks, with the strip's layout beside the tile's run and the own checks but
+# the drop per instance beside the strip's run.
+signoff-base:
 	$(MAKE) tile-layout
 	$(MAKE) -j 2 -O signoff-tile-run strip-layout
 	$(MAKE) own-inputs

@@ -14,3 +14,12 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done
 	touch $@
+
+# Every clock sink of the revised tile against release 1.1, at SS and FF: each clock's mean may
+# move by no more than the strip's spine window had to spare in release 1.1 (2.4 ps at SS, 1.1
+# ps at FF); single sinks are reported, and flat timing judges them.
+.PHONY: eco-clock-arrivals
+
+eco-clock-arrivals:
+	@python3 scripts/clock_arrivals.py --start $(BUILD)/lrf_tile --revised $(BUILD)/lrf_tile_eco \
+	  --limit func_SS=2.4 func_FF=1.1

@@ -2,6 +2,9 @@ OWN ?= $(BUILD)/own
 OWN_THREADS ?= 2
 OWN_STAGE ?= final
 OWN_INPUTS ?= $(OWN)/inputs
+# the levels' folders; a revision gives its own
+OWN_TILE ?= $(BUILD)/lrf_tile
+OWN_STRIP ?= $(BUILD)/lrf_strip
 OWN_TIMER ?= $(LAYOUT)
 OWN_POWER_TIMER ?= openroad
 KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
@@ -33,17 +36,17 @@ $(OWN_INPUTS)/stage:
 	@echo "FAIL  no copy of the levels in $(OWN_INPUTS): make own-inputs"; exit 1
 
 own-inputs:
-	@for file in $(BUILD)/lrf_tile/$(OWN_STAGE).v $(BUILD)/lrf_tile/$(OWN_STAGE).def $(BUILD)/lrf_strip/$(OWN_STAGE).v \
-	  $(BUILD)/lrf_strip/$(OWN_STAGE).def $(BUILD)/lrf_tile/lrf_tile.lef $(foreach corner,SS TT FF,$(BUILD)/lrf_tile/lrf_tile_$(corner).lib); do \
+	@for file in $(OWN_TILE)/$(OWN_STAGE).v $(OWN_TILE)/$(OWN_STAGE).def $(OWN_STRIP)/$(OWN_STAGE).v \
+	  $(OWN_STRIP)/$(OWN_STAGE).def $(OWN_TILE)/lrf_tile.lef $(foreach corner,SS TT FF,$(OWN_TILE)/lrf_tile_$(corner).lib); do \
 	  test -f $$file || { echo "FAIL  missing $$file"; exit 1; }; done
 	@rm -rf $(OWN_INPUTS)
 	@mkdir -p $(OWN_INPUTS)
-	@for level in lrf_tile lrf_strip; do \
-	  cp $(BUILD)/$$level/$(OWN_STAGE).v $(OWN_INPUTS)/$$level.v; \
-	  cp $(BUILD)/$$level/$(OWN_STAGE).def $(OWN_INPUTS)/$$level.def; \
-	done
-	@cp $(BUILD)/lrf_tile/lrf_tile.lef $(BUILD)/lrf_tile/lrf_tile_SS.lib $(BUILD)/lrf_tile/lrf_tile_TT.lib \
-	  $(BUILD)/lrf_tile/lrf_tile_FF.lib $(OWN_INPUTS)
+	@cp $(OWN_TILE)/$(OWN_STAGE).v $(OWN_INPUTS)/lrf_tile.v
+	@cp $(OWN_TILE)/$(OWN_STAGE).def $(OWN_INPUTS)/lrf_tile.def
+	@cp $(OWN_STRIP)/$(OWN_STAGE).v $(OWN_INPUTS)/lrf_strip.v
+	@cp $(OWN_STRIP)/$(OWN_STAGE).def $(OWN_INPUTS)/lrf_strip.def
+	@cp $(OWN_TILE)/lrf_tile.lef $(OWN_TILE)/lrf_tile_SS.lib $(OWN_TILE)/lrf_tile_TT.lib \
+	  $(OWN_TILE)/lrf_tile_FF.lib $(OWN_INPUTS)
 	@$(call extract,lrf_tile,)
 	@$(call extract,lrf_strip,$(OWN_INPUTS)/lrf_tile_SS.lib,$(OWN_INPUTS)/lrf_tile.lef)
 	@echo "$(OWN_STAGE)" > $(OWN_INPUTS)/stage

@@ -253,6 +253,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--removed", required=True, help="the removed cells as a [frozen] exception")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -344,6 +345,11 @@ def main():
         }
         with open(args.summary, "w") as out:
             json.dump(summary, out, indent=1)
+        with open(args.removed, "w") as out:
+            out.write("# written by make eco-cones (scripts/eco_cones.py): the start's cells whose every load the\n")
+            out.write("# revision takes away\n[frozen]\nexcept = [\n")
+            out.write("".join(f'  "{cell}",\n' for cell in dead))
+            out.write("]\nreason = \"the old next-state logic of the changed registers and clock gate enables, which nothing else reads\"\n")
         print(f"eco cones: {len(points)} points, {len(cells)} cells added, {len(dead)} removed, "
               f"{len(set(leaves.values()))} nets reused, {len(new_nets)} new nets")
     except InputError as error:

@@ -22,12 +22,18 @@ proc latency { pin } {
   return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
 }
 
-# latencies by clock
+# latencies by clock, and of every sink where asked
+if { [info exists ::env(REPORT_SINKS)] } {
+  set sinks [open $::env(REPORT_SINKS) w]
+}
 foreach clock {clk ring_clk} {
   set times {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set time [latency $pin]
     dict set latencies $clock [get_full_name $pin] $time
+    if { [info exists sinks] } {
+      puts $sinks [format "%s %s %.3f" $clock [get_full_name $pin] $time]
+    }
     lappend times $time
   }
   set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
@@ -36,6 +42,10 @@ foreach clock {clk ring_clk} {
   set high [tcl::mathfunc::max {*}$times]
   puts $report [format "%s %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $corner $clock [llength $times] $low $high $mean [expr { $high - $low }]]
+}
+
+if { [info exists sinks] } {
+  close $sinks
 }
 
 # the registers on port paths, each against its own clock's mean
