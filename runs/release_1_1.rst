@@ -97,21 +97,10 @@ Strip
    figures: bench_flits_per_cycle=2 bench_cycles=5423 bench_virus_start_ns=1678 bench_virus_end_ns=3099 bench_tx_latency_cycles=7 bench_rx_latency_cycles=8 synth_cells=7286 die_area_um2=1.4268e+05 core_area_um2=1.3832e+05 cell_area_um2=2417.4 wire_length_um=1.636e+05 power_mw=279.24 period_ns=0.8888 setup_slack_ns=0.074459 hold_slack_ns=0.002538 timed_endpoints=18930 exceptions=10 excepted_endpoints=90 max_delays_ns=2.8888
    SIGNOFF PASS lrf_strip: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Own checks::
-
-   PASS  scan-shift (989 s)
-   PASS  xcheck (20 s)
-   PASS  flat-timing (94 s)
-   PASS  clock-skew (68 s)
-   PASS  cell-mix (4 s)
-   PASS  window-power (3427 s)
-   PASS  ir-map (483 s)
-   PASS  ir-map-strip (19 s)
-
 Own checks
 ----------
 
-Own checks::
+The summary that ``make signoff`` printed at its end::
 
    PASS  scan-shift (989 s)
    PASS  xcheck (20 s)
