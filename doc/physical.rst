@@ -534,3 +534,46 @@ the clock and reset entry under the channel between tiles 3 and 4, the spine reg
 hold cells of both tiles, and the scan and ring wires that cross the channel.
 
 .. image:: images/lrf_strip_routed_middle.png
+
+Revision 2 ECO
+--------------
+
+Revision 2 of the tile (release 1.2) is made on the routed tile of release 1.1, whose outline,
+pins, placement and clock tree stay. ``make eco-tile`` builds it in ``build/lrf_tile_eco`` from
+release 1.1's final database and the revised RTL, in five steps that each restart on their own.
+
+1. The revised RTL is synthesized by the same script as release 1.1.
+2. The equivalence checker compares the synthesized netlists of the two RTLs, register by
+   register with registers paired by name, and lists every compare point whose next state
+   differs. There are 155: the 144 bits of the nine error counts, the read data bit 1
+   (``REVISION`` reads 0x0002 and every other read word is unchanged), the access's error flag
+   and the enables of the nine group clock gates. No point is left undecided.
+3. The logic of those points is taken from the revised netlist and matched bottom up against
+   the netlist of release 1.1. A net of the revised logic is not copied where release 1.1 still
+   routes a net of the same function: either its driver has the same function and inputs
+   (another drive strength or Vt counts as equal), or the net takes the same values as the
+   revised one over 2,048 random patterns of the registers and inputs, with at least 64 of each
+   value. The equivalence check of the final netlist against the revised synthesis proves every
+   such match. What is left, 134 cells, is new. The 81 cells of release 1.1 that fed only the
+   old next-state functions are removed, and are listed as the exceptions of the ECO's
+   ``[frozen]`` table. Copied whole from the revised netlist, as a first trial did, the new
+   logic was 1,084 cells against 556 removed, 53 um\ :sup:`2` more, which took the tile's
+   utilization to 56.04%, over the top of its band.
+4. The new cells start where their neighbours pull them and are legalized into free sites by
+   the detailed placer with every cell of release 1.1 locked. Repair then works on the new cells
+   and on the nets that they load, with every other cell and net under ``dont_touch``. The nets
+   whose pins changed are routed again, incrementally at global level and then in detail, with
+   the clock nets routed first.
+5. Fill, the final report, the views and the GDS follow from the flow's own stages.
+
+The router still shifted the wire of one of the 536 clock nets, a leaf of a gated clock in the
+bond test unit, by 0.175 um to make way for a new pin nearby, so the clock tree's cells, places
+and sinks are held but not every wire. Every clock sink's latency at SS and FF
+is compared with release 1.1's (``make eco-clock-arrivals``). The mean of each clock may move by
+no more than the strip's spine window had to spare in release 1.1: 2.4 ps at SS and 1.1 ps at
+FF. The strip then runs its clock report on the new tile's views, and flat timing at SS and FF
+judges single sinks.
+
+The strip keeps its netlist, placement, clock tree and wires. ``make eco-strip`` runs the
+flow's final report and GDS again on release 1.1's filled strip with the new tile's views, LEF
+and GDS, and its clock report must count no target missed.

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
+import hashlib
 import json
 import os
 import re
@@ -80,11 +82,99 @@ class Netlist:
         return bits[0]
 
 
+PATTERNS = 2048
+MASK = (1 << PATTERNS) - 1
+# a net must take each value in this many patterns to be matched by its values
+LEAST_SIDE = 64
+
+
+def read_functions(libs):
+    """Each combinational cell's output functions from Liberty, as Python expressions."""
+    functions = {}
+    for path in libs:
+        if not os.path.isfile(path):
+            raise InputError(f"missing Liberty {path}")
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as lib:
+            for line in lib:
+                match = re.match(r"\s*cell\s*\(\s*\"?([^)\"]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    pin = None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([^)\"]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1)
+                    expression = re.sub(r"([A-Za-z_][A-Za-z0-9_]*)", r"v['\1']", text)
+                    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                    expression = re.sub(r"\b1\b", "MASK", expression) if text.strip() in ("1",) else expression
+                    functions.setdefault(cell, {})[pin] = compile(f"({expression}) & MASK", cell, "eval")
+    return functions
+
+
+def leaf_value(key):
+    digest = hashlib.sha256(key.encode()).digest()
+    value = 0
+    counter = 0
+    while value.bit_length() < PATTERNS:
+        value = (value << 256) | int.from_bytes(hashlib.sha256(digest + counter.to_bytes(4, "big")).digest(), "big")
+        counter += 1
+    return value & MASK
+
+
+class Simulator:
+    """Values of every net over random patterns, with each register's outputs and each input
+    given the same values in both netlists."""
+
+    def __init__(self, netlist, functions, directions):
+        self.netlist = netlist
+        self.functions = functions
+        self.directions = directions
+        self.values = {}
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        if net == "1'b0":
+            result = 0
+        elif net == "1'b1":
+            result = MASK
+        elif net in self.netlist.inputs:
+            result = leaf_value("port " + net)
+        else:
+            if net not in self.netlist.driver:
+                raise InputError(f"net {net} has no driver")
+            instance, pin = self.netlist.driver[net]
+            cell = self.netlist.instances[instance]
+            if SEQUENTIAL.match(cell.master):
+                result = leaf_value(f"register {register_name(instance)} {pin}")
+            else:
+                if cell.master not in self.functions or pin not in self.functions[cell.master]:
+                    raise InputError(f"no function of {cell.master}/{pin} in Liberty")
+                inputs = {}
+                for in_pin, bits in cell.connections.items():
+                    if self.directions[cell.master][in_pin] != "OUTPUT" and bits:
+                        inputs[in_pin] = self.value(bits[0])
+                result = eval(self.functions[cell.master][pin], {"MASK": MASK}, {"v": inputs})
+        self.values[net] = result
+        return result
+
+
+def balanced(value):
+    ones = bin(value).count("1")
+    return LEAST_SIDE <= ones <= PATTERNS - LEAST_SIDE
+
+
 class Matcher:
     """Finds cells of the revised cones that the start netlist already holds, bottom up from the
     registers and ports, so that only logic with a new function is copied."""
 
-    def __init__(self, revised, start, routed, directions, start_registers, routed_registers):
+    def __init__(self, revised, start, routed, directions, start_registers, routed_registers, functions=None):
         self.revised = revised
         self.start = start
         self.routed = routed
@@ -97,6 +187,23 @@ class Matcher:
                 continue
             self.table.setdefault(self.key(instance.master, instance.connections), name)
         self.mapped = {}
+        # Where the structure differs, a net of the start with the same values over every
+        # pattern is taken; the equivalence check of the result proves each such match.
+        self.by_values = {}
+        self.revised_values = None
+        if functions is not None:
+            start_values = Simulator(start, functions, directions)
+            self.revised_values = Simulator(revised, functions, directions)
+            for name in sorted(start.instances):
+                instance = start.instances[name]
+                if SEQUENTIAL.match(instance.master):
+                    continue
+                for pin, bits in sorted(instance.connections.items()):
+                    if directions[instance.master][pin] != "OUTPUT" or not bits:
+                        continue
+                    value = start_values.value(bits[0])
+                    if balanced(value) and self.routed_net(bits[0]) is not None:
+                        self.by_values.setdefault(value, bits[0])
 
     def key(self, master, connections):
         # cells of one function in another drive strength or threshold voltage are alike
@@ -150,14 +257,19 @@ class Matcher:
                     if pins[in_pin] == "OUTPUT":
                         continue
                     mapped = [self.start_net(bit) for bit in bits]
-                    if any(bit is None for bit in mapped):
-                        return None
                     connections[in_pin] = mapped
-                found = self.table.get(self.key(cell.master, connections))
+                complete = all(bit is not None for bits in connections.values() for bit in bits)
+                found = self.table.get(self.key(cell.master, connections)) if complete else None
                 if found is not None:
                     start_bits = self.start.instances[found].connections.get(pin)
                     if start_bits:
                         result = start_bits[0]
+        if result is None and self.revised_values is not None and net not in self.revised.inputs:
+            driver = self.revised.driver.get(net)
+            if driver and not SEQUENTIAL.match(self.revised.instances[driver[0]].master):
+                value = self.revised_values.value(net)
+                if balanced(value):
+                    result = self.by_values.get(value)
         self.mapped[net] = result
         return result
 
@@ -250,6 +362,7 @@ def main():
     parser.add_argument("--changed", required=True, help="changed registers and clock gates, one a line")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", default=[], help="Liberty, to match nets by their values too")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
@@ -289,7 +402,8 @@ def main():
             sinks.append((instance, pin))
             routed_sinks.append((routed_registers[name], pin))
 
-        matcher = Matcher(revised, start, routed, directions, start_registers, routed_registers)
+        functions = read_functions(args.lib) if args.lib else None
+        matcher = Matcher(revised, start, routed, directions, start_registers, routed_registers, functions)
         cells, leaves = find_new_cells(revised, sinks, directions, matcher)
         new_cell_names = {cell: args.prefix + cell.strip("_") for cell in cells}
         collisions = [name for name in new_cell_names.values() if name in routed.instances]

@@ -204,9 +204,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -format end -group_path_count 5
 report_checks -path_delay max -format end -group_path_count 5
+# The tile stood 0.4 points under the top of its utilization band before the patch, so setup is
+# repaired with no margin beyond the repair's own. No start cell moves, and the clock tree stays.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_var_or_empty REPAIR_HOLD_ARGS] -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_var_or_empty REPAIR_HOLD_ARGS] -skip_cell_moves -verbose
 detailed_placement
 check_placement -verbose
 global_connect
