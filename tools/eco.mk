@@ -4,6 +4,8 @@
 # copied into the routed database, and the routed tile is finished by the flow's own last stages
 # in a variant of its own.
 ECO_LEVEL_DIR := $(BUILD)/lrf_tile_eco
+# setup margin of the repair of the new logic, in ps
+ECO_SETUP_MARGIN ?= 0
 ECO_DIFF = $(realpath $(BUILD))/lrf_tile_eco/diff
 ECO_START = $(WORK)/results/asap7/lrf_tile/base
 ECO_TILE = $(MAKE) --no-print-directory LEVEL=lrf_tile LEVEL_SUFFIX=_eco RTL_ROOT=$(ECO_SRC)/ FLOW_VARIANT=eco
@@ -35,7 +37,7 @@ eco-points: | $(BUILD)/lrf_tile/synth.v $(LEVEL_DIR)/synth.v
 eco-cones: | $(LEVEL_DIR)/changed.txt
 	python3 scripts/eco_cones.py --revised $(LEVEL_DIR)/synth.v --start $(BUILD)/lrf_tile/synth.v \
 	  --routed $(BUILD)/lrf_tile/final.v --changed $(LEVEL_DIR)/changed.txt --top lrf_tile \
-	  --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) --tcl $(LEVEL_DIR)/eco_edit.tcl --summary $(LEVEL_DIR)/eco_cones.json \
+	  --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) --lib $(SS_LIBS) --tcl $(LEVEL_DIR)/eco_edit.tcl --summary $(LEVEL_DIR)/eco_cones.json \
 	  --removed $(LEVEL_DIR)/removed.toml
 
 # the edit, placement and repair of the new logic, and the incremental routes
@@ -45,7 +47,7 @@ eco-layout: | $(LEVEL_DIR)/eco_edit.tcl
 	cp $(ECO_START)/6_1_fill.sdc $(RESULTS)/eco_start.sdc
 	rm -f $(RESULTS)/5_2_route.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_tile.tcl RUN_LOG_NAME_STEM=5_0_eco \
-	  ECO_EDIT=$(abspath $(LEVEL_DIR)/eco_edit.tcl) > $(LEVEL_DIR)/eco_layout.log 2>&1 \
+	  ECO_EDIT=$(abspath $(LEVEL_DIR)/eco_edit.tcl) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > $(LEVEL_DIR)/eco_layout.log 2>&1 \
 	  || { tail -20 $(LEVEL_DIR)/eco_layout.log; exit 1; }
 	test -f $(RESULTS)/5_2_route.odb
 	grep -E "^eco:|^(worst|tns)" $(LEVEL_DIR)/eco_layout.log
