@@ -46,7 +46,7 @@ eco-layout: | $(LEVEL_DIR)/eco_edit.tcl
 	cp $(ECO_START)/6_final.odb $(RESULTS)/eco_start.odb
 	cp $(ECO_START)/6_1_fill.sdc $(RESULTS)/eco_start.sdc
 	rm -f $(RESULTS)/5_2_route.odb
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_tile.tcl RUN_LOG_NAME_STEM=5_0_eco \
+	$(LAYOUT_MAKE) -j 1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_tile.tcl RUN_LOG_NAME_STEM=5_0_eco \
 	  ECO_EDIT=$(abspath $(LEVEL_DIR)/eco_edit.tcl) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > $(LEVEL_DIR)/eco_layout.log 2>&1 \
 	  || { tail -20 $(LEVEL_DIR)/eco_layout.log; exit 1; }
 	test -f $(RESULTS)/5_2_route.odb
@@ -54,11 +54,11 @@ eco-layout: | $(LEVEL_DIR)/eco_edit.tcl
 
 # fill, the final report and the GDS
 eco-final: | $(RESULTS)/5_2_route.odb
-	$(LAYOUT_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LAYOUT_MAKE) -j 1 do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT_MAKE) -j 1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(RESULTS)/6_final.def $(LEVEL_DIR)/final.def
 	cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final.v
-	$(LAYOUT_MAKE) do-gds
+	$(LAYOUT_MAKE) -j 1 do-gds
 	cp $(RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds
 
 # The strip keeps its netlist, placement, clock tree and wires, and takes the new tile's views:
@@ -76,8 +76,8 @@ eco-strip:
 eco-strip-final:
 	mkdir -p $(RESULTS) $(LEVEL_DIR)
 	cp $(ECO_STRIP_START)/6_1_fill.odb $(ECO_STRIP_START)/6_1_fill.sdc $(ECO_STRIP_START)/5_route.sdc $(RESULTS)/
-	$(LAYOUT_MAKE) do-6_final.sdc do-6_report
+	$(LAYOUT_MAKE) -j 1 do-6_final.sdc do-6_report
 	cp $(RESULTS)/6_final.def $(LEVEL_DIR)/final.def
 	cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final.v
-	$(LAYOUT_MAKE) do-gds
+	$(LAYOUT_MAKE) -j 1 do-gds
 	cp $(RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds
