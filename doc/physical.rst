@@ -551,14 +551,14 @@ release 1.1's final database and the revised RTL, in five steps that each restar
 3. The logic of those points is taken from the revised netlist and matched bottom up against
    the netlist of release 1.1. A net of the revised logic is not copied where release 1.1 still
    routes a net of the same function: either its driver has the same function and inputs
-   (another drive strength or Vt counts as equal), or the net takes the same values as the
-   revised one over 2,048 random patterns of the registers and inputs, with at least 64 of each
-   value. The equivalence check of the final netlist against the revised synthesis proves every
-   such match. What is left, 134 cells, is new. The 81 cells of release 1.1 that fed only the
-   old next-state functions are removed, and are listed as the exceptions of the ECO's
-   ``[frozen]`` table. Copied whole from the revised netlist, as a first trial did, the new
-   logic was 1,084 cells against 556 removed, 53 um\ :sup:`2` more, which took the tile's
-   utilization to 56.04%, over the top of its band.
+   (another drive strength or Vt counts as equal), or the net rests on the same registers and
+   inputs and takes the same values over 16,384 random patterns of them, with at least 512 of
+   each value. Half the patterns give each bit a one at a chance of 1/64 to 63/64, so that
+   values which differ only in a corner, such as a count at 0xFFFF, are told apart. The
+   equivalence check of the final netlist against the revised synthesis proves every match.
+   What is left, 464 cells, is new. The 281 cells of release 1.1 that fed only the old
+   next-state functions are removed, and are listed as the exceptions of the ECO's
+   ``[frozen]`` table.
 4. The new cells start where their neighbours pull them and are legalized into free sites by
    the detailed placer with every cell of release 1.1 locked. Repair then works on the new cells
    and on the nets that they load, with every other cell and net under ``dont_touch``. The nets
@@ -567,7 +567,7 @@ release 1.1's final database and the revised RTL, in five steps that each restar
 5. Fill, the final report, the views and the GDS follow from the flow's own stages.
 
 The router still shifted the wire of one of the 536 clock nets, a leaf of a gated clock in the
-bond test unit, by 0.175 um to make way for a new pin nearby, so the clock tree's cells, places
+bond test unit, by 0.162 um to make way for a new pin nearby, so the clock tree's cells, places
 and sinks are held but not every wire. Every clock sink's latency at SS and FF
 is compared with release 1.1's (``make eco-clock-arrivals``). The mean of each clock may move by
 no more than the strip's spine window had to spare in release 1.1: 2.4 ps at SS and 1.1 ps at

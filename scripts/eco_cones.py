@@ -82,10 +82,11 @@ class Netlist:
         return bits[0]
 
 
-PATTERNS = 2048
+ROUNDS = 8
+PATTERNS = 2048 * ROUNDS
 MASK = (1 << PATTERNS) - 1
 # a net must take each value in this many patterns to be matched by its values
-LEAST_SIDE = 64
+LEAST_SIDE = 512
 
 
 def read_functions(libs):
@@ -117,13 +118,24 @@ def read_functions(libs):
     return functions
 
 
+# Blocks of 256 patterns, each with its own chance of a one: a word, or the AND or OR of several
+# words. Values that differ only in rare corners, such as a count at 0xFFFF, differ in the
+# blocks where nearly every bit is a one or a zero.
+BLOCKS = [("one", 1), ("and", 2), ("or", 2), ("and", 4), ("or", 4), ("and", 6), ("or", 6), ("one", 1)]
+
+
 def leaf_value(key):
-    digest = hashlib.sha256(key.encode()).digest()
     value = 0
-    counter = 0
-    while value.bit_length() < PATTERNS:
-        value = (value << 256) | int.from_bytes(hashlib.sha256(digest + counter.to_bytes(4, "big")).digest(), "big")
-        counter += 1
+    for round_number in range(ROUNDS):
+        salt = f"{os.environ.get('ECO_PATTERN_SEED', '')}{round_number} "
+        digest = hashlib.sha256((salt + key).encode()).digest()
+        for block, (kind, count) in enumerate(BLOCKS):
+            words = [int.from_bytes(hashlib.sha256(digest + bytes([block, index])).digest(), "big")
+                     for index in range(count)]
+            word = words[0]
+            for other in words[1:]:
+                word = word & other if kind == "and" else word | other
+            value = (value << 256) | word
     return value & MASK
 
 
@@ -136,6 +148,28 @@ class Simulator:
         self.functions = functions
         self.directions = directions
         self.values = {}
+        self.supports = {}
+
+    def support(self, net):
+        """The registers and inputs that the net depends on."""
+        if net in self.supports:
+            return self.supports[net]
+        if CONSTANT.match(net):
+            result = frozenset()
+        elif net in self.netlist.inputs:
+            result = frozenset(["port " + net])
+        else:
+            instance, pin = self.netlist.driver[net]
+            cell = self.netlist.instances[instance]
+            if SEQUENTIAL.match(cell.master):
+                result = frozenset([f"register {register_name(instance)} {pin}"])
+            else:
+                result = frozenset()
+                for in_pin, bits in cell.connections.items():
+                    if self.directions[cell.master][in_pin] != "OUTPUT" and bits:
+                        result |= self.support(bits[0])
+        self.supports[net] = result
+        return result
 
     def value(self, net):
         if net in self.values:
@@ -193,6 +227,7 @@ class Matcher:
         self.revised_values = None
         if functions is not None:
             start_values = Simulator(start, functions, directions)
+            self.start_values = start_values
             self.revised_values = Simulator(revised, functions, directions)
             for name in sorted(start.instances):
                 instance = start.instances[name]
@@ -269,7 +304,11 @@ class Matcher:
             if driver and not SEQUENTIAL.match(self.revised.instances[driver[0]].master):
                 value = self.revised_values.value(net)
                 if balanced(value):
-                    result = self.by_values.get(value)
+                    candidate = self.by_values.get(value)
+                    # equal values must also rest on the same registers and inputs
+                    if candidate is not None and \
+                            self.revised_values.support(net) == self.start_values.support(candidate):
+                        result = candidate
         self.mapped[net] = result
         return result
 
