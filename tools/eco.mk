@@ -72,6 +72,8 @@ ECO_STRIP = $(MAKE) --no-print-directory LEVEL=lrf_strip LEVEL_SUFFIX=_eco FLOW_
 eco-strip:
 	$(ECO_STRIP) eco-strip-final
 	$(ECO_STRIP) check-clocks
+	cmp $(BUILD)/lrf_strip/final.def $(BUILD)/lrf_strip_eco/final.def
+	@echo "the strip's final DEF equals release 1.1's"
 
 eco-strip-final:
 	mkdir -p $(RESULTS) $(LEVEL_DIR)
