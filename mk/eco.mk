@@ -1,19 +1,17 @@
 # Revision 2 of the tile is a patch to the locked RTL, reference model and testbench. make applies
-# it to a copy, which the revision's synthesis, configurations and bench read.
+# it to a copy, which the revision's synthesis, configurations and bench read. The copy is made
+# again whenever the content of a patch or of a patched file changes.
 ECO_SRC := $(BUILD)/eco/src
-ECO_SOURCES := $(shell find rtl tb model -type f 2>/dev/null)
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 
 .PHONY: eco-sources
 
-eco-sources: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done
-	touch $@
+eco-sources:
+	@digest=$$(cat $(ECO_PATCHES) $$(find rtl tb model -type f | sort) | sha256sum | cut -c1-16); \
+	if [ "$$(cat $(ECO_SRC)/applied 2>/dev/null)" = "$$digest" ]; then exit 0; fi; \
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/ || exit 1; \
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done; \
+	echo $$digest > $(ECO_SRC)/applied; echo "eco-sources: $(ECO_PATCHES) applied to $(ECO_SRC)"
 
 # Every clock sink of the revised tile against release 1.1, at SS and FF: each clock's mean may
 # move by no more than the strip's spine window had to spare in release 1.1 (2.4 ps at SS, 1.1
