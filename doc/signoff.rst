@@ -50,10 +50,11 @@ estimated from placement for a placed level. Every check writes under
      - 52% within 4 points, SLVT at most 28% of cells
      - ``cell_mix.py``
    * - ``window-power``
-     - power of each tile, of the strip's own cells and of the whole strip in
-       the workload's 1,000-cycle windows and in the virus's full traffic
-     - the virus above a bound of every 1,000-cycle window, whatever its
-       start, for every tile and for the whole strip
+     - power of each tile, of the strip's own cells and of the whole strip
+       over spans of the workload that hold its 1,000-cycle windows, over
+       some of those windows, and in the virus's full traffic
+     - the virus at least the bound or the exact power of every 1,000-cycle
+       window, whatever its start, for every tile and for the whole strip
      - ``window_power.py``
    * - ``ir-map``
      - static drop of each rail of each of the eight tiles under its own
@@ -179,52 +180,83 @@ through the wrapper ``tb/own/lrf_power_tb.sv``, which instantiates the bench
 unchanged and stops a run at the falling clock edge within a given cycle, or
 at a given time. The whole ``+test=workload`` and ``+test=virus`` runs must
 first pass on the netlists. The simulator writes the activity of the strip and
-its eight tiles as SAIF, from time 0 to each window edge every 250 cycles, and
-a 1,000-cycle window of the workload is the difference of two such files. The
+its eight tiles as SAIF, from time 0 to a given cycle, and the activity
+between two cycles of the workload is the difference of two such files. The
 virus's window is its full traffic, from ``virus_start_ns`` to
 ``virus_end_ns`` as the bench prints them, the window that the sign-off's
 power section uses.
 
-OpenROAD reads each part of a window (``read_saif``) on its level's DEF with
-its parasitics and the constraints of the functional mode, at the typical
-corner. Each tile is judged on the tile's own layout with that tile's activity,
-and the strip's own cells on the strip's layout. The whole strip is the sum of
-its own cells and its eight tiles. Power of one tile in one window takes about
-three minutes, so exact power is found for the virus and, for the whole strip
-and for each tile, the window of most toggles and the one of fewest. A file
-that leaves more than 5% of a level's pins without activity fails, and so does
-a run that stops elsewhere than asked, or an activity line that the script
-can't read.
+OpenROAD reads each part of such a piece of activity (``read_saif``) on its
+level's DEF with its parasitics and the constraints of the functional mode,
+at the typical corner. Each tile is judged on the tile's own layout with that
+tile's activity, and the strip's own cells on the strip's layout. The whole
+strip is the sum of its own cells and its eight tiles. One run of the power
+analysis reads its layout once and then times its activity files in turn.
+Each file takes about two minutes on the tile, nearly all of it in the power
+analysis itself, and a few seconds on the strip. The tiles share one layout,
+so a tile whose file matches an earlier tile's, but for the tile's own
+instance name, takes that tile's figure. A file that leaves more than 5% of a
+level's pins without activity fails, and so does a run that stops elsewhere
+than asked, or an activity line that the script can't read.
 
-Every other window is covered by a bound, and so is every window that starts
-between two grid points. A window that starts between grid starts *a* and *b*
-lies inside the span from *a* to *b* plus 1,000 cycles, so it has at most the
-span's toggles. For each part the bound takes the highest leakage and clock
-network power among the timed entries. Its dynamic power is that of the timed
-window of fewest toggles, plus, for the span's toggle rate above that window's,
-the steepest rise in dynamic power per toggle from that window to any other
-timed entry. The line so drawn lies on or above every timed entry, and it
-charges a quiet window's fixed power to every window, which one energy per
-toggle would not (a quiet window's power per toggle is up to a fifth higher
-than a busy one's). Where a bound reaches the virus, the grid between *a* and
-*b* is halved by two more simulations, down to 25 cycles. A span that still
-reaches the virus there is timed exactly, and its dynamic energy, all of which
-a window inside it could draw, replaces the toggle bound. The bound assumes
-that the dynamic power of an untimed window lies under that line, and
-``bounds.txt`` lists every start range with its span, toggles, bound and how
-it was found. An interrupted run can be resumed on the same inputs with
-``--resume``, which keeps the simulations and power figures that it left.
+Every window, whatever its start cycle, is covered by a bound that rests only
+on the energy of a window being no more than that of a span that holds it. The
+starts are cut into ranges by a grid every 1,000 cycles. A window that starts
+between grid starts *a* and *b* lies inside the span from *a* to *b* plus
+1,000 cycles, so the first spans are 2,000 cycles long. The power analysis
+charges each toggle of a pin an energy that the layout's slews and loads set,
+so the internal and switching energy of the cells outside the clock network
+grows with the toggles that a longer span adds. The clock network and leakage
+are taken at their highest power instead, never below a window's: the clock
+network at the full rate of its clocks, which the power analysis gives before
+it reads any activity, and the leakage of every cell of the level's DEF in
+its leakiest state in the libraries. For each part the bound of a range is the
+span's internal and switching power outside the clock network, times the
+span's length over the window's, plus those two ceilings. The libraries weigh
+the internal energy of many arcs by the state of the cell's other pins, so
+the premise is tested rather than proved: every window that is timed exactly
+must lie under the bound of each span that holds it.
 
-The check passes when the virus draws more than the bound of every start
-range, for every tile and for the whole strip. Each line also gives the
-highest timed window. The strip's own cells are reported but not judged alone.
-The virus window is kept as ``build/own/power/virus.saif``, with its start and
-end in ns and cycles in ``virus_window.txt``, and ``make virus-activity``
-writes the same two files alone into ``build/own/virus``. The file is read
-with the scope ``lrf_power_tb/tb/dut`` for the strip and
-``lrf_power_tb/tb/dut/u_tile_N`` for tile N. Power comes from OpenROAD itself.
-On the same placed tile and the same window the router's own timer gave a
-third more power, all of it in the flip-flops and the clock network.
+Where a bound exceeds the virus, for a tile or for the whole strip, the range
+is cut into equal pieces, each of which needs two more simulations, and every
+piece gets its own span timed for the parts that need it. There are at least
+two pieces, and as many as would clear the virus if the dynamic power stayed
+at the present span's, which only saves simulations. A part keeps the lowest
+bound of any span over the range. The
+windows at both ends of a range are timed exactly once the range is one cycle
+wide, and their power then replaces the bound. They are timed sooner where
+the span's own power already exceeds the virus, since such a range most likely
+holds a window that does. A run that would need more than 400 ranges fails.
+No figure comes from a fit, and toggles only choose the windows that are
+reported.
+
+The check passes when the figure of every range, bound or exact, is at most
+the virus for every tile and for the whole strip. A window that is timed
+exactly and draws more than the virus fails the check. So does a window timed
+exactly above the bound of a span that holds it, and any timed file whose
+clock network draws more than the full-rate figure or that leaks more than the
+ceiling, because each would break the bound. Each line also gives the highest
+window timed exactly, the window of most toggles on the grid. ``bounds.txt``
+lists every range with its span, the span's power and the figure of each part,
+and ``windows.txt`` the toggles of every grid window. An interrupted run can be
+resumed on the same inputs with ``--resume``, which keeps the simulations and
+power figures that it left.
+
+The project's tests run the script on a simulator and a timer that stand in
+for the real ones. In one case the workload's last window has fewer toggles
+than its first but more power than the virus. The earlier check, which bounded
+untimed windows by a line through the timed windows' power against their
+toggles, passed that case (15.0 mW against a virus of 16.0 mW), and this
+check fails it on the exact power of that window (18.0 mW).
+
+The strip's own cells are reported but not judged alone. The virus window is
+kept as ``build/own/power/virus.saif``, with its start and end in ns and
+cycles in ``virus_window.txt``, and ``make virus-activity`` writes the same
+two files alone into ``build/own/virus``. The file is read with the scope
+``lrf_power_tb/tb/dut`` for the strip and ``lrf_power_tb/tb/dut/u_tile_N`` for
+tile N. Power comes from OpenROAD itself. On the same placed tile and the same
+window the router's own timer gave a third more power, all of it in the
+flip-flops and the clock network.
 
 Drop map
 --------
@@ -266,6 +298,37 @@ scan shift of every chain at both levels, the four-state check, flat timing
 281.1 mW against 242.2 mW), each tile's drop map (worst 3.00 mV, 0.429%, on
 ``VSS``) and the drop per instance in the strip (worst 17.16 mV on ``VSS`` of
 tile 3 against 21 mV). The check lines are in the run record of release 1.1.
+That run's window power check still bounded the windows that it did not time
+by a line through the timed windows' power against their toggles. The span
+bound of the section above was run on the same layouts afterwards and stopped
+after the hottest spans, so it has not passed yet. Its figures so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - tile 0
+     - tiles 1 to 7
+     - whole strip
+   * - virus over its full traffic (cycles 1,890 to 3,490)
+     - 32.387 mW
+     - 32.391 mW
+     - 281.07 mW
+   * - window from cycle 3,000 to 4,000, exact
+     - 28.301 mW
+     - 28.308 mW
+     - 239.99 mW
+   * - highest bound of the start ranges from cycle 2,250 to 2,875 (125
+       cycles each), at starts 2,500 to 2,625
+     - 31.704 mW (virus 1.022 times higher)
+     - 31.711 mW (1.021 times)
+     - 268.79 mW (1.046 times)
+
+The tile's ceilings are 7.320 mW for the clock network at the full rate
+(6.971 mW in the virus) and 0.169 mW of leakage (0.068 mW in the virus). The
+strip's own cells have 2.315 mW and 0.060 mW. In these spans tiles 1, 3, 5
+and 7 had the same activity, and so had tiles 2, 4 and 6.
 The table below gives the earlier run of every check on the layouts of commit
 16d4978, the routed tile (47,260 cells) and the routed strip on its views,
 release 1.0's layouts.

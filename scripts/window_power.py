@@ -2,11 +2,15 @@
 import argparse
 import concurrent.futures
 import glob
+import gzip
+import hashlib
+import multiprocessing
 import os
 import re
 import shlex
 import subprocess
 import sys
+import threading
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -25,12 +29,12 @@ def tile_scope(tile):
     return f"{STRIP_SCOPE}/u_tile_{tile}"
 
 
-def run(command, log, timeout, env=None):
-    with open(log, "w") as out, open(log + ".err", "w") as errors:
+def run(args, command, log, env=None):
+    with open(log, "w") as out, open(log + ".err", "w") as errors, args.slots:
         try:
-            result = subprocess.run(command, stdout=out, stderr=errors, timeout=timeout, env=env)
+            result = subprocess.run(command, stdout=out, stderr=errors, timeout=args.timeout, env=env)
         except subprocess.TimeoutExpired:
-            raise InputError(f"{command[0]} timed out after {timeout} s (see {log})")
+            raise InputError(f"{command[0]} timed out after {args.timeout} s (see {log})")
         except FileNotFoundError:
             raise InputError(f"{command[0]} is not installed")
     if result.returncode != 0:
@@ -52,16 +56,18 @@ def simulate(args, plusargs, log, activity=None, from_ps=0):
             raise InputError(f"the simulation command has no {mark}")
         at = command.index(mark)
         command[at:at + 1] = replacement
-    return run(command, log, args.timeout)
+    return run(args, command, log)
 
 
 def cell_models(args):
-    masters = set()
+    args.masters = {}
     modules = set()
-    for path in (args.tile_netlist, args.strip_netlist):
+    for level, path in (("tile", args.tile_netlist), ("strip", args.strip_netlist)):
+        args.masters[level] = set()
         for module in read_netlist(path).values():
             modules.add(module.name)
-            masters |= {instance.master for instance in module.instances}
+            args.masters[level] |= {instance.master for instance in module.instances}
+    masters = args.masters["tile"] | args.masters["strip"]
     return write_wrappers(masters - modules, os.path.join(args.out, "cells.v"))
 
 
@@ -209,12 +215,18 @@ def relative_path(path, stack):
     return stack[len(TOP):] if len(stack) >= len(TOP) else None
 
 
-# Counting runs in processes of its own, since a thread of this one would hold the others up.
+# Counting and splitting run in processes of their own, since a thread of this one would hold the
+# others up. Each takes one of the run's slots, as every simulation and power run does.
+def heavy(args, function, *values):
+    with args.slots:
+        return args.workers.submit(function, *values).result()
+
+
 def count(args, path):
-    return args.counters.submit(toggle_totals, path).result()
+    return heavy(args, toggle_totals, path)
 
 
-# toggles summed over the cell pins of each part, the ranking of windows before their power
+# toggles summed over the cell pins of each part, which pick the windows reported
 def toggle_totals(path):
     lines = saif_lines(path)
     duration = next(lines)
@@ -310,11 +322,7 @@ def power(args, level, entries):
     results = os.path.join(args.out, f"{level}_power.txt")
     listing = os.path.join(args.out, f"{level}_power.list")
     env = dict(os.environ)
-    def_file, lefs, libs, spef, sdc = {
-        "tile": (args.tile_def, args.lefs, args.libs, args.tile_spef, args.tile_sdc),
-        "strip": (args.strip_def, args.lefs + [args.tile_lef], args.libs + [args.tile_lib], args.strip_spef,
-                  args.strip_sdc),
-    }[level.split("_")[0]]
+    def_file, lefs, libs, spef, sdc = layout_of(args, level.split("_")[0])
     for path in [def_file, sdc] + lefs + libs + ([spef] if spef else []):
         if not os.path.isfile(path):
             raise InputError(f"missing {path}")
@@ -327,7 +335,7 @@ def power(args, level, entries):
     })
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "window_power.tcl")
     log = os.path.join(args.out, f"{level}_power.log")
-    output = run(shlex.split(args.timer) + ["-threads", "1", "-exit", script], log, args.timeout, env)
+    output = run(args, shlex.split(args.timer) + ["-threads", "1", "-exit", script], log, env)
     failure = re.search(r"^FAIL .*$", output, re.M)
     if failure:
         raise InputError(failure.group(0)[6:])
@@ -336,6 +344,14 @@ def power(args, level, entries):
     if missing:
         raise InputError(f"no {level} power for {', '.join(missing)} (see {log})")
     return figures
+
+
+def layout_of(args, level):
+    return {
+        "tile": (args.tile_def, args.lefs, args.libs, args.tile_spef, args.tile_sdc),
+        "strip": (args.strip_def, args.lefs + [args.tile_lef], args.libs + [args.tile_lib], args.strip_spef,
+                  args.strip_sdc),
+    }[level]
 
 
 def read_power(results):
@@ -356,6 +372,10 @@ def scope_of(part):
     return STRIP_SCOPE if part == "strip" else tile_scope(int(part[4:]))
 
 
+def level_of(part):
+    return "strip" if part == "strip" else "tile"
+
+
 def split_files(args, name, parts):
     return {part: os.path.join(args.out, f"{name}_{part}.saif") for part in parts}
 
@@ -365,7 +385,7 @@ def virus_activity(args):
     window = virus_run(args, virus)
     whole = os.path.join(args.out, "virus.saif")
     if window["saif"] != whole:
-        write_window(window["saif"], None, {"whole": whole})
+        heavy(args, write_window, window["saif"], None, {"whole": whole})
     with open(os.path.join(args.out, "virus_window.txt"), "w") as out:
         out.write("test virus\n")
         out.write(f"start_ns {virus['start_ns']}\nend_ns {virus['end_ns']}\n")
@@ -383,75 +403,144 @@ def describe(window):
             f"(cycles {window['start_cycle']} to {window['end_cycle']})")
 
 
-def write_table(args, starts, windows, timed):
-    table = os.path.join(args.out, "windows.txt")
-    with open(table, "w") as out:
-        out.write("start  end    start_ns   end_ns     toggles    " + " ".join(f"{part:>9}" for part in PARTS)
-                  + "  power_mw\n")
-        for start in starts:
-            window = windows[start]
-            total = ""
-            if all((f"{start}:{part}") in timed for part in PARTS):
-                total = f"{1000 * sum(timed[f'{start}:{part}']['total'] for part in PARTS):9.3f}"
-            out.write(f"{start:5d}  {window['end_cycle']:5d}  {window['start_ps'] / 1000:9.3f}  "
-                      f"{window['end_ps'] / 1000:9.3f}  {window['total']:9d}  "
-                      + " ".join(f"{window['toggles'][part]:9d}" for part in PARTS) + f"  {total}\n")
-    return table
-
-
 def span_of(found, first, last):
     toggles = {part: found[last]["toggles"][part] - found[first]["toggles"][part] for part in PARTS}
     return {"start_ps": found[first]["ps"], "end_ps": found[last]["ps"], "start_cycle": first, "end_cycle": last,
             "toggles": toggles, "total": sum(toggles.values())}
 
 
-# Every start cycle lies between two neighbouring starts of the grid, first and next, so its window
-# lies inside the span from first to next plus one window, and draws at most the span's toggles.
-def start_ranges(starts, window):
-    pairs = list(zip(starts, starts[1:])) or [(starts[0], starts[0])]
-    return [(first, following, following + window) for first, following in pairs]
+def write_table(args, found, starts, timed):
+    table = os.path.join(args.out, "windows.txt")
+    with open(table, "w") as out:
+        out.write("start  end    start_ns   end_ns     toggles    " + " ".join(f"{part:>9}" for part in PARTS)
+                  + "  power_mw\n")
+        for start in starts:
+            window = span_of(found, start, start + args.window)
+            names = [piece_name(start, start + args.window, part) for part in PARTS]
+            total = f"{1000 * sum(timed[name]['total'] for name in names):9.3f}" if all(
+                name in timed for name in names) else ""
+            out.write(f"{start:5d}  {window['end_cycle']:5d}  {window['start_ps'] / 1000:9.3f}  "
+                      f"{window['end_ps'] / 1000:9.3f}  {window['total']:9d}  "
+                      + " ".join(f"{window['toggles'][part]:9d}" for part in PARTS) + f"  {total}\n")
+    return table
 
 
-# Power of a window from its toggles: the highest leakage and clock network power of the timed
-# entries of that part, and a dynamic power that rises with the toggle rate along a line from the
-# timed entry of fewest toggles, steep enough to pass over every other timed entry. The line
-# charges the fixed part of a quiet window's power to every window, which a single energy per
-# toggle would not.
-def toggle_model(timed, sources, part):
-    leakage = clock = 0.0
-    points = []
-    for name, (toggles, duration) in sources.items():
-        if not name.endswith(f":{part}"):
+# The most that a cell leaks in any state: the groups of one condition add up (one for each supply pin),
+# unconditional groups add to every condition, and the cell's own figure is taken where it is higher.
+LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)')
+LEAKAGE_GROUP = re.compile(r"^\s*leakage_power\s*\(")
+LEAKAGE_UNIT = re.compile(r'^\s*leakage_power_unit\s*:\s*"?([0-9.]+)\s*([munpf]?)W"?\s*;')
+CELL_LEAKAGE = re.compile(r'^\s*cell_leakage_power\s*:\s*"?([-+0-9.eE]+)"?\s*;')
+GROUP_VALUE = re.compile(r'^\s*value\s*:\s*"?([-+0-9.eE]+)"?\s*;')
+GROUP_WHEN = re.compile(r'^\s*when\s*:\s*"([^"]*)"\s*;')
+PREFIXES = {"": 1.0, "m": 1e-3, "u": 1e-6, "n": 1e-9, "p": 1e-12, "f": 1e-15}
+
+
+def leakiest(paths):
+    ceilings = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise InputError(f"missing {path}")
+        opener = gzip.open if path.endswith(".gz") else open
+        unit = None
+        cells = {}
+        name = cell = group = None
+        with opener(path, "rt") as text:
+            for line in text:
+                if "cell" not in line and "leakage" not in line and group is None:
+                    continue
+                found = LEAKAGE_UNIT.match(line)
+                if found:
+                    unit = float(found.group(1)) * PREFIXES[found.group(2)]
+                    continue
+                found = LIBERTY_CELL.match(line)
+                if found:
+                    name = found.group(1)
+                    cell = cells.setdefault(name, {"own": 0.0, "always": 0.0, "states": {}})
+                    group = None
+                    continue
+                if cell is None:
+                    continue
+                found = CELL_LEAKAGE.match(line)
+                if found:
+                    cell["own"] = max(cell["own"], float(found.group(1)))
+                elif LEAKAGE_GROUP.match(line):
+                    group = {"value": None, "when": None}
+                elif group is not None:
+                    value, when = GROUP_VALUE.match(line), GROUP_WHEN.match(line)
+                    if value:
+                        group["value"] = float(value.group(1))
+                    elif when:
+                        group["when"] = when.group(1)
+                    elif "}" in line:
+                        if group["value"] is None:
+                            raise InputError(f"{path}: a leakage group of {name} has no value")
+                        if group["when"] is None:
+                            cell["always"] += group["value"]
+                        else:
+                            cell["states"][group["when"]] = cell["states"].get(group["when"], 0.0) + group["value"]
+                        group = None
+        if unit is None and any(cell["own"] or cell["always"] or cell["states"] for cell in cells.values()):
+            raise InputError(f"{path} gives leakage without a leakage_power_unit")
+        for name, cell in cells.items():
+            ceiling = max(cell["own"], cell["always"] + max(cell["states"].values(), default=0.0)) * (unit or 0.0)
+            ceilings[name] = max(ceilings.get(name, 0.0), ceiling)
+    return ceilings
+
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+
+
+def def_masters(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing {path}")
+    masters = {}
+    inside = False
+    with open(path) as design:
+        for line in design:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return masters
+            elif inside:
+                found = COMPONENT.match(line)
+                if found:
+                    masters[found.group(2)] = masters.get(found.group(2), 0) + 1
+    raise InputError(f"{path} has no COMPONENTS section")
+
+
+# Every cell of a level's DEF at its leakiest, apart from the hardened blocks, which their own level
+# counts. A cell without a Liberty view draws nothing in the power analysis, which is right for
+# fill, taps and decaps but must not happen to a cell of the netlist.
+def leakage_ceiling(def_path, libs, block_libs, netlist_masters):
+    ceilings = leakiest(libs)
+    blocks = set(leakiest(block_libs))
+    total = 0.0
+    for master, number in def_masters(def_path).items():
+        if master in blocks:
             continue
-        figure = timed[name]
-        leakage = max(leakage, figure["leakage"])
-        clock = max(clock, figure["clock"])
-        if toggles <= 0:
-            raise InputError(f"{name} has no toggles")
-        points.append((toggles / duration, max(0.0, figure["total"] - figure["leakage"] - figure["clock"]),
-                       name.split(":")[0]))
-    if not points:
-        raise InputError(f"no timed entry of {part}")
-    rate, dynamic, base = min(points, key=lambda point: (point[0], -point[1]))
-    slope = 0.0
-    steepest = base
-    for other_rate, other_dynamic, label in points:
-        if other_rate > rate and (other_dynamic - dynamic) / (other_rate - rate) >= slope:
-            slope = (other_dynamic - dynamic) / (other_rate - rate)
-            steepest = label
-    return {"leakage": leakage, "clock": clock, "rate": rate, "dynamic": dynamic, "slope": slope, "base": base,
-            "from": steepest}
+        if master in ceilings:
+            total += number * ceilings[master]
+        elif master in netlist_masters:
+            raise InputError(f"{master} of {def_path} is in no library")
+    return total
 
 
-def toggle_bound(model, toggles, window_ps):
-    rise = max(0.0, toggles / window_ps - model["rate"])
-    return model["leakage"] + model["clock"] + model["dynamic"] + model["slope"] * rise
+def piece_name(first, last, part):
+    return f"{first}_{last}:{part}"
 
 
-# A span's own power gives its energy, all of which a window inside it can at most draw.
-def span_bound(model, figure, span_ps, window_ps):
-    dynamic = max(0.0, figure["total"] - figure["leakage"] - figure["clock"])
-    return model["leakage"] + model["clock"] + dynamic * span_ps / window_ps
+# Tiles share one layout, so a tile whose activity file matches another's, but for the tile's own
+# instance line, draws the same power, and only one of them is timed.
+def activity_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as saif:
+        for line in saif:
+            digest.update(TILE_LINE.sub(b"(INSTANCE u_tile_", line))
+    return digest.hexdigest()
+
+
+TILE_LINE = re.compile(rb"^\(INSTANCE u_tile_\d+")
 
 
 class Power:
@@ -459,12 +548,18 @@ class Power:
         self.args = args
         self.pool = pool
         self.timed = {}
-        self.rounds = 0
+        self.copies = {}
+        self.digests = {}
+        self.rounds = max([int(re.match(r"\D+_(\d+)", os.path.basename(listing)).group(1))
+                           for listing in glob.glob(os.path.join(args.out, "*_power.list"))], default=0)
 
     # the figures of an interrupted run whose entry read the same file in the same scope
-    def earlier(self, entries):
+    def recall(self, entries):
+        if not self.args.resume:
+            return
         wanted = {f"{name} {scope} {saif}": name for name, scope, saif in entries}
-        found = {}
+        wanted.update({f"full:{level} {scope} -": f"full:{level}" for level, scope in
+                       (("strip", STRIP_SCOPE), ("tile", tile_scope(0)))})
         for listing in glob.glob(os.path.join(self.args.out, "*_power.list")):
             results = listing[:-len(".list")] + ".txt"
             if not os.path.isfile(results):
@@ -473,48 +568,117 @@ class Power:
             for line in open(listing):
                 name = wanted.get(line.strip())
                 if name and name in figures:
-                    found[name] = figures[name]
-        return found
+                    self.timed[name] = figures[name]
+        copies = os.path.join(self.args.out, "copies.txt")
+        if os.path.isfile(copies):
+            for line in open(copies):
+                entry, source = line.rsplit(" ", 1)
+                name = wanted.get(entry)
+                if name and source.strip() in self.timed:
+                    self.timed[name] = self.timed[source.strip()]
 
-    # Each OpenROAD run takes one thread; the strip's entries go first, since they are few and quick.
+    # One OpenROAD run a level and share, on one thread each. The first run of each level also times
+    # the clock network at the full rate of its clocks, before it reads any activity.
     def run(self, entries):
-        if self.args.resume:
-            self.timed.update(self.earlier(entries))
-        entries = [entry for entry in entries if entry[0] not in self.timed]
-        if not entries:
-            return
-        self.rounds += 1
-        strip = [entry for entry in entries if entry[0].endswith(":strip")]
-        tile = [entry for entry in entries if not entry[0].endswith(":strip")]
-        groups = max(1, self.args.jobs)
-        jobs = []
-        if strip:
-            jobs.append(self.pool.submit(power, self.args, f"strip_{self.rounds}", strip))
-        for group in range(groups):
-            share = tile[group::groups]
-            if share:
-                jobs.append(self.pool.submit(power, self.args, f"tile_{self.rounds}_{group}", share))
-        for job in jobs:
-            self.timed.update(job.result())
+        self.recall(entries)
+        todo = []
+        copied = []
+        for name, scope, saif in entries:
+            if name in self.timed and not name.endswith(":strip") and os.path.isfile(saif):
+                self.digests.setdefault(activity_digest(saif), name)
+        for name, scope, saif in entries:
+            if name in self.timed:
+                continue
+            if not name.endswith(":strip"):
+                digest = activity_digest(saif)
+                if digest in self.digests:
+                    self.copies[name] = self.digests[digest]
+                    copied.append(f"{name} {scope} {saif} {self.digests[digest]}\n")
+                    continue
+                self.digests[digest] = name
+            todo.append((name, scope, saif))
+        if todo:
+            self.rounds += 1
+            strip = [entry for entry in todo if entry[0].endswith(":strip")]
+            tile = [entry for entry in todo if not entry[0].endswith(":strip")]
+            groups = max(1, min(len(tile), self.args.jobs - (1 if strip else 0)))
+            jobs = []
+            if strip:
+                jobs.append(self.pool.submit(power, self.args, f"strip_{self.rounds}", self.full("strip") + strip))
+            for group in range(groups):
+                share = tile[group::groups]
+                if share:
+                    jobs.append(self.pool.submit(power, self.args, f"tile_{self.rounds}_{group}",
+                                                 (self.full("tile") if group == 0 else []) + share))
+            for job in jobs:
+                self.timed.update(job.result())
+        with open(os.path.join(self.args.out, "copies.txt"), "a") as out:
+            out.writelines(copied)
+        for name, source in self.copies.items():
+            if source in self.timed:
+                self.timed[name] = self.timed[source]
+
+    def full(self, level):
+        if f"full:{level}" in self.timed:
+            return []
+        return [(f"full:{level}", STRIP_SCOPE if level == "strip" else tile_scope(0), "-")]
 
 
 def split(args, pool, found, pieces):
-    files = {}
     jobs = []
-    for (first, last), parts in pieces.items():
-        name = f"workload_{first:05d}_{last:05d}"
-        files[(first, last)] = split_files(args, name, sorted(parts))
-        if args.resume and all(os.path.isfile(path) for path in files[(first, last)].values()):
-            continue
-        jobs.append(pool.submit(write_window, found[last]["saif"], found[first]["saif"] if first else None,
-                                files[(first, last)]))
+    for (first, last), files in pieces.items():
+        jobs.append(pool.submit(heavy, args, write_window, found[last]["saif"],
+                                found[first]["saif"] if first else None, files))
     for job in jobs:
         job.result()
-    return files
 
 
-def entries_of(files, label):
-    return [(f"{label(key)}:{part}", scope_of(part), path) for key, parts in files.items() for part, path in parts.items()]
+# Power of each piece of the workload, from one cycle to another, for the parts given. The pieces
+# of the highest toggle rate go first, so that an interrupted run has timed the ones that matter most.
+def time_pieces(args, pool, timer, found, pieces, extra=()):
+    def rate(key):
+        first, last = key
+        return -sum(found[last]["toggles"][part] - found[first]["toggles"][part] for part in PARTS) / max(
+            1, found[last]["ps"] - found[first]["ps"])
+
+    files = {(first, last): split_files(args, f"workload_{first:05d}_{last:05d}", sorted(pieces[(first, last)]))
+             for first, last in sorted(pieces, key=rate)}
+    entries = [(piece_name(first, last, part), scope_of(part), path)
+               for (first, last), paths in files.items() for part, path in paths.items()]
+    timer.recall(entries)
+    todo = {key: {part: path for part, path in paths.items() if piece_name(*key, part) not in timer.timed}
+            for key, paths in files.items()}
+    todo = {key: paths for key, paths in todo.items() if paths}
+    split(args, pool, found, todo)
+    timer.run(list(extra) + [entry for entry in entries if entry[0] not in timer.timed])
+    for paths in todo.values():
+        for path in paths.values():
+            os.remove(path)
+
+
+# The number of equal pieces that a range is cut into: at least the given number, and enough that
+# the span of each would clear the virus if its dynamic power stayed at the given span's. It only
+# saves simulations, since every piece gets its own span timed.
+def pieces_needed(width, window, figures, least=2):
+    pieces = least
+    for figure, ceiling, virus in figures:
+        dynamic = max(0.0, figure["total"] - figure["leakage"] - figure["clock"])
+        room = virus - ceiling["clock"] - ceiling["leakage"]
+        if dynamic > 0 and room > dynamic:
+            step = 0.9 * window * (room / dynamic - 1)
+            pieces = max(pieces, -(-width // max(1, int(step))))
+    return min(width, pieces)
+
+
+# Workers are started afresh rather than forked, since a fork while another thread starts a
+# simulation would hold that simulation's start-up pipe open and hang the thread.
+def workers(number):
+    return concurrent.futures.ProcessPoolExecutor(number, mp_context=multiprocessing.get_context("spawn"))
+
+
+def window_bound(figure, span_ps, window_ps, ceiling):
+    dynamic = max(0.0, figure["total"] - figure["leakage"] - figure["clock"])
+    return dynamic * span_ps / window_ps + ceiling["clock"] + ceiling["leakage"]
 
 
 def main():
@@ -528,11 +692,10 @@ def main():
     parser.add_argument("--strip-netlist", required=True)
     parser.add_argument("--timer", default="openroad", help="OpenROAD command")
     parser.add_argument("--window", type=int, default=1000)
-    parser.add_argument("--step", type=int, default=250)
-    parser.add_argument("--finest-step", type=int, default=25,
-                        help="the grid is halved where the bound needs it, down to this step")
-    parser.add_argument("--candidates", type=int, default=1,
-                        help="windows of most toggles, for the whole strip and for each tile, whose power is found")
+    parser.add_argument("--step", type=int, default=1000,
+                        help="first grid of window starts; a range is halved where its bound needs it")
+    parser.add_argument("--most-ranges", type=int, default=400,
+                        help="the check fails where the bound still reaches the virus in more start ranges")
     parser.add_argument("--period-ns", default="0.8888")
     parser.add_argument("--tile-def")
     parser.add_argument("--strip-def")
@@ -551,6 +714,7 @@ def main():
     parser.add_argument("--resume", action="store_true",
                         help="resume an interrupted run on the same inputs from the files that it left in --out")
     args = parser.parse_args()
+    args.slots = threading.BoundedSemaphore(max(1, args.jobs))
 
     if args.virus_only:
         try:
@@ -559,7 +723,7 @@ def main():
                 if os.path.exists(os.path.join(args.out, stale)):
                     os.remove(os.path.join(args.out, stale))
             args.sources = cell_models(args) + [args.tile_netlist, args.strip_netlist]
-            with concurrent.futures.ProcessPoolExecutor(1) as args.counters:
+            with workers(1) as args.workers:
                 virus_activity(args)
             os.remove(os.path.join(args.out, "virus_raw.saif"))
         except InputError as error:
@@ -571,10 +735,12 @@ def main():
     absent = [name for name in needed if getattr(args, name) is None]
     if absent:
         parser.error("window power needs " + ", ".join("--" + name.replace("_", "-") for name in absent))
+    if args.step < 1 or args.window < 1:
+        parser.error("--step and --window must be at least 1")
     try:
         os.makedirs(args.out, exist_ok=True)
         for stale in ("windows.txt", "bounds.txt") if args.resume else \
-                ("virus.saif", "virus_window.txt", "windows.txt", "bounds.txt"):
+                ("virus.saif", "virus_window.txt", "windows.txt", "bounds.txt", "copies.txt"):
             if os.path.exists(os.path.join(args.out, stale)):
                 os.remove(os.path.join(args.out, stale))
         args.sources = cell_models(args) + [args.tile_netlist, args.strip_netlist]
@@ -584,179 +750,296 @@ def main():
             raise InputError(f"the workload run has {cycles} cycles, under one window")
         last = cycles - args.window
         starts = sorted(set(range(0, last + 1, args.step)) | {last})
-        print(f"workload: {cycles} cycles, passes on the netlist, {len(starts)} windows of {args.window} cycles "
-              f"every {args.step}")
+        print(f"workload: {cycles} cycles, passes on the netlist, a window of {args.window} cycles from every "
+              f"cycle {starts[0]} to {last}, start ranges of {args.step} cycles to begin with")
 
-        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool, \
-                concurrent.futures.ProcessPoolExecutor(args.jobs) as args.counters:
-            found = {0: {"ps": 0, "saif": None, "toggles": dict.fromkeys(PARTS, 0)}}
-
-            def simulate_points(points):
-                jobs = {point: pool.submit(point_run, args, point)
-                        for point in sorted(set(points) - set(found), reverse=True)}
-                for point, job in jobs.items():
-                    found[point] = job.result()
-
-            virus_job = pool.submit(virus_activity, args)
-            simulate_points({start + offset for start in starts for offset in (0, args.window)})
-            virus, virus_window, _ = virus_job.result()
-            virus_ps = virus_window["end_ps"] - virus_window["start_ps"]
-
-            windows = {start: span_of(found, start, start + args.window) for start in starts}
-            window_ps = min(window["end_ps"] - window["start_ps"] for window in windows.values())
-            write_table(args, starts, windows, {})
-
-            # timed exactly: the virus, and the windows of most and of fewest toggles of each part
-            picked = {}
-            for start in sorted(starts, key=lambda s: -windows[s]["total"])[:args.candidates]:
-                picked.setdefault(start, set()).update(PARTS)
-            for part in PARTS:
-                ranked = sorted(starts, key=lambda s: -windows[s]["toggles"][part])
-                for start in ranked[:args.candidates] + ranked[-1:]:
-                    picked.setdefault(start, set()).add(part)
-            virus_files = split_files(args, "virus", PARTS)
-            if args.resume and all(os.path.isfile(path) for path in virus_files.values()):
-                virus_split = None
-            else:
-                virus_split = pool.submit(write_window, virus_window["saif"], None, virus_files)
-            files = split(args, pool, found, {(start, start + args.window): parts for start, parts in picked.items()})
-            if virus_split:
-                virus_split.result()
-            if virus_window["saif"].endswith("virus_raw.saif"):
-                os.remove(virus_window["saif"])
-
-            timer = Power(args, pool)
-            timer.run([(f"virus:{part}", scope_of(part), path) for part, path in virus_files.items()]
-                      + entries_of(files, lambda key: str(key[0])))
-            sources = {f"virus:{part}": (virus_window["toggles"][part], virus_ps) for part in PARTS}
-            for start, parts in picked.items():
-                for part in parts:
-                    sources[f"{start}:{part}"] = (windows[start]["toggles"][part], window_ps)
-            models = {part: toggle_model(timer.timed, sources, part) for part in PARTS}
-            virus_power = {part: timer.timed[f"virus:{part}"]["total"] for part in PARTS}
-
-            # Halve the grid where a start range's bound reaches the virus, then time what is
-            # left at the finest step over its whole span.
-            def bounds_of(ranges):
-                verdicts = {}
-                for first, following, end in ranges:
-                    span = span_of(found, first, end)
-                    figures = {}
-                    for part in PARTS:
-                        figures[part] = ("toggles", toggle_bound(models[part], span["toggles"][part], window_ps))
-                        name = f"span_{first}_{end}:{part}"
-                        if name in timer.timed:
-                            exact = span_bound(models[part], timer.timed[name], span["end_ps"] - span["start_ps"],
-                                               window_ps)
-                            if exact < figures[part][1]:
-                                figures[part] = ("span power", exact)
-                    verdicts[(first, following, end)] = {"span": span, "figures": figures}
-                return verdicts
-
-            def over(verdict):
-                return set(PARTS) if whole_over(verdict) else {part for part in PARTS[1:] if tile_over(verdict, part)}
-
-            def tile_over(verdict, part):
-                return verdict["figures"][part][1] >= virus_power[part]
-
-            def whole_over(verdict):
-                return sum(value for _, value in verdict["figures"].values()) >= sum(virus_power.values())
-
-            refined = set()
-            while True:
-                ranges = start_ranges(starts, args.window)
-                verdicts = bounds_of(ranges)
-                split_here = [(first, following) for (first, following, _), verdict in verdicts.items()
-                              if over(verdict) and following - first > args.finest_step]
-                if not split_here:
-                    break
-                middles = {(first + following) // 2 for first, following in split_here}
-                refined |= middles
-                simulate_points({middle + offset for middle in middles for offset in (0, args.window)})
-                starts = sorted(set(starts) | middles)
-                for middle in middles:
-                    windows[middle] = span_of(found, middle, middle + args.window)
-
-            pending = {(first, end): over(verdict) for (first, _, end), verdict in verdicts.items() if over(verdict)}
-            if pending:
-                span_files = split(args, pool, found, pending)
-                timer.run(entries_of(span_files, lambda key: f"span_{key[0]}_{key[1]}"))
-                verdicts = bounds_of(ranges)
-            for point in list(found):
-                if found[point]["saif"]:
-                    os.remove(found[point]["saif"])
+        with concurrent.futures.ThreadPoolExecutor(max(1, args.jobs)) as pool, \
+                workers(max(1, args.jobs)) as args.workers:
+            result = check(args, pool, starts)
+            for point in list(result["found"]):
+                if result["found"][point]["saif"]:
+                    os.remove(result["found"][point]["saif"])
     except InputError as error:
         print(f"FAIL  window power: {error}")
         print("WINDOW POWER FAIL")
         return 1
-
-    return report(args, starts, windows, virus_window, virus_power, picked, timer.timed, models, verdicts, refined,
-                  window_ps)
+    return report(args, result)
 
 
-def report(args, starts, windows, virus_window, virus_power, picked, timed, models, verdicts, refined, window_ps):
-    table = write_table(args, starts, windows, timed)
+def check(args, pool, starts):
+    found = {0: {"ps": 0, "saif": None, "toggles": dict.fromkeys(PARTS, 0)}}
+
+    def simulate_points(points):
+        jobs = {point: pool.submit(point_run, args, point) for point in sorted(set(points) - set(found), reverse=True)}
+        for point, job in jobs.items():
+            found[point] = job.result()
+
+    virus_job = pool.submit(virus_activity, args)
+    leakage_jobs = {"tile": pool.submit(heavy, args, leakage_ceiling, args.tile_def, args.libs, [], args.masters["tile"]),
+                    "strip": pool.submit(heavy, args, leakage_ceiling, args.strip_def, args.libs, [args.tile_lib],
+                                         args.masters["strip"])}
+    simulate_points({start + offset for start in starts for offset in (0, args.window)})
+    virus, virus_window, _ = virus_job.result()
+    window_ps = min(found[start + args.window]["ps"] - found[start]["ps"] for start in starts)
+
+    virus_files = split_files(args, "virus", PARTS)
+    if not (args.resume and all(os.path.isfile(path) for path in virus_files.values())):
+        heavy(args, write_window, virus_window["saif"], None, virus_files)
+    if virus_window["saif"].endswith("virus_raw.saif"):
+        os.remove(virus_window["saif"])
+    # Reported for reference: the grid window of most toggles of the whole strip and of each part,
+    # timed exactly. The verdict rests on the bounds alone.
+    def toggles(start, part):
+        return found[start + args.window]["toggles"][part] - found[start]["toggles"][part]
+
+    reference = {}
+    busiest = max(starts, key=lambda start: sum(toggles(start, part) for part in PARTS))
+    reference[busiest] = set(PARTS)
+    for part in PARTS:
+        reference.setdefault(max(starts, key=lambda start: toggles(start, part)), set()).add(part)
+    timer = Power(args, pool)
+    time_pieces(args, pool, timer, found, {(start, start + args.window): set(parts) for start, parts in reference.items()},
+                [(f"virus:{part}", scope_of(part), path) for part, path in virus_files.items()])
+    virus_power = {part: timer.timed[f"virus:{part}"]["total"] for part in PARTS}
+    strip_virus = sum(virus_power.values())
+    exact = {}
+
+    def time_windows(windows):
+        time_pieces(args, pool, timer, found, {(start, start + args.window): parts for start, parts in windows.items()})
+        for start, parts in windows.items():
+            for part in parts:
+                exact.setdefault(start, {})[part] = timer.timed[piece_name(start, start + args.window, part)]["total"]
+
+    time_windows(reference)
+    leakage = {level: job.result() for level, job in leakage_jobs.items()}
+    for level in ("tile", "strip"):
+        if f"full:{level}" not in timer.timed:
+            raise InputError(f"no power of the {level}'s clock network at the full rate")
+    ceiling = {part: {"clock": timer.timed[f"full:{level_of(part)}"]["clock"],
+                      "leakage": leakage[level_of(part)]} for part in PARTS}
+
+    # The first grid is cut where the span's toggles, at the virus's energy per toggle, already
+    # point to a bound above the virus. Toggles only plan the cuts: every range still gets its own
+    # span timed.
+    virus_ps = virus_window["end_ps"] - virus_window["start_ps"]
+    ranges = {}
+    for first, following in list(zip(starts, starts[1:])) or [(starts[0], starts[0])]:
+        end = following + args.window
+        guesses = []
+        for part in PARTS:
+            virus_figure = timer.timed[f"virus:{part}"]
+            per_toggle = (virus_figure["total"] - virus_figure["leakage"] - virus_figure["clock"]) * virus_ps / max(
+                1, virus_window["toggles"][part])
+            rate = (found[end]["toggles"][part] - found[first]["toggles"][part]) / max(1, found[end]["ps"] - found[first]["ps"])
+            guesses.append(({"total": per_toggle * rate, "leakage": 0.0, "clock": 0.0}, ceiling[part], virus_power[part]))
+        pieces = pieces_needed(following - first, args.window, guesses, 1) if following - first > 1 else 1
+        points = sorted({first + round(k * (following - first) / pieces) for k in range(pieces + 1)})
+        for piece in zip(points, points[1:]):
+            ranges[piece] = {}
+    if len(ranges) > args.most_ranges:
+        raise InputError(f"the workload's toggles call for {len(ranges)} start ranges, more than {args.most_ranges}")
+    widths = [following - first for first, following in ranges]
+    print(f"first cut: {len(ranges)} start ranges of {min(widths)} to {max(widths)} cycles", flush=True)
+    simulate_points({point + offset for point in {first for first, _ in ranges} | {following for _, following in ranges}
+                     for offset in (0, args.window)})
+
+    # Each start range (first, following) holds the windows that start in it, and each of them lies
+    # inside the span from first to following plus one window. A part's figure for the range is the
+    # lowest bound of any span timed over it, or the exact power of its windows once the range is a
+    # cycle wide.
+    pending = {key: set(PARTS) for key in ranges}
+    failed_exact = []
+    while pending:
+        time_pieces(args, pool, timer, found,
+                    {(first, following + args.window): parts for (first, following), parts in pending.items()})
+        for (first, following), parts in pending.items():
+            end = following + args.window
+            span_ps = found[end]["ps"] - found[first]["ps"]
+            for part in parts:
+                name = piece_name(first, end, part)
+                value = window_bound(timer.timed[name], span_ps, window_ps, ceiling[part])
+                held = ranges[(first, following)].get(part)
+                if held is None or value < held["value"]:
+                    ranges[(first, following)][part] = {"how": "span", "value": value, "span": (first, end),
+                                                        "span_mw": timer.timed[name]["total"]}
+
+        over = {}
+        for key, figures in ranges.items():
+            parts = {part for part in PARTS[1:] if figures[part]["value"] > virus_power[part]}
+            if strip_figure(key, figures, exact) > strip_virus:
+                parts = set(PARTS)
+            parts = {part for part in parts if figures[part]["how"] == "span"}
+            if parts:
+                over[key] = parts
+
+        # The windows at both ends of a range are timed once it is a cycle wide, and sooner where the
+        # span's own power already reaches the virus, since such a range most likely holds a window
+        # that does.
+        ends = {}
+        for (first, following), parts in over.items():
+            for part in parts:
+                figure = ranges[(first, following)][part]
+                if following - first <= 1 or figure["span_mw"] > virus_power[part]:
+                    for start in (first, following):
+                        if part not in exact.get(start, {}):
+                            ends.setdefault(start, set()).add(part)
+        if ends:
+            time_windows(ends)
+        failed_exact = [(start, part) for start, figures in exact.items() for part, value in figures.items()
+                        if part != "strip" and value > virus_power[part]]
+        failed_exact += [(start, "whole") for start, figures in exact.items()
+                         if len(figures) == len(PARTS) and sum(figures.values()) > strip_virus]
+        if failed_exact:
+            break
+
+        pending = {}
+        cuts = {}
+        for (first, following), parts in over.items():
+            if following - first <= 1:
+                for part in parts:
+                    value = max(exact[first][part], exact[following][part])
+                    ranges[(first, following)][part] = {"how": "exact", "value": value, "span": None,
+                                                        "span_mw": None}
+                continue
+            pieces = pieces_needed(following - first, args.window, [
+                (timer.timed[piece_name(*ranges[(first, following)][part]["span"], part)], ceiling[part],
+                 virus_power[part]) for part in parts])
+            cuts[(first, following)] = sorted({first + round(k * (following - first) / pieces)
+                                               for k in range(pieces + 1)})
+        if len(ranges) + sum(len(points) - 2 for points in cuts.values()) > args.most_ranges:
+            raise InputError(f"the bound still exceeds the virus in {len(cuts)} start ranges of down to "
+                             f"{min(following - first for first, following in cuts)} cycles, and they would "
+                             f"take more than {args.most_ranges} ranges in all")
+        simulate_points({point + offset for points in cuts.values() for point in points[1:-1]
+                         for offset in (0, args.window)})
+        for key, points in cuts.items():
+            figures = ranges.pop(key)
+            for piece in zip(points, points[1:]):
+                ranges[piece] = dict(figures)
+                pending[piece] = over[key]
+    return {"found": found, "starts": sorted({first for first, _ in ranges} | {following for _, following in ranges}),
+            "ranges": dict(sorted(ranges.items())), "exact": exact, "reference": reference, "virus_window": virus_window,
+            "virus_power": virus_power, "timer": timer, "ceiling": ceiling, "window_ps": window_ps,
+            "failed_exact": failed_exact}
+
+
+# The whole strip's figure of a range is the sum of its parts' figures, but where every part is
+# exact it is the higher of its two windows.
+def strip_figure(key, figures, exact):
+    if all(figures[part]["how"] == "exact" for part in PARTS):
+        return max(sum(exact[start][part] for part in PARTS) for start in key)
+    return sum(figures[part]["value"] for part in PARTS)
+
+
+def part_label(part):
+    return "strip's own cells" if part == "strip" else f"tile {part[4:]}"
+
+
+def report(args, result):
+    found, ranges, exact, timer = result["found"], result["ranges"], result["exact"], result["timer"]
+    virus_power, virus_window, ceiling = result["virus_power"], result["virus_window"], result["ceiling"]
+    window = args.window
+    table = write_table(args, found, sorted(set(result["starts"]) | set(exact)), timer.timed)
     bounds = os.path.join(args.out, "bounds.txt")
     with open(bounds, "w") as out:
-        out.write("first  last   span_end  part     toggles    bound_mw  virus_mw  from\n")
-        for (first, following, end), verdict in verdicts.items():
+        out.write("first  last   span_end  part     span_mw   bound_mw  virus_mw  from\n")
+        for (first, following), figures in ranges.items():
             for part in PARTS:
-                how, value = verdict["figures"][part]
-                out.write(f"{first:5d}  {following:5d}  {end:8d}  {part:7s}  {verdict['span']['toggles'][part]:9d}  "
-                          f"{1000 * value:8.3f}  {1000 * virus_power[part]:8.3f}  {how}\n")
+                figure = figures.get(part)
+                if figure is None:
+                    continue
+                how = "exact" if figure["how"] == "exact" else f"span {figure['span'][0]} to {figure['span'][1]}"
+                span_mw = f"{1000 * figure['span_mw']:8.3f}" if figure["span_mw"] is not None else f"{'':8s}"
+                out.write(f"{first:5d}  {following:5d}  {following + window:8d}  {part:7s}  {span_mw}  "
+                          f"{1000 * figure['value']:8.3f}  {1000 * virus_power[part]:8.3f}  {how}\n")
 
     failed = False
-    timed_starts = sorted(picked)
-    print(f"windows by toggles in {table}; power timed exactly for the virus and for the windows from cycles "
-          + ", ".join(str(start) for start in timed_starts)
-          + f" ({args.candidates} of most toggles and the one of fewest, of the whole strip and of each tile)")
-    step_note = ""
-    if refined:
-        finest = min(b - a for a, b in zip(starts, starts[1:]) if a in refined or b in refined)
-        step_note = f", halved down to {finest} cycles in cycles {min(refined)} to {max(refined)}"
-    by_span = sum(1 for verdict in verdicts.values()
-                  if any(how == "span power" for how, _ in verdict["figures"].values()))
-    print(f"every start cycle from {starts[0]} to {starts[-1]} is covered: its window lies inside the span from "
-          f"the grid start before it to one window past the grid start after it (grid every {args.step} cycles"
-          f"{step_note}); {len(verdicts) - by_span} of {len(verdicts)} start ranges are bounded by their toggles, "
-          f"{by_span} by the exact power of their span; bounds in {bounds}")
+    widths = [following - first for first, following in ranges]
+    print(f"every window start from {min(first for first, _ in ranges)} to {max(b for _, b in ranges)} lies in one "
+          f"of {len(ranges)} start ranges of {min(widths)} to {max(widths)} cycles; bounds in {bounds}, windows by "
+          f"toggles in {table}")
+    print("ceilings: " + ", ".join(
+        f"{level} leakage {1000 * ceiling[part]['leakage']:.3f} mW with every cell at its leakiest, clock network "
+        f"{1000 * ceiling[part]['clock']:.3f} mW at the full rate of its clocks"
+        for level, part in (("tile", "tile0"), ("strip's own cells", "strip"))))
+
+    # the premises of the bound, checked wherever exact figures exist
+    for name, figure in timer.timed.items():
+        if name.startswith("full:"):
+            continue
+        part = name.split(":")[1]
+        if figure["clock"] > ceiling[part]["clock"] * (1 + 1e-6):
+            print(f"FAIL  {name} draws {1000 * figure['clock']:.3f} mW in its clock network, above the full-rate "
+                  f"figure {1000 * ceiling[part]['clock']:.3f} mW")
+            failed = True
+        if figure["leakage"] > ceiling[part]["leakage"] * (1 + 1e-6):
+            print(f"FAIL  {name} leaks {1000 * figure['leakage']:.3f} mW, above the ceiling "
+                  f"{1000 * ceiling[part]['leakage']:.3f} mW")
+            failed = True
+    for start, figures in exact.items():
+        for (first, following), held in ranges.items():
+            if not first <= start <= following:
+                continue
+            for part, value in figures.items():
+                if part in held and held[part]["how"] == "span" and value > held[part]["value"] * (1 + 1e-6):
+                    print(f"FAIL  {part_label(part)}: the window from cycle {start} draws {1000 * value:.3f} mW, "
+                          f"above the bound {1000 * held[part]['value']:.3f} mW of the span from cycle "
+                          f"{held[part]['span'][0]} to {held[part]['span'][1]} that holds it")
+                    failed = True
+
+    def highest_exact(parts):
+        timed = [start for start, figures in exact.items() if all(part in figures for part in parts)]
+        if not timed:
+            return None, 0.0
+        best = max(timed, key=lambda start: sum(exact[start][part] for part in parts))
+        return best, sum(exact[best][part] for part in parts)
+
+    def window_text(start):
+        return describe(span_of(found, start, start + window))
+
+    def worst_text(key, figures, parts):
+        how = {figures[part]["how"] for part in parts}
+        if how == {"exact"}:
+            return f"starts {key[0]} to {key[1]}, exact"
+        spans = {figures[part]["span"] for part in parts if figures[part]["how"] == "span"}
+        return f"starts {key[0]} to {key[1]}, " + ", ".join(
+            f"bound of the span from cycle {span[0]} to {span[1]}" for span in sorted(spans))
+
     lowest = None
     for part in PARTS[1:]:
-        model = models[part]
-        best = max((start for start in picked if part in picked[start]), key=lambda s: timed[f"{s}:{part}"]["total"])
-        workload_power = timed[f"{best}:{part}"]["total"]
-        (first, following, _), (how, bound) = max(((key, verdict["figures"][part]) for key, verdict in verdicts.items()),
-                                                  key=lambda item: item[1][1])
-        ok = bound < virus_power[part]
+        key, figures = max(ranges.items(), key=lambda item: item[1][part]["value"])
+        bound = figures[part]["value"]
+        ok = bound <= virus_power[part] and not any(p == part for _, p in result["failed_exact"])
         failed |= not ok
+        best, highest = highest_exact([part])
         ratio = virus_power[part] / bound
         print(f"{'PASS' if ok else 'FAIL'}  tile {part[4:]}: virus {1000 * virus_power[part]:.3f} mW from "
-              f"{describe(virus_window)} against the workload's highest window {1000 * workload_power:.3f} mW from "
-              f"{describe(windows[best])}, ratio {virus_power[part] / workload_power:.3f}; any window at most "
-              f"{1000 * bound:.3f} mW (starts {first} to {following}, {how} bound), ratio {ratio:.3f}")
+              f"{describe(virus_window)}; every window at most {1000 * bound:.3f} mW ({worst_text(key, figures, [part])}), "
+              f"ratio {ratio:.3f}; highest timed window {1000 * highest:.3f} mW from {window_text(best)}")
         if lowest is None or ratio < lowest[0]:
             lowest = (ratio, part)
-    whole = [start for start in picked if picked[start] == set(PARTS)]
-    best = max(whole, key=lambda s: sum(timed[f"{s}:{part}"]["total"] for part in PARTS))
-    workload_power = sum(timed[f"{best}:{part}"]["total"] for part in PARTS)
     strip_virus = sum(virus_power.values())
-    (first, following, _), bound = max(((key, sum(value for _, value in verdict["figures"].values()))
-                                        for key, verdict in verdicts.items()), key=lambda item: item[1])
-    ok = bound < strip_virus
+    key, figures = max(ranges.items(), key=lambda item: strip_figure(item[0], item[1], exact))
+    bound = strip_figure(key, figures, exact)
+    ok = bound <= strip_virus and not any(p == "whole" for _, p in result["failed_exact"])
     failed |= not ok
-    print(f"{'PASS' if ok else 'FAIL'}  whole strip: virus {1000 * strip_virus:.3f} mW from {describe(virus_window)} "
-          f"against the workload's highest window {1000 * workload_power:.3f} mW from {describe(windows[best])}, "
-          f"ratio {strip_virus / workload_power:.3f}; any window at most {1000 * bound:.3f} mW "
-          f"(starts {first} to {following}), ratio {strip_virus / bound:.3f}")
-    own = max(whole, key=lambda s: timed[f"{s}:strip"]["total"])
-    print(f"info  strip's own cells: virus {1000 * virus_power['strip']:.3f} mW, workload "
-          f"{1000 * timed[f'{own}:strip']['total']:.3f} mW from {describe(windows[own])}")
-    print("bound by toggles: leakage and clock network power at their highest timed figures, plus the dynamic "
-          "power of the timed window of fewest toggles and, for every toggle beyond its rate, the steepest rise "
-          "to any timed entry: "
-          + ", ".join(f"{'strip' if part == 'strip' else 'tile ' + part[4:]} {1000 * models[part]['dynamic']:.3f} mW "
-                      f"(window {models[part]['base']}) and {1000 * models[part]['slope']:.3f} fJ a toggle "
-                      f"(to {models[part]['from']})" for part in PARTS))
+    best, highest = highest_exact(PARTS)
+    print(f"{'PASS' if ok else 'FAIL'}  whole strip: virus {1000 * strip_virus:.3f} mW from {describe(virus_window)}; "
+          f"every window at most {1000 * bound:.3f} mW (starts {key[0]} to {key[1]}), ratio {strip_virus / bound:.3f}; "
+          f"highest timed window {1000 * highest:.3f} mW from {window_text(best)}")
+    for start, part in result["failed_exact"]:
+        figures = exact[start]
+        value = sum(figures.values()) if part == "whole" else figures[part]
+        limit = strip_virus if part == "whole" else virus_power[part]
+        print(f"FAIL  {'whole strip' if part == 'whole' else part_label(part)}: the window from {window_text(start)} "
+              f"draws {1000 * value:.3f} mW, exactly, above the virus's {1000 * limit:.3f} mW")
+    best, highest = highest_exact(["strip"])
+    print(f"info  strip's own cells: virus {1000 * virus_power['strip']:.3f} mW, highest timed window "
+          f"{1000 * highest:.3f} mW from {window_text(best)}")
+    windows = sum(len(figures) for figures in exact.values())
+    pieces = sum(1 for name in timer.timed if not name.startswith(("full:", "virus:")))
+    print(f"figures of one part each, besides the virus: {pieces - windows} of spans and {windows} of windows, "
+          f"{len(timer.copies)} of them taken from a tile with the same activity")
     print(f"lowest tile ratio {lowest[0]:.3f} at tile {lowest[1][4:]}")
     print(f"virus activity in {os.path.join(args.out, 'virus.saif')}, its window in "
           f"{os.path.join(args.out, 'virus_window.txt')}")

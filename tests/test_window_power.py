@@ -10,11 +10,11 @@ NETLIST = ROOT / "tests" / "cases" / "scan_shift" / "two_chains.v"
 ANY = ROOT / "tests" / "cases" / "timing" / "relaxed.sdc"
 
 
-def run(tmp_path, tile_def=ANY, virus_only=False, **case):
+def run(tmp_path, tile_def=CASES / "tile.def", virus_only=False, extra=(), **case):
     env = dict(os.environ)
     env.update(case)
     command = [
-        sys.executable, str(SCRIPT), "--out", str(tmp_path / "power"), "--jobs", "2", "--step", "500", "--finest-step", "125",
+        sys.executable, str(SCRIPT), "--out", str(tmp_path / "power"), "--jobs", "2", "--step", "500",
         "--simulate", f"{sys.executable} {CASES / 'fake_simulator.py'} {{sources}} {{plusargs}} {{activity}}",
         "--activity", "--activity {file} --activity-from {from_ps}",
         "--timer", f"{sys.executable} {CASES / 'fake_timer.py'}",
@@ -24,9 +24,11 @@ def run(tmp_path, tile_def=ANY, virus_only=False, **case):
         command.append("--virus-only")
     else:
         command += [
-            "--tile-def", str(tile_def), "--strip-def", str(ANY), "--tile-sdc", str(ANY), "--strip-sdc", str(ANY),
-            "--tile-lef", str(ANY), "--tile-lib", str(ANY), "--lefs", str(ANY), "--libs", str(ANY), "--rc", str(ANY),
+            "--tile-def", str(tile_def), "--strip-def", str(CASES / "strip.def"), "--tile-sdc", str(ANY),
+            "--strip-sdc", str(ANY), "--tile-lef", str(ANY), "--tile-lib", str(CASES / "block.lib"),
+            "--lefs", str(ANY), "--libs", str(CASES / "cells.lib"), "--rc", str(ANY),
         ]
+    command += list(extra)
     result = subprocess.run(command, env=env, capture_output=True, text=True, check=False, timeout=300)
     return result.returncode, result.stdout
 
@@ -34,10 +36,11 @@ def run(tmp_path, tile_def=ANY, virus_only=False, **case):
 def test_a_virus_above_every_workload_window_passes(tmp_path):
     code, output = run(tmp_path)
     assert code == 0, output
-    assert "workload: 3000 cycles, passes on the netlist, 5 windows of 1000 cycles every 500" in output
-    assert ("PASS  tile 3: virus 8.000 mW from 1000.000 to 2000.000 ns (cycles 1000 to 2000) against the "
-            "workload's highest window 4.000 mW") in output
-    assert "PASS  whole strip: virus 72.000 mW" in output and "ratio 2.000" in output
+    assert "workload: 3000 cycles, passes on the netlist" in output
+    assert ("PASS  tile 3: virus 8.000 mW from 1000.000 to 2000.000 ns (cycles 1000 to 2000); every window at "
+            "most 6.000 mW") in output
+    assert "highest timed window 4.000 mW" in output
+    assert "PASS  whole strip: virus 72.000 mW" in output and "ratio 1.333" in output
     assert output.rstrip().endswith("WINDOW POWER PASS")
     window = (tmp_path / "power" / "virus_window.txt").read_text()
     assert "start_ns 1000\nend_ns 2000\n" in window
@@ -47,33 +50,59 @@ def test_a_virus_above_every_workload_window_passes(tmp_path):
 def test_a_workload_window_above_the_virus_fails(tmp_path):
     code, output = run(tmp_path, CASE_PEAK="1500")
     assert code == 1
-    assert ("FAIL  tile 0: virus 8.000 mW from 1000.000 to 2000.000 ns (cycles 1000 to 2000) against the "
-            "workload's highest window 12.000 mW from 1500.000 to 2500.000 ns (cycles 1500 to 2500), "
-            "ratio 0.667") in output
+    assert ("FAIL  tile 0: the window from 1500.000 to 2500.000 ns (cycles 1500 to 2500) draws 12.000 mW, exactly, "
+            "above the virus's 8.000 mW") in output
     assert "FAIL  whole strip: virus 72.000 mW" in output
+    assert output.rstrip().endswith("WINDOW POWER FAIL")
+
+
+def test_a_window_of_fewer_toggles_but_more_power_than_the_virus_fails(tmp_path):
+    code, output = run(tmp_path, CASE_HEAVY="1")
+    assert code == 1
+    assert ("FAIL  tile 5: the window from 2000.000 to 3000.000 ns (cycles 2000 to 3000) draws 18.000 mW, exactly, "
+            "above the virus's 16.000 mW") in output
+    table = (tmp_path / "power" / "windows.txt").read_text().splitlines()
+    assert table[1].split()[:5] == ["0", "1000", "0.000", "1000.000", "90000"]
+    assert table[-1].split()[:5] == ["2000", "3000", "2000.000", "3000.000", "54000"]
     assert output.rstrip().endswith("WINDOW POWER FAIL")
 
 
 def test_a_burst_that_every_grid_window_cuts_fails(tmp_path):
     code, output = run(tmp_path, CASE_BURST="1")
     assert code == 1
-    assert "against the workload's highest window 7.600 mW from 500.000 to 1500.000 ns (cycles 500 to 1500), ratio 1.053" \
-        in output
-    assert "FAIL  tile 4:" in output and "any window at most 8.700 mW (starts 500 to 625, toggles bound), ratio 0.920" \
-        in output
-    assert "halved down to 125 cycles" in output
+    assert "FAIL  tile 4: the window from" in output and "draws 8.200 mW, exactly, above the virus's 8.000 mW" in output
     assert output.rstrip().endswith("WINDOW POWER FAIL")
 
 
-def test_the_grid_is_halved_until_the_bound_clears_the_virus(tmp_path):
+def test_the_ranges_are_halved_until_the_bound_clears_the_virus(tmp_path):
     code, output = run(tmp_path, CASE_BUSY="1")
     assert code == 0, output
-    assert "grid every 500 cycles, halved down to 125 cycles in cycles 125 to 1875" in output
-    assert "16 of 16 start ranges are bounded by their toggles" in output
-    assert "PASS  tile 6: virus 8.000 mW" in output and "any window at most 7.656 mW (starts 0 to 125" in output
+    assert "lies in one of 16 start ranges of 125 to 125 cycles" in output
+    assert "PASS  tile 6: virus 8.000 mW" in output and "every window at most 7.656 mW (starts 0 to 125" in output
     bounds = (tmp_path / "power" / "bounds.txt").read_text().splitlines()
     assert len(bounds) == 1 + 16 * 9
-    assert "  875   1000      2000  tile6         7644     7.644     8.000  toggles" in bounds
+    assert "  875   1000      2000  tile6       6.795     7.644     8.000  span 875 to 2000" in bounds
+
+
+def test_ranges_one_cycle_wide_are_judged_by_their_windows_exactly(tmp_path):
+    code, output = run(tmp_path, extra=["--window", "10", "--step", "4"], CASE_CYCLES="20", CASE_BUSY="1",
+                       CASE_VIRUS_SCALE="0.851")
+    assert code == 0, output
+    assert "lies in one of 10 start ranges of 1 to 1 cycles" in output
+    assert "PASS  tile 2: virus 6.808 mW" in output and "every window at most 6.800 mW (starts" in output
+    assert "exact), ratio 1.001" in output
+
+
+def test_a_bound_that_needs_too_many_ranges_fails(tmp_path):
+    code, output = run(tmp_path, extra=["--most-ranges", "12"], CASE_BUSY="1", CASE_VIRUS_SCALE="0.851")
+    assert code == 1
+    assert "FAIL  window power: the workload's toggles call for 16 start ranges, more than 12" in output
+
+
+def test_a_bound_that_keeps_exceeding_the_virus_fails(tmp_path):
+    code, output = run(tmp_path, extra=["--most-ranges", "20"], CASE_BUSY="1", CASE_VIRUS_SCALE="0.95")
+    assert code == 1
+    assert "FAIL  window power: the bound still exceeds the virus in" in output and "more than 20 ranges" in output
 
 
 def test_a_virus_below_the_workload_fails(tmp_path):
@@ -81,22 +110,6 @@ def test_a_virus_below_the_workload_fails(tmp_path):
     assert code == 1
     assert "FAIL  tile 0: virus 3.600 mW" in output and "FAIL  whole strip" in output
     assert output.rstrip().endswith("WINDOW POWER FAIL")
-
-
-def test_the_bound_rises_from_the_quietest_timed_entry_over_every_other():
-    sys.path.insert(0, str(ROOT / "scripts"))
-    import window_power
-    timed = {"virus:tile0": {"total": 10.0, "leakage": 1.0, "clock": 2.0},
-             "2500:tile0": {"total": 6.0, "leakage": 1.0, "clock": 2.0},
-             "0:tile0": {"total": 5.0, "leakage": 1.5, "clock": 2.5},
-             "0:strip": {"total": 9.0, "leakage": 0.0, "clock": 0.0}}
-    sources = {"virus:tile0": (800, 100), "2500:tile0": (200, 50), "0:tile0": (50, 50), "0:strip": (1, 1)}
-    model = window_power.toggle_model(timed, sources, "tile0")
-    assert model == {"leakage": 1.5, "clock": 2.5, "rate": 1.0, "dynamic": 1.0, "slope": 6.0 / 7.0, "base": "0",
-                     "from": "virus"}
-    assert abs(window_power.toggle_bound(model, 800, 100) - 11.0) < 1e-9
-    assert window_power.toggle_bound(model, 10, 100) == 5.0
-    assert window_power.span_bound(model, {"total": 5.0, "leakage": 1.0, "clock": 2.0}, 125, 100) == 6.5
 
 
 def test_one_tile_below_its_window_fails_though_the_strip_passes(tmp_path):
@@ -110,7 +123,55 @@ def test_the_whole_strip_below_its_window_fails_though_each_tile_passes(tmp_path
     code, output = run(tmp_path, CASE_STRIP_WORKLOAD="20")
     assert code == 1
     assert "FAIL  tile" not in output
-    assert "FAIL  whole strip: virus 72.000 mW" in output and "against the workload's highest window 112.000 mW" in output
+    assert "FAIL  whole strip: the window from 0.000 to 1000.000 ns (cycles 0 to 1000) draws 112.000 mW" in output
+
+
+def test_a_window_above_the_bound_of_its_span_fails(tmp_path):
+    code, output = run(tmp_path, CASE_UNEVEN="1")
+    assert code == 1
+    assert ("FAIL  tile 1: the window from cycle 0 draws 8.000 mW, above the bound 6.000 mW of the span from cycle "
+            "0 to 1500 that holds it") in output
+    assert output.rstrip().endswith("WINDOW POWER FAIL")
+
+
+def test_a_clock_network_above_its_full_rate_fails(tmp_path):
+    code, output = run(tmp_path, CASE_CLOCK="1")
+    assert code == 1
+    assert "draws 1.000 mW in its clock network, above the full-rate figure 0.000 mW" in output
+
+
+def test_a_leakage_above_every_cell_at_its_leakiest_fails(tmp_path):
+    code, output = run(tmp_path, CASE_LEAKY="1")
+    assert code == 1
+    assert "leaks 1.000 mW, above the ceiling 0.000 mW" in output
+
+
+def test_the_leakage_ceiling_takes_each_cell_at_its_leakiest():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import window_power
+    ceilings = window_power.leakiest([str(CASES / "cells.lib")])
+    assert abs(ceilings["AND2x2_ASAP7_75t_L"] - 3.5e-9) < 1e-18
+    assert abs(ceilings["BUFx2_ASAP7_75t_L"] - 6e-9) < 1e-18
+    assert ceilings["SDFHx1_ASAP7_75t_L"] == 0.0
+    tile = window_power.leakage_ceiling(str(CASES / "tile.def"), [str(CASES / "cells.lib")], [],
+                                        {"AND2x2_ASAP7_75t_L", "SDFHx1_ASAP7_75t_L"})
+    assert abs(tile - 13e-9) < 1e-18
+    strip = window_power.leakage_ceiling(str(CASES / "strip.def"), [str(CASES / "cells.lib")],
+                                         [str(CASES / "block.lib")], {"BUFx2_ASAP7_75t_L", "lrf_tile"})
+    assert abs(strip - 6e-9) < 1e-18
+
+
+def test_the_bound_scales_the_span_power_but_its_ceilings(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import window_power
+    figure = {"total": 10.0, "leakage": 1.0, "clock": 3.0}
+    assert window_power.window_bound(figure, 1500, 1000, {"clock": 4.0, "leakage": 2.0}) == 15.0
+
+
+def test_a_cell_of_the_netlist_in_no_library_fails(tmp_path):
+    code, output = run(tmp_path, tile_def=CASES / "unknown_cell.def")
+    assert code == 1
+    assert "FAIL  window power: INVx1_ASAP7_75t_L of" in output and "is in no library" in output
 
 
 def test_a_bench_that_fails_on_the_netlist_fails(tmp_path):

@@ -2,11 +2,14 @@ import os
 import re
 import sys
 
-# One cycle a nanosecond. Every cell pin toggles once a cycle, twice in the virus's full traffic
+# One cycle a nanosecond, and 3,000 cycles of workload unless CASE_CYCLES gives another length. Every cell pin toggles once a cycle, twice in the virus's full traffic
 # from 1000 to 2000 ns (every other cycle in CASE_WEAK_TILE), three times in the workload window that CASE_PEAK names,
 # two and a half times in the workload's cycles from 900 to 1600 in CASE_BURST, which every window of the grid
-# every 500 cycles cuts, and 1.7 times on average all through the workload in CASE_BUSY.
-CYCLES = {"workload": 3000, "virus": 2500}
+# every 500 cycles cuts, and 1.7 times on average all through the workload in CASE_BUSY. In CASE_HEAVY the
+# flip-flop's pins toggle four times a cycle in the workload's first 1,000 cycles, and in its last 1,000
+# the pins of _001_, which the timer weighs three times, toggle three times a cycle and the flip-flop's not
+# at all: that last window has fewer toggles than the first and more power than the virus.
+CYCLES = {"workload": int(os.environ.get("CASE_CYCLES", "3000")), "virus": 2500}
 TILES = 8
 
 arguments = dict(re.match(r"^\+(\w+)=(.*)$", word).groups() for word in sys.argv[1:] if word.startswith("+"))
@@ -14,7 +17,13 @@ options = sys.argv[1:]
 test = arguments["test"]
 
 
-def rate(part, cycle):
+def rate(part, cycle, instance):
+    if test == "workload" and os.environ.get("CASE_HEAVY"):
+        if cycle < 1000:
+            return 4 if instance != "_001_" else 1
+        if cycle >= 2000:
+            return 3 if instance == "_001_" else 0
+        return 1
     if test == "virus":
         if 1000 <= cycle < 2000:
             return cycle % 2 if part == os.environ.get("CASE_WEAK_TILE") else 2
@@ -31,8 +40,8 @@ def rate(part, cycle):
     return 1
 
 
-def toggles(part, first, last):
-    return sum(rate(part, cycle) for cycle in range(first, last))
+def toggles(part, first, last, instance):
+    return sum(rate(part, cycle, instance) for cycle in range(first, last))
 
 
 def cells(out, part, first, last, duration):
@@ -40,7 +49,7 @@ def cells(out, part, first, last, duration):
         out.write(f"(INSTANCE {name}\n(NET\n")
         for pin in ("A", "Y"):
             out.write(f"({pin} (T0 {duration // 2}) (T1 {duration - duration // 2}) (TX 0) "
-                      f"(TC {toggles(part, first, last)}))\n")
+                      f"(TC {toggles(part, first, last, name)}))\n")
         out.write(")\n(INSTANCE model\n(NET\n(inner (T0 0) (T1 {0}) (TX 0) (TC 999))\n)\n)\n)\n".format(duration))
 
 
