@@ -249,3 +249,77 @@ constraints reference (Port budgets, Tile).
      - low
      - One value per mode, the worse of SS and FF.
      - the tile's sign-off port budgets
+
+Revision 2 ECO
+--------------
+
+Release 1.2 makes revision 2 of the tile as an ECO on the routed tile of
+release 1.1. A fourth review read the plan of that change with the
+requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - The restart of a count can lose or repeat errors. Through a registered
+       clear, a read that loads N at one edge and clears at the next drops the
+       errors of the access cycle and the one after it. Restarting on the
+       first edge needs the group's gated clock, which is closed once no bond
+       of the group is checked (after the bond test, or with both spares
+       carrying lanes), so the count would keep N and the next read would
+       return N again.
+     - high
+     - The count restarts on the edge that loads the read data, from that
+       cycle's error. The read strobe, decoded without a register, joins the
+       group's gate enable. The nine enables are among the changed points of
+       the ECO, and the gate cells stay.
+     - bench ``bond_test`` of both ECO configurations: errors in the access cycle and the next, reads with the gate closed after the bond test and with both spares carrying lanes, errors every cycle with reads at random times summed against a model of the checkers, saturation and a read at 0xFFFF
+   * - DR-23
+     - The ECO's routing can move the tile's clock wires, which the frozen
+       clock-tree check (cells, places and sinks) does not see, while the
+       strip met its spine window with 1.1 ps to spare at FF and flat hold
+       with 3.7 ps.
+     - medium
+     - Clock nets are routed first and the one wire that the router still
+       moved is reported. Every clock sink's latency at SS and FF is compared
+       with release 1.1's, and the strip's clock report runs on the new
+       tile's views before its sign-off.
+     - own clock-arrival check; the strip's clock report; own flat timing at
+       SS and FF in both modes
+   * - DR-24
+     - A patch list written by hand leaves out the access's error flag:
+       ``REVISION`` then returns 0x0002 in its read data while the old
+       address decode still raises the error flag, so software sees
+       revision 1 on revision 2, and equivalence fails on that register.
+     - medium
+     - The changed registers and gate enables are found by comparing the
+       next-state functions of the two synthesized RTLs. The comparison lists
+       ``u_regs.acc_error`` among its 155 points.
+     - the next-state comparison of ``make eco-tile``; equivalence of the ECO
+       netlist with the revised synthesis; bench ``ring``: reads and writes of 0x006 and 0x007
+   * - DR-25
+     - The plan misstated when a read's value is lost. With the fabric clock
+       stopped, after two timed-out reads a third read with the first one's
+       tag takes the first tile's late response, and its value is credited
+       to the third read's address. A ring reset during a read's handshake
+       restarts the count with no response at all.
+     - medium
+     - The interface reference states both outcomes, the ring-reset
+       collision row covers reads, and software reads ``STATUS`` until a
+       normal response after a timeout or a ring reset, counting that
+       interval's values as lost.
+     - bench ``ring``: a count read across two timeouts with the fabric clock stopped; bench ``ring_reset``: a ring reset at each step of a count read
+   * - DR-26
+     - An error response from 0x006 does not prove revision 1: every access
+       to a tile whose fabric clock is stopped or in reset also gets one.
+     - low
+     - The revision is taken only after a normal response from ``STATUS`` of
+       the same tile, and again after a fabric reset. The integration notes
+       give the bring-up step.
+     - bench ``ring_reset``: 0x006 read during a fabric reset and after a normal ``STATUS`` response
