@@ -15,9 +15,10 @@ Hand-off views
 databases into ``build/handoff/lrf_tile/`` and ``build/handoff/lrf_strip/``.
 The routed levels must exist first (``make gds`` at each level), and the tile
 is written before the strip, because the strip is timed on the tile's own
-views. Both levels took about ten minutes on two threads. The sizes and
-figures below are those of release 1.0, commit 16d4978, and its ``make
-handoff``.
+views. Both levels took eleven minutes on three threads. The sizes and
+reference registers below are those of release 1.2's layouts (revision 2 of
+the tile), from ``make handoff FLOW_VARIANT=eco``, which writes the views of
+the ECO variant of each level; without the variant it writes release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ handoff``.
    * - layout
      - ``LEVEL.gds``
      - 65 MB
-     - 110 MB, the tile merged in
+     - 113 MB, the tile merged in
      - the final stage's stream from the final DEF with the cells' GDS
    * - abstract
      - ``LEVEL.lef``
@@ -44,13 +45,13 @@ handoff``.
      - each corner in a session of its own, on that corner's parasitics
    * - netlist
      - ``LEVEL.v``
-     - 6.0 MB, 47,260 instances
-     - 1.9 MB, 19,667 instances
+     - 5.9 MB, 45,156 instances
+     - 2.1 MB, 21,696 instances
      - the routed database, without taps, fill and decap cells
    * - parasitics
      - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - 56 MB each
-     - 20 MB each
+     - 55 MB each
+     - 21 MB each
      - each corner in a session of its own, extracted from the routed wires
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
@@ -95,19 +96,21 @@ file serves every corner.
      - reference register
    * - tile
      - ``clk``
-     - ``u_tx_group_0.data.slot[1][17]$_DFFE_PP_``
+     - ``u_tx_group_1.select[107]$_DFF_P_``
    * - tile
      - ``ring_clk``
-     - ``u_ring_node.ring_out_data[8]$_DFF_P_``
+     - ``u_ring_node.in_valid$_DFF_P_``
    * - strip
      - ``clk``
-     - ``u_spine_7.tile_tx_data[4]$_DFF_P_``
+     - ``u_reset_sync.second$_DFF_PN0_``
    * - strip
      - ``ring_clk``
-     - ``u_seq.mask[4]$_DFFE_PP_``
+     - ``u_ring_root.host_header[7]$_DFFE_PP_``
 
-On the routed levels these registers lie within 0.02 ps of the tile's mean
-arrival at every corner and within 1.33 ps of the strip's (``clk`` at FF).
+On release 1.0's layouts the registers of that release lay within 0.02 ps
+of the tile's mean arrival at every corner and within 1.33 ps of the strip's
+(``clk`` at FF). Their offsets on release 1.2's layouts were not measured
+again.
 Sign-off reads each corner alone and takes the register nearest the mean at
 that corner, so its port delays can differ from the hand-off files by about
 that much.

@@ -574,6 +574,13 @@ no more than the strip's spine window had to spare in release 1.1: 2.4 ps at SS 
 FF. The strip then runs its clock report on the new tile's views, and flat timing at SS and FF
 judges single sinks.
 
+The map below (``make eco-picture``, on the layouts of commit 11b1291) shows the 464 cells
+that the ECO added in red and the 281 that it removed in blue, on the tile's outline. Most sit
+where the bond test unit's counts lie, around the middle of the tile, and the rest along the
+way to the register file and the group clock gates.
+
+.. image:: images/lrf_tile_eco_cells.png
+
 The strip keeps its netlist, placement, clock tree and wires. ``make eco-strip`` runs the
 flow's final report and GDS again on release 1.1's filled strip with the new tile's views, LEF
 and GDS, and its clock report must count no target missed.

@@ -21,3 +21,11 @@ eco-sources:
 eco-clock-arrivals:
 	@python3 scripts/clock_arrivals.py --start $(BUILD)/lrf_tile --revised $(BUILD)/lrf_tile_eco \
 	  --limit func_SS=2.4 func_FF=1.1
+
+# the routed revision and a map of the cells that the ECO added (red) and removed (blue)
+.PHONY: eco-picture
+
+eco-picture:
+	$(MAKE) picture-final LEVEL=lrf_tile LEVEL_SUFFIX=_eco FLOW_VARIANT=eco
+	python3 scripts/eco_map.py --start-def $(BUILD)/lrf_tile/final.def --final-def $(BUILD)/lrf_tile_eco/final.def \
+	  --summary $(BUILD)/lrf_tile_eco/eco_cones.json --out $(BUILD)/lrf_tile_eco/lrf_tile_eco_cells.png
