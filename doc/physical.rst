@@ -575,9 +575,9 @@ FF. The strip then runs its clock report on the new tile's views, and flat timin
 judges single sinks.
 
 The map below (``make eco-picture``, on the layouts of commit 11b1291) shows the 464 cells
-that the ECO added in red and the 281 that it removed in blue, on the tile's outline. Most sit
-where the bond test unit's counts lie, around the middle of the tile, and the rest along the
-way to the register file and the group clock gates.
+that the ECO added in red and the 281 that it removed in blue, on the tile's outline. Most sit in
+one cluster just west of the tile's middle, among the cells that they replace, and the rest
+spread to the east and north-east.
 
 .. image:: images/lrf_tile_eco_cells.png
 
