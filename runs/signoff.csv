@@ -37,3 +37,22 @@ lrf_tile,setup_slack_ns,0.062541
 lrf_tile,synth_cells,40976
 lrf_tile,timed_endpoints,40234
 lrf_tile,wire_length_um,280458
+lrf_tile_eco,bench_cycles,5423
+lrf_tile_eco,bench_flits_per_cycle,2
+lrf_tile_eco,bench_rx_latency_cycles,8
+lrf_tile_eco,bench_tx_latency_cycles,7
+lrf_tile_eco,bench_virus_end_ns,3099
+lrf_tile_eco,bench_virus_start_ns,1678
+lrf_tile_eco,cell_area_um2,7204.49
+lrf_tile_eco,core_area_um2,12994.6
+lrf_tile_eco,die_area_um2,13615
+lrf_tile_eco,excepted_endpoints,118
+lrf_tile_eco,exceptions,9
+lrf_tile_eco,hold_slack_ns,0.006853
+lrf_tile_eco,max_delays_ns,2.8888
+lrf_tile_eco,period_ns,0.8888
+lrf_tile_eco,power_mw,31.7747
+lrf_tile_eco,setup_slack_ns,0.036981
+lrf_tile_eco,synth_cells,41265
+lrf_tile_eco,timed_endpoints,40234
+lrf_tile_eco,wire_length_um,284980
