@@ -90,13 +90,12 @@ ECO_OWN = OWN=$(BUILD)/own_eco OWN_TILE=$(BUILD)/lrf_tile_eco OWN_STRIP=$(BUILD)
   IR_STRIP=$(BUILD)/signoff/lrf_strip_eco/ir RTL_ROOT=$(ECO_SRC)/
 
 .PHONY: tile-layout strip-layout signoff-tile-run signoff-strip-run signoff-base signoff-tile-eco-run \
-  signoff-strip-eco-run eco-layouts
+  signoff-strip-eco-run signoff-eco-runs eco-layouts
 
 signoff: eco-layouts
 	$(MAKE) own-inputs $(ECO_OWN)
 	@rm -f $(BUILD)/own_eco/summary.txt
-	@$(MAKE) -j 2 -O signoff-tile-eco-run own-run OWN_CHECKS="$(OWN_EARLY_CHECKS)" $(ECO_OWN); status=$$?; \
-	$(MAKE) signoff-strip-eco-run || status=1; \
+	@$(MAKE) -j 2 -O signoff-eco-runs own-run OWN_CHECKS="$(OWN_EARLY_CHECKS)" $(ECO_OWN); status=$$?; \
 	$(MAKE) own-run OWN_CHECKS="ir-map-strip eco-clock-arrivals" $(ECO_OWN) || status=1; \
 	echo "own checks:"; cat $(BUILD)/own_eco/summary.txt; \
 	grep -q "^FAIL" $(BUILD)/own_eco/summary.txt && status=1; exit $$status
@@ -107,6 +106,11 @@ eco-layouts:
 	$(MAKE) tile-layout
 	$(MAKE) -j 2 -O eco-tile strip-layout
 	$(MAKE) eco-strip
+
+# the strip's run follows the tile's at once, so that it does not wait for the own checks
+signoff-eco-runs:
+	$(MAKE) signoff-tile-eco-run
+	$(MAKE) signoff-strip-eco-run
 
 signoff-tile-eco-run:
 	signoff run signoff/lrf_tile_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
