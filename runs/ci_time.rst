@@ -107,11 +107,68 @@ gives 31 minutes for the run as landed, against 29 measured, so it errs on the l
      - 18.1 min
      - strip mutants; the tile's end at 16.2 min, the others by 10.6 min
 
+Whole run alone
+---------------
+
+``.ci/run`` then ran whole on a clean clone of commit 60dd0f0, which checks revision 2's ECO
+configurations, with an empty home folder and nothing else running on the machine's 15 cores. It
+passed in 14 min 29 s of wall time (``/usr/bin/time``: 999% of a core on average, 7.3 GB at
+most in one process). The package installs and the patching of revision 2's sources took the
+first few seconds. Each part's end, counted from the start of the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - threads
+     - ended after
+     - longest phase
+   * - own tests (186)
+     - 1
+     - 3 min 11 s
+     - the tests, 184 s
+   * - tile, lock, design and bench
+     - 2
+     - 6 min 8 s
+     - bench 360 s, of which the runs took 49 s
+   * - strip, lock, design and bench
+     - 2
+     - 6 min 12 s
+     - bench 364 s, of which the runs took 51 s
+   * - tile, coverage
+     - 2
+     - 6 min 48 s
+     - 400 s
+   * - layout part, tile through placement and both early runs
+     - 3
+     - 6 min 47 s
+     -
+   * - strip, coverage
+     - 2
+     - 7 min 10 s
+     - 422 s
+   * - tile, mutants
+     - 5
+     - 10 min 53 s
+     - 645 s
+   * - strip, mutants
+     - 7
+     - 14 min 26 s
+     - 858 s
+
+The whole run is under the 20-minute aim, and the strip's mutant check is its last part. The
+landings that took 24 to 29 minutes ran beside other work on the same machine, which this run
+did not have. The strip's bench runs took 51 s against the 40 s that the sign-off command
+advises. Their length is set in the locked testbench and in revision 2's patch to it, and the
+longest is the bond test run, 20 of the 51 s, whose saturation case must count 65,535 errors in
+a row.
+
 What was not checked
 --------------------
 
-No whole run of ``make ci`` was made on 15 cores, so 18 minutes is a prediction. The measured
-parts each ran on four cores, without the memory and disk traffic of eight parts at once. The
+The prediction of 18 minutes was made before any whole run of ``make ci`` on 15 cores, and the
+whole run alone above took 14.5 minutes on revision 2's configurations. The measured parts each
+ran on four cores, without the memory and disk traffic of eight parts at once. The
 conversion and proof phases of the mutant check were not measured at more than four threads
 and were taken as unchanged. The tile's bench and coverage runs alone were not measured and
 were taken as equal to the strip's, because both levels build the same testbench.
