@@ -125,3 +125,31 @@ Survivors
      - the root's ``owner_host`` is 1 in reset
      - Equivalent. It is read only in the states after a grant, and each grant loads it in
        the idle state, which the reset enters
+
+Revision 2
+----------
+
+The ECO configurations draw their mutants from revision 2's patched RTL, so the draw differs
+from release 1.1's where the patch moved lines. In the whole CI run on commit 60dd0f0
+(``signoff run signoff/LEVEL_eco.toml --only mutants``, five threads for the tile and seven for
+the strip)::
+
+   lrf_tile_eco   all: 28 of 30 caught (2 others proved equivalent)
+                  control: 18 of 20 caught (3 others proved equivalent)
+   lrf_strip_eco  all: 27 of 30 caught (0 others proved equivalent)
+                  control: 18 of 20 caught (0 others proved equivalent)
+
+Tile survivors 3 and 16 and strip survivors 9, 12, 22 and 102 are the changes of the same names
+above. Tile 111 (``lrf_regs.sv:242``) is the reset value of ``acc_done``, tile 110 above, and
+strip 104 is the reset value of ``owner_host``, strip 103 above. Strip 12 holds the bond test
+group's clock gate open. In revision 2 a count read also opens that gate, because the read
+restarts the count, so the gate still closes only when every register behind it holds its value.
+
+Tile 107 is new in this draw. It holds ``~marked`` at 0 in the shift enable of a receive group's
+data delay line (``lrf_rx_train.sv:197``), so the line no longer shifts while the group hunts
+for its markers. It is not seen at the ports, by reading the RTL. While the group hunts, the
+data tap selects the undelayed lanes in both designs. At the marker the tap moves to the line's
+entry ``g - 1``, with ``g`` at most ``SKEW`` (2 at depth 2), and from then on the line shifts in
+both designs, so its entries agree again after ``g`` cycles. The aligned lanes feed only the
+deserializer, which is enabled by ``trained``, and a group is trained at the earliest 18 cycles
+after its marker. No bench run or proof was made for this survivor.
