@@ -378,21 +378,21 @@ against it.
      - FF
    * - ``clk``
      - 2,117
-     - 548 ps
-     - 426 ps
-     - 356 ps
+     - 577 ps
+     - 442 ps
+     - 365 ps
    * - ``ring_clk``
      - 241
-     - 477 ps
-     - 374 ps
-     - 315 ps
+     - 474 ps
+     - 372 ps
+     - 314 ps
 
 These are the mean arrivals after the strip's clock port at the strip's own
-registers, as the sign-off command measures them in the strip's release run
-on commit 16d4978, on the routed strip's extracted parasitics. The skew
-across the strip, tile registers included, is 50 ps for ``clk`` at SS
+registers, as the sign-off command measures them in release 1.2's run of the
+strip (commit 8345555), on the routed strip's extracted parasitics. The skew
+across the strip, tile registers included, is 57.5 ps for ``clk`` at SS
 against the specification's 100 ps (the project's clock skew check on the
-same layout).
+same layouts).
 
 Port budgets
 ------------

@@ -453,6 +453,50 @@ synthesis rows count the netlist.
      - 2,417.4
      - 21,696
      - ``tile_hold_budgets.rst``, ``release_1_1.rst``
+   * - revision 2 ECO, every changed cone copied whole (trial)
+     - tile
+     - routed, GDS, own checks
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 7,241.6
+     - 45,538
+     - ``eco_revision2.rst``
+   * - revision 2 ECO, nets matched by values on 2,048 patterns (trial)
+     - tile
+     - routed, GDS, equivalence refuted
+     - +38.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,193.3
+     - 45,024
+     - ``eco_revision2.rst``
+   * - revision 2 ECO, values and support on 16,384 patterns (release 1.2)
+     - tile
+     - routed, GDS, release run (PASS)
+     - +37.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,204.5
+     - 45,156
+     - ``eco_revision2.rst``, ``release_1_2.rst``
+   * - the strip of release 1.1 around revision 2 of the tile (release 1.2)
+     - strip
+     - routed, GDS, release run (PASS)
+     - +74.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 2,417.4
+     - 21,696
+     - ``release_1_2.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
