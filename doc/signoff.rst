@@ -290,18 +290,18 @@ once in the strip's file fails the check.
 Results on the routed levels
 ----------------------------
 
-The release 1.1 run of ``make signoff`` on commit 6ee7e84 passed every check:
-scan shift of every chain at both levels, the four-state check, flat timing
-(setup +3.5 ps at SS, hold +3.7 ps at FF, both modes), clock skew (22.9 ps tile,
-57.4 ps strip with its tiles, at SS), cell mix (tile 55.6%, SLVT 1.1% and
-1.0%), window power (virus 32.39 mW per tile against 28.57 mW, whole strip
-281.1 mW against 242.2 mW), each tile's drop map (worst 3.00 mV, 0.429%, on
-``VSS``) and the drop per instance in the strip (worst 17.16 mV on ``VSS`` of
-tile 3 against 21 mV). The check lines are in the run record of release 1.1.
-That run's window power check still bounded the windows that it did not time
-by a line through the timed windows' power against their toggles. The span
-bound of the section above was run on the same layouts afterwards and stopped
-after the hottest spans, so it has not passed yet. Its figures so far:
+The release 1.2 run of ``make signoff`` on commit 8d5e262, on the ECO
+layouts of revision 2, passed every check: scan shift of every chain at both
+levels, the four-state check, flat timing (setup +3.4 ps at SS, hold +3.7 ps
+at FF), clock skew (23.0 ps tile, 57.5 ps strip with its tiles, at SS), cell
+mix (tile 55.8%, SLVT 1.1% in the tile and in the strip with its tiles),
+window power, each tile's drop map (worst 3.00 mV, 0.429%, on ``VSS``), the
+drop per instance in the strip (worst 17.17 mV on ``VSS`` of tile 3 against
+21 mV) and the clock arrivals against release 1.1 (mean shift +0.19 ps at SS
+and +0.09 ps at FF). The check lines are in the run record of release 1.2.
+That run is the first complete one of the span bound above. Release 1.1's run
+bounded the windows that it did not time by a line through the timed
+windows' power against their toggles.
 
 .. list-table::
    :header-rows: 1
@@ -312,23 +312,24 @@ after the hottest spans, so it has not passed yet. Its figures so far:
      - tiles 1 to 7
      - whole strip
    * - virus over its full traffic (cycles 1,890 to 3,490)
-     - 32.387 mW
-     - 32.391 mW
-     - 281.07 mW
-   * - window from cycle 3,000 to 4,000, exact
-     - 28.301 mW
-     - 28.308 mW
-     - 239.99 mW
-   * - highest bound of the start ranges from cycle 2,250 to 2,875 (125
-       cycles each), at starts 2,500 to 2,625
-     - 31.704 mW (virus 1.022 times higher)
-     - 31.711 mW (1.021 times)
-     - 268.79 mW (1.046 times)
+     - 32.403 mW
+     - 32.407 mW
+     - 281.20 mW
+   * - window from cycle 3,000 to 4,000, the highest timed exactly
+     - 28.313 mW
+     - 28.319 mW
+     - 240.09 mW
+   * - highest figure of the 23 start ranges, bound of the span from
+       cycle 3,000 to 4,166 for the starts 3,000 to 3,166
+     - 32.201 mW (virus 1.006 times higher)
+     - 32.208 mW (1.006 times)
+     - 273.04 mW (1.030 times)
 
-The tile's ceilings are 7.320 mW for the clock network at the full rate
-(6.971 mW in the virus) and 0.169 mW of leakage (0.068 mW in the virus). The
-strip's own cells have 2.315 mW and 0.060 mW. In these spans tiles 1, 3, 5
-and 7 had the same activity, and so had tiles 2, 4 and 6.
+The tile's ceilings are 7.328 mW for the clock network at the full rate and
+0.171 mW of leakage. The strip's own cells have 2.315 mW and 0.060 mW. The
+run timed 241 span figures and 9 window figures of one part each, 78 of them
+taken from a tile with the same activity, and took 98 minutes on four
+threads.
 The table below gives the earlier run of every check on the layouts of commit
 16d4978, the routed tile (47,260 cells) and the routed strip on its views,
 release 1.0's layouts.
