@@ -147,9 +147,20 @@ restarts the count, so the gate still closes only when every register behind it 
 
 Tile 107 is new in this draw. It holds ``~marked`` at 0 in the shift enable of a receive group's
 data delay line (``lrf_rx_train.sv:197``), so the line no longer shifts while the group hunts
-for its markers. It is not seen at the ports, by reading the RTL. While the group hunts, the
-data tap selects the undelayed lanes in both designs. At the marker the tap moves to the line's
-entry ``g - 1``, with ``g`` at most ``SKEW`` (2 at depth 2), and from then on the line shifts in
-both designs, so its entries agree again after ``g`` cycles. The aligned lanes feed only the
-deserializer, which is enabled by ``trained``, and a group is trained at the earliest 18 cycles
-after its marker. No bench run or proof was made for this survivor.
+for its markers. While the group hunts, the data tap selects the undelayed lanes in both
+designs. At the marker the tap moves to the line's entry ``g - 1``, with ``g`` at most ``SKEW``
+(2 at depth 2), and from then on the line shifts in both designs while the group is active, so
+its entries agree again after ``g`` cycles. The aligned lanes feed only the deserializer, which
+is enabled by ``trained`` and not ``clear``, and a group is trained at the earliest 18 cycles
+after its marker. A group that is not active is cleared (``clear = flush | ~active`` in
+``lrf_rx_group``), which drops its marker and taps, so it is never trained with a line that
+stopped shifting.
+
+The project's test ``test_rx_train_shift.py`` proves this with SymbiYosys (``abc pdr``, an
+unbounded proof in about a second): a miter of ``lrf_rx_train`` and the mutant at ``SKEW`` 2,
+with every input free but ``clear``, which is tied to ``active`` as above, asserts that the
+frame-valid lane, link-down, marker, trained and error outputs agree in every cycle after the
+reset, and the aligned lanes whenever the deserializer is enabled. Without the tie to
+``active`` the proof fails, with a group that goes inactive after its marker and is trained on a
+stale line. The same test fails on a change of that line that the ports do see (the line stops
+shifting once marked).
