@@ -156,7 +156,8 @@ first few seconds. Each part's end, counted from the start of the whole run:
      - 14 min 26 s
      - 858 s
 
-The whole run is under the 20-minute aim, and the strip's mutant check is its last part. The
+The whole run is under the 20-minute aim, and the strip's mutant check is its last part. A second
+whole run alone, on commit c756828 with 188 tests, passed in 15 min 56 s. The
 landings that took 24 to 29 minutes ran beside other work on the same machine, which this run
 did not have. The strip's bench runs took 51 s against the 40 s that the sign-off command
 advises. Their length is set in the locked testbench and in revision 2's patch to it, and the
