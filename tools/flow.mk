@@ -13,7 +13,12 @@ LEVEL_DIR := $(BUILD)/$(LEVEL)$(LEVEL_SUFFIX)
 WORK := $(CURDIR)/$(BUILD)/flow_$(LEVEL)
 FLOW_VARIANT ?= base
 RESULTS := $(WORK)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
-CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
+# a speed grade's own constraints and flow settings: GRADE=1250
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+CONFIG := $(CURDIR)/flow/$(LEVEL)$(GRADE_SUFFIX)/config.mk
+# the tile's views that the strip reads
+TILE_VIEWS ?= $(CURDIR)/$(BUILD)/lrf_tile
 
 SYNTH := gatesyn
 LAYOUT := /usr/local/bin/laypnr
@@ -38,8 +43,9 @@ LAYOUT_CTS_ARGS := -max_skew 0
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* *_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # constraints
-SDC ?= constraints/$(LEVEL).func.sdc
+SDC ?= constraints/$(LEVEL)$(GRADE_SUFFIX).func.sdc
 SDC_PATH := $(abspath $(SDC))
+mode_sdc = $(if $(filter func,$(1)),$(SDC),constraints/$(LEVEL).$(1).sdc)
 
 # levels
 RTL_FILES := $(addprefix $(RTL_ROOT),$(shell cat rtl/files.f 2>/dev/null))
@@ -52,9 +58,9 @@ FLOORPLAN_ARGS = tile --die $(TILE_DIE)
 else
 SYNTH_PARAMETERS :=
 SYNTH_BLACKBOXES := -blackbox lrf_tile
-SYNTH_EXTRA_LIBS := $(CURDIR)/$(BUILD)/lrf_tile/lrf_tile_SS.lib
-FLOORPLAN_INPUTS := $(BUILD)/lrf_tile/lrf_tile.lef
-FLOORPLAN_ARGS = strip --die $(STRIP_DIE) --tile-lef $(BUILD)/lrf_tile/lrf_tile.lef
+SYNTH_EXTRA_LIBS := $(TILE_VIEWS)/lrf_tile_SS.lib
+FLOORPLAN_INPUTS := $(patsubst $(CURDIR)/%,%,$(TILE_VIEWS))/lrf_tile.lef
+FLOORPLAN_ARGS = strip --die $(STRIP_DIE) --tile-lef $(FLOORPLAN_INPUTS)
 endif
 TILE_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_tile/config.mk)
 STRIP_DIE = $(shell sed -n "s/^export DIE_AREA *= *0 0 //p" flow/lrf_strip/config.mk)
@@ -187,14 +193,14 @@ views-%: $(LEVEL_DIR)/abstract.sdc
 tile-clocks:
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,REPORT_MODE=$(mode) REPORT_CORNER=$(corner) \
 	  REPORT_LIBS="$(call corner_libs,$(corner))" REPORT_DB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
-	  REPORT_SDC=constraints/lrf_tile.$(mode).sdc REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  REPORT_SDC=$(call mode_sdc,$(mode)) REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  REPORT_OUT=$(LEVEL_DIR)/clocks_$(mode)_$(corner).rpt REPORT_SINKS=$(LEVEL_DIR)/sinks_$(mode)_$(corner).txt \
 	  $(LAYOUT) -exit flow/scripts/clock_tile.tcl \
 	  > $(LEVEL_DIR)/clocks_$(mode)_$(corner).log 2>&1 || (tail $(LEVEL_DIR)/clocks_$(mode)_$(corner).log; exit 1);))
 	grep -hv "^  " $(foreach mode,func shift,$(foreach corner,SS TT FF,$(LEVEL_DIR)/clocks_$(mode)_$(corner).rpt))
 
 # layout pictures; the layout tool draws none, so OpenROAD reads the placed DEF
-PICTURE_LEFS = $(CELL_LEFS) $(if $(filter lrf_strip,$(LEVEL)),$(CURDIR)/$(BUILD)/lrf_tile/lrf_tile.lef)
+PICTURE_LEFS = $(CELL_LEFS) $(if $(filter lrf_strip,$(LEVEL)),$(TILE_VIEWS)/lrf_tile.lef)
 
 picture: $(LEVEL_DIR)/placed.def
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LEVEL_DIR)/placed.def PICTURE_WIDTH=1600 \
