@@ -46,14 +46,14 @@ window-power: $(OWN_INPUTS)/stage
 	  --simulate "$(POWER_SIMULATE)" --activity "$(POWER_ACTIVITY)" $(POWER_NETLISTS) \
 	  --tile-def $(OWN_INPUTS)/lrf_tile.def --strip-def $(OWN_INPUTS)/lrf_strip.def \
 	  --tile-spef $(OWN_INPUTS)/lrf_tile.spef --strip-spef $(OWN_INPUTS)/lrf_strip.spef \
-	  --tile-sdc constraints/lrf_tile.func.sdc --strip-sdc constraints/lrf_strip.func.sdc \
+	  --tile-sdc $(OWN_TILE_SDC) --strip-sdc $(OWN_STRIP_SDC) --period-ns $(SIM_PERIOD) \
 	  --tile-lef $(OWN_INPUTS)/lrf_tile.lef --tile-lib $(OWN_INPUTS)/lrf_tile_TT.lib \
 	  --lefs $(CELL_LEFS) --libs $(call corner_libs,TT) --rc $(PLATFORM_DIR)/setRC.tcl
 
 # the virus's full traffic as SAIF for the power analysis of the strip and of each tile, with its
 # window beside it
 virus-activity: $(OWN_INPUTS)/stage
-	@python3 scripts/window_power.py --virus-only --out $(OWN)/virus --timer "$(OWN_POWER_TIMER)" \
+	@python3 scripts/window_power.py --virus-only --out $(OWN)/virus --timer "$(OWN_POWER_TIMER)" --period-ns $(SIM_PERIOD) \
 	  --simulate "$(subst $(OWN)/power/cache,$(OWN)/virus/cache,$(POWER_SIMULATE))" --activity "$(POWER_ACTIVITY)" \
 	  $(POWER_NETLISTS)
 

@@ -1,7 +1,10 @@
 SIM_DIR := build/tb
 SIM_TOP := lrf_strip_tb
 SIM_THREADS ?= 3
-SIM_PERIOD := 0.8888
+# the fabric clock's period in ns, the speed grade's where GRADE is given
+SIM_PERIOD_1250 := 0.8
+SIM_PERIOD := $(if $(GRADE),$(SIM_PERIOD_$(GRADE)),0.8888)
+$(if $(SIM_PERIOD),,$(error no fabric clock period for GRADE=$(GRADE)))
 SIM_RUNS := workload virus latency repair fallback ctrl_loss skew bond_test ring resets ring_reset credit_stall
 SIM_RTL = $(addprefix $(RTL_ROOT),$(shell cat rtl/files.f))
 SIM_BENCH = $(shell cat tb/files.f)
