@@ -6,12 +6,15 @@ OWN_INPUTS ?= $(OWN)/inputs
 OWN_TILE ?= $(BUILD)/lrf_tile
 OWN_STRIP ?= $(BUILD)/lrf_strip
 OWN_TIMER ?= $(LAYOUT)
+# functional constraints, the speed grade's where GRADE is given
+OWN_TILE_SDC ?= constraints/lrf_tile$(GRADE_SUFFIX).func.sdc
+OWN_STRIP_SDC ?= constraints/lrf_strip$(GRADE_SUFFIX).func.sdc
 OWN_POWER_TIMER ?= openroad
 KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 OWN_TREE = $(if $(filter placed,$(OWN_STAGE)),0,1)
 OWN_ROUTED = $(if $(filter placed,$(OWN_STAGE)),0,1)
 
-.PHONY: own-checks own-run own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map ir-map-strip
+.PHONY: own-checks own-run own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map ir-map-strip reference-offsets
 
 # Every check of the project's own, on a fresh copy of the routed levels unless OWN_STAGE=placed.
 # Each runs to its verdict even when an earlier one failed; a summary line each follows, and the
@@ -55,7 +58,7 @@ own-inputs:
 # parasitics, extracted from a routed level and estimated for a placed one
 define extract
 OWN_LIBS="$(call corner_libs,SS) $(2)" OWN_LEFS="$(CELL_LEFS) $(3)" OWN_DEF=$(OWN_INPUTS)/$(1).def \
-	OWN_SDC=constraints/$(1).func.sdc OWN_ROUTED=$(OWN_ROUTED) OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
+	OWN_SDC=$(if $(filter lrf_tile,$(1)),$(OWN_TILE_SDC),$(OWN_STRIP_SDC)) OWN_ROUTED=$(OWN_ROUTED) OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
 	OWN_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules OWN_SPEF=$(OWN_INPUTS)/$(1).spef \
 	$(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/extract_spef.tcl > $(OWN_INPUTS)/$(1).spef.log 2>&1 \
 	  || { tail -5 $(OWN_INPUTS)/$(1).spef.log; exit 1; }
@@ -86,11 +89,12 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 flat-timing: $(OWN_INPUTS)/stage
 	@failed=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; $(corner_libs_of); \
+	  case $$mode in func) sdc=$(OWN_STRIP_SDC);; *) sdc=constraints/lrf_strip.$$mode.sdc;; esac; \
 	  OWN_CORNER=$$corner OWN_MODE=$$mode OWN_REPORT=$(OWN)/flat_$$run.rpt \
 	  OWN_LIBS="$$libs" OWN_LEFS="$(CELL_LEFS)" \
 	  OWN_NETLISTS="$(OWN_INPUTS)/lrf_tile.v $(OWN_INPUTS)/lrf_strip.v" OWN_TOP=lrf_strip OWN_BLOCK_PATTERN="u_tile_*" \
 	  OWN_BLOCK_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_strip.spef OWN_TREE=$(OWN_TREE) \
-	  OWN_SDC=constraints/lrf_strip.$$mode.sdc \
+	  OWN_SDC=$$sdc \
 	  $(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat_$$run.log 2>&1 || failed=1; \
 	  grep -hE "^(reference|setup|hold through|FAIL|FLAT)" $(OWN)/flat_$$run.log || { echo "FAIL  flat timing $$run did not run"; failed=1; }; \
 	done; exit $$failed
@@ -101,13 +105,13 @@ clock-skew: $(OWN_INPUTS)/stage
 	  $(corner_libs_of); \
 	  OWN_CORNER=$$corner OWN_SKEW_LIMIT=80 OWN_REPORT=$(OWN)/skew_tile_$$corner.rpt \
 	  OWN_LIBS="$$libs" OWN_LEFS="$(CELL_LEFS)" OWN_NETLISTS=$(OWN_INPUTS)/lrf_tile.v OWN_TOP=lrf_tile \
-	  OWN_BLOCK_PATTERN= OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TREE=1 OWN_SDC=constraints/lrf_tile.func.sdc \
+	  OWN_BLOCK_PATTERN= OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TREE=1 OWN_SDC=$(OWN_TILE_SDC) \
 	  $(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/clock_skew.tcl > $(OWN)/skew_tile_$$corner.log 2>&1 || failed=1; \
 	  OWN_CORNER=$$corner OWN_SKEW_LIMIT=100 OWN_REPORT=$(OWN)/skew_strip_$$corner.rpt \
 	  OWN_LIBS="$$libs" OWN_LEFS="$(CELL_LEFS)" \
 	  OWN_NETLISTS="$(OWN_INPUTS)/lrf_tile.v $(OWN_INPUTS)/lrf_strip.v" OWN_TOP=lrf_strip OWN_BLOCK_PATTERN="u_tile_*" \
 	  OWN_BLOCK_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_TOP_SPEF=$(OWN_INPUTS)/lrf_strip.spef OWN_TREE=1 \
-	  OWN_SDC=constraints/lrf_strip.func.sdc \
+	  OWN_SDC=$(OWN_STRIP_SDC) \
 	  $(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/clock_skew.tcl > $(OWN)/skew_strip_$$corner.log 2>&1 || failed=1; \
 	  grep -hE "^(PASS|FAIL)" $(OWN)/skew_tile_$$corner.log $(OWN)/skew_strip_$$corner.log \
 	    || { echo "FAIL  clock skew at $$corner did not run"; failed=1; }; \
@@ -136,7 +140,7 @@ ir-map: $(OWN)/power/virus.saif
 
 ir-drop-%: $(OWN)/power/virus.saif
 	@OWN_LIBS="$(call corner_libs,TT)" OWN_LEFS="$(CELL_LEFS)" OWN_DEF=$(OWN_INPUTS)/lrf_tile.def \
-	OWN_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_SDC=constraints/lrf_tile.func.sdc OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
+	OWN_SPEF=$(OWN_INPUTS)/lrf_tile.spef OWN_SDC=$(OWN_TILE_SDC) OWN_RC=$(PLATFORM_DIR)/setRC.tcl \
 	OWN_DUMP=$< OWN_SCOPE=lrf_power_tb/tb/dut/$* OWN_VOLTAGES=$(IR_TILE_MAPS)/$*_VDD.csv \
 	OWN_GROUND=$(IR_TILE_MAPS)/$*_VSS.csv $(OWN_POWER_TIMER) -threads 1 -exit scripts/ir_drop.tcl \
 	  > $(IR_TILE_MAPS)/$*.log 2>&1 || { echo "FAIL  drop run of $*"; tail -5 $(IR_TILE_MAPS)/$*.log; exit 1; }
@@ -152,3 +156,34 @@ ir-map-strip:
 	@python3 scripts/ir_total.py --strip-voltages $(IR_STRIP)/VDD.voltage.csv --strip-ground $(IR_STRIP)/VSS.voltage.csv \
 	  --tile-voltages "$(IR_TILE_MAPS)/{tile}_VDD.csv" --tile-ground "$(IR_TILE_MAPS)/{tile}_VSS.csv" \
 	  --def $(OWN_INPUTS)/lrf_tile.def --supply 0.7 --limit-pct 3 --scale 1.25 --out $(IR_MAPS)
+
+# Offset of each level's hand-off reference register from the mean clock arrival, at each corner
+# in a session of its own as sign-off reads it, and the register that the hand-off constraints
+# name with every corner loaded. The registers are those of release 1.2's hand-off constraints.
+REFERENCE_BUILD ?= $(BUILD)
+REFERENCE_VARIANT ?= $(or $(GRADE),eco)
+REFERENCE_TILE_VIEWS ?= $(REFERENCE_BUILD)/lrf_tile_$(REFERENCE_VARIANT)
+REFERENCE_OUT ?= $(OWN)/reference
+REFERENCE_CORNERS := SS TT FF
+REFERENCE_REGISTERS_lrf_tile ?= clk u_tx_group_1.select[107]$$_DFF_P_ ring_clk u_ring_node.in_valid$$_DFF_P_
+REFERENCE_REGISTERS_lrf_strip ?= clk u_reset_sync.second$$_DFF_PN0_ ring_clk u_ring_root.host_header[7]$$_DFFE_PP_
+reference_db = $(REFERENCE_BUILD)/flow_$(1)/results/asap7/$(1)/$(REFERENCE_VARIANT)/6_final.odb
+
+# one session of a level at the given corners, its log named by the third argument
+define reference_run
+REFERENCE_CORNERS="$(2)" $(foreach corner,$(2),REFERENCE_LIBS_$(corner)="$(call corner_libs,$(corner)) \
+	  $(if $(filter lrf_strip,$(1)),$(REFERENCE_TILE_VIEWS)/lrf_tile_$(corner).lib)") \
+	REFERENCE_DB=$(call reference_db,$(1)) REFERENCE_SPEF=$(basename $(call reference_db,$(1))).spef \
+	REFERENCE_SDC=$(if $(filter lrf_tile,$(1)),$(OWN_TILE_SDC),$(OWN_STRIP_SDC)) REFERENCE_REGISTERS='$(REFERENCE_REGISTERS_$(1))' \
+	$(OWN_TIMER) -threads $(OWN_THREADS) -exit scripts/reference_offsets.tcl > $(REFERENCE_OUT)/$(1)_$(3).log 2>&1 || failed=1; \
+	grep -hE "^(reference|handoff|FAIL)" $(REFERENCE_OUT)/$(1)_$(3).log || { echo "FAIL  $(1) at $(2) did not run"; failed=1; };
+endef
+
+reference-offsets:
+	@mkdir -p $(REFERENCE_OUT); failed=0; \
+	for file in $(foreach level,lrf_tile lrf_strip,$(call reference_db,$(level)) $(basename $(call reference_db,$(level))).spef) \
+	  $(foreach corner,$(REFERENCE_CORNERS),$(REFERENCE_TILE_VIEWS)/lrf_tile_$(corner).lib); do \
+	  test -f $$file || { echo "FAIL  missing $$file"; exit 1; }; done; \
+	$(foreach level,lrf_tile lrf_strip,$(foreach corner,$(REFERENCE_CORNERS),$(call reference_run,$(level),$(corner),$(corner)) \
+	  )$(call reference_run,$(level),$(REFERENCE_CORNERS),all) ) \
+	exit $$failed
