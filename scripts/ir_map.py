@@ -149,7 +149,8 @@ def tile_map(args, die, masters, tile, voltages, ground, out):
         worst = max(points, key=lambda point: point[4])
         worsts.append((worst[4], tile, name, worst))
         mean = sum(point[4] for point in points) / len(points)
-        ok = worst[4] <= limit
+        # the tile's share holds at 1.25 times the virus power
+        ok = args.scale * worst[4] <= limit
         print(f"{'PASS' if ok else 'FAIL'}  {prefix}{name} worst drop {1000 * worst[4]:.2f} mV "
               f"({100 * worst[4] / args.supply:.3f}%) at {worst[0]} ({worst[2]:.1f}, {worst[3]:.1f}) um, "
               f"mean {1000 * mean:.2f} mV, {args.scale:g} times the power {1000 * args.scale * worst[4]:.2f} mV "
@@ -217,7 +218,7 @@ def main():
 
     limit = args.supply * args.limit_pct / 100
     drop, tile, name, worst = max(worsts, key=lambda entry: entry[0])
-    failed = drop > limit
+    failed = args.scale * drop > limit
     if args.tile:
         print(f"{'FAIL' if failed else 'PASS'}  worst of {len(args.tile)} tiles: {tile} {name} {1000 * drop:.2f} mV "
               f"({100 * drop / args.supply:.3f}%) at {worst[0]}, {args.scale:g} times the power "

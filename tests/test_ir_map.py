@@ -32,6 +32,14 @@ def test_a_drop_over_the_tile_share_fails(tmp_path):
     assert output.rstrip().endswith("DROP MAP FAIL")
 
 
+def test_a_drop_within_the_share_at_the_virus_power_but_over_it_at_1_25_times_fails(tmp_path):
+    code, output = run(tmp_path, supply_rail="warm_VDD.csv")
+    assert code == 1
+    assert "FAIL  VDD worst drop 3.60 mV (0.514%)" in output
+    assert "1.25 times the power 4.50 mV" in output
+    assert output.rstrip().endswith("DROP MAP FAIL")
+
+
 def test_a_short_line_fails(tmp_path):
     code, output = run(tmp_path, ground_rail="short_line_VSS.csv")
     assert code == 1
