@@ -10,6 +10,7 @@ include tools/poppy_checks.mk
 include mk/own_checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/grade.mk
 include tools/eco.mk
 
 tile-place:
@@ -41,7 +42,8 @@ CI_MUTANT_THREADS_lrf_strip_eco ?= 7
 CI_MUTANT_THREADS_lrf_tile_eco ?= 5
 CI_BENCH_THREADS ?= 2
 CI_LAYOUT_THREADS ?= 3
-CI_PARTS := $(foreach level,lrf_strip_eco lrf_tile_eco,ci-mutants-$(level) ci-coverage-$(level) ci-bench-$(level)) ci-layout ci-test
+CI_PARTS := $(foreach level,lrf_strip_eco lrf_tile_eco,ci-mutants-$(level) ci-coverage-$(level) ci-bench-$(level)) ci-layout ci-test \
+  $(foreach level,lrf_strip_1250 lrf_tile_1250,ci-lock-$(level))
 
 # the revision's sources are patched once, before the parts that read them
 ci:
@@ -67,6 +69,10 @@ ci-coverage-%:
 
 ci-mutants-%:
 	$(call ci_signoff,mutants,$(CI_MUTANT_THREADS_$*))
+
+# the speed grade's configurations against the locked limits
+ci-lock-%:
+	$(call ci_signoff,lock,1)
 
 ci-test:
 	mkdir -p $(BUILD)/ci

@@ -311,7 +311,9 @@ proc clock_report_bond_delays { report scene floors } {
 }
 
 proc clock_report { out tile_libs } {
-  set limits [list clk { skew 100 tile 20 port 44 } ring_clk { skew 100 tile 20 port 250 } spine $::clock_spine_windows]
+  # port registers within 5% of the fabric period of the mean, 44 ps at 888.8 ps and 40 at 800
+  set port_bar [expr { int(0.05 * [get_property [get_clocks clk] period]) }]
+  set limits [list clk [list skew 100 tile 20 port $port_bar] ring_clk { skew 100 tile 20 port 250 } spine $::clock_spine_windows]
   set report [open $out w]
   set failures 0
   set scenes [clock_scenes $tile_libs]

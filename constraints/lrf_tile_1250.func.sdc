@@ -1,0 +1,105 @@
+set clk_period 800
+set ring_period 5000
+
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Functional mode: scan shift and the test bypasses of resets and receive bonds are off.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# port groups
+set bond_inputs [get_ports {bond_rx_data* bond_rx_ctrl*}]
+set bond_outputs [get_ports {bond_tx_data* bond_tx_ctrl*}]
+set flit_inputs [get_ports {flit_tx_valid* flit_tx_data*}]
+set flit_outputs [get_ports {flit_tx_credit* flit_tx_ready flit_rx_valid* flit_rx_data*}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set fabric_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set ring_scan_inputs [get_ports {scan_in[7]}]
+set scan_outputs [get_ports scan_out*]
+set resets [get_ports {rst_n ring_rst_n}]
+
+# drivers
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $bond_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $flit_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $ring_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports scan_in*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $resets
+
+# loads
+set_load 2 $bond_outputs
+set_load 8 $flit_outputs
+set_load 4 $ring_outputs
+set_load 4 $scan_outputs
+
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# bonds
+set_input_delay {*}$fabric -max 371 $bond_inputs
+set_input_delay {*}$fabric -min -5 $bond_inputs
+set_output_delay {*}$fabric -max 371 $bond_outputs
+set_output_delay {*}$fabric -min -10 $bond_outputs
+
+# mesh flits through the spine
+set_input_delay {*}$fabric -max 160 $flit_inputs
+set_input_delay {*}$fabric -min 5 $flit_inputs
+set_output_delay {*}$fabric -max 96 $flit_outputs
+set_output_delay {*}$fabric -min -25 $flit_outputs
+
+# ring
+set_input_delay {*}$ring -max [expr {$ring_period - 2000}] $ring_inputs
+set_input_delay {*}$ring -min -40 $ring_inputs
+set_output_delay {*}$ring -max [expr {$ring_period - 2000}] $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# scan chains
+set_input_delay {*}$fabric -max [expr {$clk_period / 2 + 310}] $fabric_scan_inputs
+# A fabric chain's scan input comes from the falling-edge lockup latch of the tile to the west, or
+# from the tester, which launches on the falling edge. It changes no earlier than T/2 less the 40 ps
+# by which a neighbour's clock may lead, so the chain heads need no hold pad.
+set_input_delay {*}$fabric -min [expr {$clk_period / 2 - 40}] $fabric_scan_inputs
+set_input_delay {*}$ring -max [expr {$ring_period / 2 + 310}] $ring_scan_inputs
+set_input_delay {*}$ring -min -40 $ring_scan_inputs
+set_output_delay {*}$fabric -max [expr {$clk_period / 2 - 200}] $scan_outputs
+set_output_delay {*}$fabric -min 0 $scan_outputs
+
+# resets
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+
+# With scan_en held at 0 the scan inputs reach only the scan data pins of the chain heads, which the scan
+# multiplexers deselect, so they have no setup path in this mode. The placed netlist with scan_en at 0 is proved
+# equal to the RTL, which reads no scan input. Hold stays timed, and the shift mode times setup at 10 ns.
+set_false_path -setup -from [get_ports scan_in*]
+
+# Both resets assert asynchronously into their synchronizers. The bound of 2 ns is well inside the 30 ns minimum reset.
+set_max_delay 2000 -ignore_clock_latency -from $resets
+# A reset has no hold relation to either clock, because its release is synchronized.
+set_false_path -hold -from $resets
+
+# The ring node's handshake, the fabric reset seen by the ring side and the clock change in scan chain 7 cross through
+# two-stage synchronizers or held registers. Each path is bounded to one fabric cycle from the launching register.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The same crossings in the other direction, bounded alike.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The two clocks are asynchronous, so the crossings have no hold relation.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The same in the other direction.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

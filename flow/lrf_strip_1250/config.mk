@@ -1,0 +1,9 @@
+# the strip of the 1.25 GHz grade around the grade's tile
+TILE_VIEWS ?= $(LRF_ROOT)/build/lrf_tile_1250
+include $(LRF_ROOT)/flow/lrf_strip/config.mk
+
+# Sign-off read 74 flit inputs of spine 6 up to 1.5 ps under hold at FF, where the flow's last port
+# hold round saw 5 ps or more. At FF sign-off counts the port delays from the lockup latch
+# scan_lockup_9_out, nearest the mean there, and the flow's rounds look at edge-triggered
+# registers only, so ports under 10 ps take a buffer.
+export PORT_HOLD_MARGIN = 10
