@@ -14,7 +14,7 @@ KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 OWN_TREE = $(if $(filter placed,$(OWN_STAGE)),0,1)
 OWN_ROUTED = $(if $(filter placed,$(OWN_STAGE)),0,1)
 
-.PHONY: own-checks own-run own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map ir-map-strip reference-offsets
+.PHONY: own-checks own-run own-inputs scan-shift scan-shift-tile scan-shift-strip flat-timing clock-skew cell-mix ir-map ir-map-strip reference-offsets scan-input-arcs
 
 # Every check of the project's own, on a fresh copy of the routed levels unless OWN_STAGE=placed.
 # Each runs to its verdict even when an earlier one failed; a summary line each follows, and the
@@ -187,3 +187,13 @@ reference-offsets:
 	$(foreach level,lrf_tile lrf_strip,$(foreach corner,$(REFERENCE_CORNERS),$(call reference_run,$(level),$(corner),$(corner)) \
 	  )$(call reference_run,$(level),$(REFERENCE_CORNERS),all) ) \
 	exit $$failed
+
+# the scan input arcs that the functional mode keeps on the routed tile, at SS
+SCAN_ARC_PORTS ?= scan_in[0] scan_in[3] scan_in[6] scan_in[7]
+
+scan-input-arcs:
+	@mkdir -p $(OWN)
+	@OWN_LIBS="$(call corner_libs,SS)" OWN_DB=$(RESULTS)/6_final.odb OWN_SPEF=$(RESULTS)/6_final.spef \
+	OWN_SDC=$(OWN_TILE_SDC) OWN_PORTS="$(SCAN_ARC_PORTS)" $(OWN_TIMER) -exit scripts/scan_input_arcs.tcl \
+	  > $(OWN)/scan_input_arcs.log 2>&1 || { tail -5 $(OWN)/scan_input_arcs.log; exit 1; }
+	@grep -E "^(scan input arcs|  .*CLK SI|scan_in|FAIL)" $(OWN)/scan_input_arcs.log
