@@ -83,14 +83,17 @@ $(LEVEL_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC) $(SYNTH_EXTRA_LIBS) | 
 check-sdc:
 	@test -f $(SDC) || (echo "missing constraints $(SDC); give SDC=FILE"; exit 1)
 
-# floorplan data for the layout, from the netlist
-$(WORK)/floorplan.tcl: $(LEVEL_DIR)/synth.v flow/floorplan.py flow/$(LEVEL)/config.mk $(FLOORPLAN_INPUTS)
+# floorplan data for the layout, from the netlist; a grade's stands in a file of its own, since
+# grades are built side by side
+FLOORPLAN_DATA := $(WORK)/floorplan$(GRADE_SUFFIX).tcl
+
+$(FLOORPLAN_DATA): $(LEVEL_DIR)/synth.v flow/floorplan.py flow/$(LEVEL)/config.mk $(FLOORPLAN_INPUTS)
 	mkdir -p $(WORK)
 	python3 flow/floorplan.py $(FLOORPLAN_ARGS) --netlist $< --top $(LEVEL) --lef $(CELL_LEFS) --out $@ \
 	  | tee $(LEVEL_DIR)/floorplan.txt
 
 # The flow takes the netlist as it stands; a new one restarts the layout from its first stage.
-$(RESULTS)/1_2_yosys.v: $(LEVEL_DIR)/synth.v $(WORK)/floorplan.tcl $(SDC)
+$(RESULTS)/1_2_yosys.v: $(LEVEL_DIR)/synth.v $(FLOORPLAN_DATA) $(SDC)
 	mkdir -p $(RESULTS)
 	cp $(LEVEL_DIR)/synth.v $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
@@ -98,7 +101,7 @@ $(RESULTS)/1_2_yosys.v: $(LEVEL_DIR)/synth.v $(WORK)/floorplan.tcl $(SDC)
 
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SDC_FILE=$(SDC_PATH) LRF_SDC=$(SDC_PATH) SYNTH_NETLIST_FILES=$(CURDIR)/$(LEVEL_DIR)/synth.v \
-  FLOORPLAN_DATA=$(WORK)/floorplan.tcl LRF_ROOT=$(CURDIR) LRF_OUT=$(CURDIR)/$(LEVEL_DIR) SCAN_FLOP_VT=$(FLOP_VT) \
+  FLOORPLAN_DATA=$(FLOORPLAN_DATA) LRF_ROOT=$(CURDIR) LRF_OUT=$(CURDIR)/$(LEVEL_DIR) SCAN_FLOP_VT=$(FLOP_VT) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" REPAIR_HOLD_ARGS="$(LAYOUT_HOLD_ARGS)" LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # layout stages; FROM=3_3_place_gp restarts at that stage
