@@ -7,6 +7,12 @@ scan shift (``shift``), from one constraint file for each level and mode in
 Sign-off reads them from the project's root, and the flow reads the functional
 file of its level.
 
+The 1.25 GHz grade (release 1.3) runs ``clk`` at 800 ps and has a functional
+file of its own for each level (``lrf_tile_1250.func.sdc`` and
+``lrf_strip_1250.func.sdc``). They differ from release 1.2's files only in
+the period and in the budgets derived from it below. Both grades share the
+shift files.
+
 Clocks and modes
 ----------------
 
@@ -16,13 +22,16 @@ Clocks and modes
    * - clock
      - port
      - ``func``
+     - ``func``, 1.25 GHz grade
      - ``shift``
    * - ``clk``
      - ``clk``, middle of the south edge
      - 888.8 ps
+     - 800 ps
      - 10 ns
    * - ``ring_clk``
      - ``ring_clk``, beside ``clk``
+     - 5000 ps, asynchronous to ``clk``
      - 5000 ps, asynchronous to ``clk``
      - 10 ns, timed together with ``clk``
 
@@ -80,6 +89,10 @@ The strip's budgets are the specification's.
      - ``clk`` (``ring_clk`` for chains 7 and 9)
      - 0, T/2 + 270 ps
      - 0, T/2 - 240 ps
+   * - ``scan_in`` of chains 0 to 6 and 8, 1.25 GHz grade
+     - ``clk``
+     - T/2, T/2 + 270 ps
+     -
    * - ``rst_n``, ``ring_rst_n`` in ``shift``
      - ``clk``, ``ring_clk``
      - 0, 2.0 ns
@@ -88,6 +101,13 @@ The strip's budgets are the specification's.
 Here T is the period of the port's clock in the mode. The specification
 gives no scan budget, so the strip's scan budgets follow from the tile's at
 chains 0 to 7 (see below), less 40 ps for the strip's port buffer and wire.
+In the functional mode the ``clk`` chains' budgets are 444.4 + 270 =
+714.4 ps at the inputs and 444.4 - 240 = 204.4 ps at the outputs, and in the
+1.25 GHz grade 400 + 270 = 670 ps and 400 - 240 = 160 ps. In that grade the tester
+launches scan data on the falling edge of ``clk`` (integration notes, Scan),
+so the inputs of the ``clk`` chains change no earlier than T/2 (400 ps). The
+bond, flit and host port budgets are set by the bond I/O cells, the mesh
+stops and the host, and stay the same in both grades.
 
 Tile
 ~~~~
@@ -124,7 +144,7 @@ delays.
      - strip target, the port buffer (15.4 ps shortest on the same strip)
    * - spine register's clock against its own tile's mean
      - within 15 ps at FF, 20 ps at SS
-     - strip target for each of the 263 registers of ``u_spine_k`` under tile k
+     - strip target for each of the 263 registers of ``u_spine_k`` under tile k, the same in both grades
    * - spine register clock to output, early
      - 27 ps at FF, 50 ps at SS
      - ``SDFHx1``, 28.8 and 53.1 ps at the smallest load, with the 0.95 derate
@@ -143,9 +163,18 @@ delays.
    * - wire from a tile pin to the spine
      - 5 ps
      - the spine lies under the tile's flit pins
+   * - port registers against their clock's mean
+     - 44.4 ps
+     - sign-off's bar, 5% of the period of ``clk``
+   * - the same, 1.25 GHz grade
+     - 40 ps
+     - 5% of 800 ps
    * - flat skew between a spine register and the tile's mean, maximum
      - 64 ps
      - spine registers within 44 ps of the strip's mean (5% of the period), plus the 20 ps above
+   * - the same, 1.25 GHz grade
+     - 60 ps
+     - spine registers within 40 ps of the strip's mean, plus the 20 ps above
    * - offset between the mean clocks of two neighbouring tiles
      - 40 ps at most
      - twice the 20 ps above, on ``clk`` and on ``ring_clk``
@@ -160,7 +189,9 @@ The bond budgets start from the strip's, 0 to 311 ps at the strip's ports.
 The maximum is 311 + 40 + 20 = 371 ps at both ends. A bond input changes no
 earlier than 0 + 15 - 20 = -5 ps after the tile's edge, and a bond output must
 change no earlier than 20 - 10 = 10 ps after it, so its minimum output delay
-is -10 ps. Both bind at FF, where the strip's buffers are fastest.
+is -10 ps. Both bind at FF, where the strip's buffers are fastest. None of
+these figures depends on the fabric period, so the 1.25 GHz grade keeps the
+bond budgets.
 
 The flit ports face a spine register. An input arrives at most 100 + 64 =
 164 ps after the tile's mean clock, rounded to 170 ps. At the earliest it
@@ -170,25 +201,55 @@ rounded down to +5 ps. An output must reach the spine register 5 + 31 + 64
 17 ps after the tile's edge at FF and 20 - 4 + 8 = 24 ps at SS, rounded up to
 25 ps, so its minimum output delay is -25 ps.
 
+In the 1.25 GHz grade only the setup-side skew term follows the period. An
+input arrives at most 100 + 60 = 160 ps after the tile's mean clock, and an
+output must reach the spine register 5 + 31 + 60 = 96 ps before the next
+edge. The minimum delays rest on the hold-side window of 15 ps at FF and
+20 ps at SS, which does not depend on the period, so they stay +5 and
+-25 ps. A window scaled to 40 ps would move a flit input's earliest change
+at FF to 27 - 40 - 5 = -18 ps and an output's hold requirement at FF to
+40 - 3 + 5 = 42 ps.
+
 Ring ports face another tile, the ring root (``ring_in`` of tile 0) or the
 strip's wire back to the root (``ring_out`` of tile 7). Each tile may spend
 2.0 ns on its side of such a port, so a budget is T - 2.0 ns on both inputs
 and outputs. The two shares leave 1.0 ns of the 5 ns period for the channel
 wire, the skew between tiles and the uncertainty. An output changes no
 earlier than the tile's edge, so an input changes no earlier than the 40 ps
-by which its neighbour's clock may lead, -40 ps.
+by which its neighbour's clock may lead, -40 ps. The ring budgets count
+against ``ring_clk``, which keeps its 5 ns in the 1.25 GHz grade, so they do
+not change with the fabric period.
 
 Every scan chain ends in a lockup latch that opens at the falling edge of the
 last flip-flop's clock. A scan output therefore arrives by T/2 + 200 ps, and
 the next tile's scan input by T/2 + 200 + 10 + 100 = T/2 + 310 ps, with 10 ps
 for the channel wire and 100 ps of skew between tiles. In the functional mode
-this leaves the receiving tile 107 ps from ``scan_in`` to the first
-flip-flop, which sits beside the pin because chains are stitched west to east.
+the ``clk`` chains' budgets are 444.4 + 310 = 754.4 ps at the inputs and
+444.4 - 200 = 244.4 ps at the outputs, which leaves the receiving tile 888.8 -
+754.4 - 27 = 107 ps from ``scan_in`` to the first flip-flop. That flip-flop
+sits beside the pin because chains are stitched west to east. In the 1.25 GHz
+grade the budgets are 400 + 310 = 710 ps and 400 - 200 = 200 ps, and the
+receiving tile has 800 - 710 - 27 = 63 ps. The slack of a scan output does
+not move with the period, because its path starts at a latch that opens at
+T/2.
 Minimum delays are those of the ring ports: a scan output changes no earlier
 than the tile's edge, and a scan input no earlier than -40 ps, whether it
 comes from the neighbour or from the strip's own port (0 - 20 ps). The chains
 whose head flip-flops are on ``ring_clk`` (chain 7 of the tile, chains 7 and 9
 of the strip) take their scan input against ``ring_clk``.
+
+In the 1.25 GHz grade a minimum of -40 ps cannot stand beside the maximum of
+710 ps. To meet it at FF each chain head needs about 48 ps of hold pad, and
+that pad takes about 84 ps at SS, more than the 63 ps left. The grade's
+functional minimum on the ``clk`` chains (0 to 6) therefore rests on the
+lockup latch that drives them. The latch opens at the falling edge of its own
+tile's clock, which may lead the receiving tile's by 40 ps, so the input
+changes no earlier than T/2 - 40 = 360 ps. Tile 0's inputs come from the
+strip's ``scan_in`` ports, where the tester launches on the falling edge. The
+tile's mean may trail the strip's by 20 ps, so these inputs change no earlier
+than 400 - 20 = 380 ps after it. Chain 7 keeps -40 ps against ``ring_clk``.
+Release 1.2 keeps -40 ps on every scan input, and the shift files, shared by
+both grades, keep -40 ps at the tile and 0 at the strip.
 
 .. list-table::
    :header-rows: 1
@@ -209,17 +270,26 @@ of the strip) take their scan input against ``ring_clk``.
      - ``ring_clk``
      - -40 ps, T - 2.0 ns
      - 0, T - 2.0 ns
+   * - ``flit_*``, 1.25 GHz grade
+     - ``clk``
+     - +5, 160 ps
+     - -25, 96 ps
    * - ``scan_in``, ``scan_out``
      - ``clk`` (``ring_clk`` for chain 7)
      - -40 ps, T/2 + 310 ps
      - 0, T/2 - 200 ps
+   * - ``scan_in`` of chains 0 to 6, 1.25 GHz grade
+     - ``clk``
+     - T/2 - 40 ps, T/2 + 310 ps
+     -
    * - ``rst_n``, ``ring_rst_n`` in ``shift``
      - ``clk``, ``ring_clk``
      - -20 ps, 2.0 ns
      -
 
-The tile's sign-off configuration holds these budgets, in ns, for both modes.
-They are the project's and not part of the locked limits. Release 1.0 held
+The tile's sign-off configuration holds these budgets, in ns, for both modes,
+and the 1.25 GHz grade's configuration holds that grade's. They are the
+project's and not part of the locked limits. Release 1.0 held
 the tile to bounds that needed no strip target (bond ports -20 ps at both
 ends, flit inputs -40 ps, flit outputs -70 ps, ring and scan inputs -100 ps),
 and its routed tile carried 3,487 hold cells.
@@ -285,7 +355,7 @@ Each exception stands in the constraint files with its reason right above it.
    * - ``set_false_path -hold`` from the resets
      - both, ``func``
      - the release of a reset is synchronized, so it has no hold relation to either clock
-   * - ``set_max_delay 888.8 -ignore_clock_latency`` between ``clk`` and ``ring_clk``, both ways
+   * - ``set_max_delay`` of one ``clk`` period (888.8 ps, 800 ps in the 1.25 GHz grade) ``-ignore_clock_latency`` between ``clk`` and ``ring_clk``, both ways
      - both, ``func``
      - the ring node's handshake, the fabric reset seen by the ring side and the clock changes in the scan chains cross through two-stage synchronizers, held registers or lockup latches, and are bounded to one fabric cycle
    * - ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both ways

@@ -323,3 +323,70 @@ requirements and the specification.
        the same tile, and again after a fabric reset. The integration notes
        give the bring-up step.
      - bench ``ring_reset``: 0x006 read during a fabric reset and after a normal ``STATUS`` response
+
+1.25 GHz speed grade
+--------------------
+
+Release 1.3 adds a grade at 1.25 GHz (800 ps) beside release 1.2, laid out
+again for the shorter period with the same outline, pins and function. Its
+plan was reviewed against the requirements and the whole plan, and the
+review recomputed the port, partition, scan, skew, utilization and IR
+budgets at 800 ps. The budgets are derived in the constraints reference
+(Port budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-27
+     - At 800 ps the tile's scan input budget of T/2 + 310 = 710 ps leaves
+       800 - 710 - 27 = 63 ps from ``scan_in`` to a chain's head flip-flop.
+       With a minimum delay of -40 ps the head needs about 48 ps of hold pad
+       at FF, which takes about 84 ps at SS, so each head misses by about
+       21 ps. The kit's scan flip-flop carries setup and hold arcs on its
+       scan input that do not depend on ``scan_en``, so the functional
+       mode's case analysis keeps the path. The plan also charged the 44 ps
+       that T/2 loses to the scan outputs, whose paths start at a latch that
+       opens at T/2 and whose slack does not move.
+     - high
+     - The minimum delay of a ``clk`` chain's scan input rests on the
+       falling-edge lockup latch that drives it: the falling edge less the
+       40 ps by which a neighbour's clock may lead, T/2 - 40 = 360 ps. At
+       the strip's ``scan_in`` ports of chains 0 to 6 and 8 the tester
+       launches on the falling edge (minimum T/2 = 400 ps), as the
+       integration notes state. Chain 7 keeps -40 ps against ``ring_clk``,
+       and release 1.2 keeps -40 ps.
+     - sign-off of the grade at each level in both modes at SS and FF
+       (RUN-TBD); flat timing of the grade (RUN-TBD); scan shift simulation
+       of the grade (RUN-TBD)
+   * - DR-28
+     - The plan let the spine window follow the period, 5% of 800 ps or
+       40 ps. The flit minimum delays rest on its hold side, 15 ps at FF.
+       At 40 ps a flit input's earliest change falls from +5 to -18 ps and a
+       flit output's hold requirement rises from 25 to 42 ps, about 260 to
+       520 hold cells a tile with 27 um\ :sup:`2` of utilization to spare.
+     - medium
+     - The hold-side window stays 15 ps at FF and 20 ps at SS, and the flit
+       minimum delays stay +5 and -25 ps. Only the port-register bar (40 ps)
+       and the setup-side skew term (40 + 20 = 60 ps) follow the period,
+       which gives flit maximum delays of 160 and 96 ps.
+     - the strip's clock report on the grade's tile views (RUN-TBD); the
+       tile's flit port budgets in its grade run (RUN-TBD)
+   * - DR-29
+     - The plan found room at the virus power (the tile's 0.47% against
+       0.6%), but each tile's own drop is held to 0.6% (4.20 mV) at 1.25
+       times the virus power. Release 1.2's worst tile read 3.75 mV there,
+       which becomes about 4.17 mV at 800 ps, leaving 0.7% of the tile's
+       power. Wider M8 and M9 straps lower only the strip's share.
+     - medium
+     - The tile's grid is planned on the placed grade against its own share.
+       M6 straps are widened or added over the north band's hot spots only,
+       to keep tracks for the distributor and merger buses. SLVT leakage at
+       the power corner is small (about 0.2 mW with 28% of the cells SLVT).
+     - the tile drop maps of the grade (RUN-TBD); the grade's hot-spot
+       record (RUN-TBD)

@@ -516,6 +516,16 @@ synchronizers' stages are in no chain. Chain 7 changes clock between tiles,
 from the ``clk`` lockup latch at one tile's ``scan_out[7]`` to the
 ``ring_clk`` head of the next tile's chain.
 
+In the 1.25 GHz grade the tester must launch scan data on the falling edge
+of ``clk`` at the strip's ``scan_in`` ports of chains 0 to 6 and 8. At
+800 ps a tile has 63 ps from ``scan_in`` to the first flip-flop of a chain,
+and a hold pad for data that changes at the rising edge would take more than
+that at SS. With the falling-edge launch the grade's functional constraints
+need no hold pad at a chain's first flip-flop: the strip's inputs of these
+chains take a minimum delay of T/2 (400 ps), and each tile's inputs of chains
+0 to 6 T/2 - 40 = 360 ps (*Yssingeaux-LRF constraints*, Port budgets). Chains 7 and 9 start on
+``ring_clk`` and are launched as in release 1.2.
+
 Bring-up
 --------
 

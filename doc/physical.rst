@@ -574,6 +574,15 @@ no more than the strip's spine window had to spare in release 1.1: 2.4 ps at SS 
 FF. The strip then runs its clock report on the new tile's views, and flat timing at SS and FF
 judges single sinks.
 
+The ECO cost the tile about 25 ps of setup at SS, from +62.5 ps to +37.0 ps (the tile's
+release run on commit 8d5e262 against release 1.1's tile timed on the same build, run record
+*Release 1.2*, section Release 1.1 and 1.2). The new read-data cell ``eco_53570`` loads the
+``QN`` net of ``u_regs.rx_map[19]`` with two of its inputs, which slows that register's path to
+``u_rx_sched.mode[2]``, now the tile's worst, and repair touched only the ECO's own paths. In
+release 1.1 that path was not among the 15 worst. A later ECO therefore counts every path from
+a start net that gains a load as one of its own, and times and repairs it. Release 1.2 is not
+rebuilt for this.
+
 The map below (``make eco-picture``, on the layouts of commit 11b1291) shows the 464 cells
 that the ECO added in red and the 281 that it removed in blue, on the tile's outline. Most sit in
 one cluster just west of the tile's middle, among the cells that they replace, and the rest

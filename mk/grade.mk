@@ -38,20 +38,23 @@ grade-tile:
 grade-strip:
 	$(GRADE_STRIP) -j 1 synth gds check-clocks
 
-# both runs to their verdicts; the strip's reads the tile's verdict and power
+# Both runs go to their verdicts. The strip's reads the tile's verdict and power from the tile's
+# report, and runs whatever that verdict is, so that its other checks are judged as well; its
+# levels check passes only on a tile that passed.
 signoff-1250-runs:
 	@$(MAKE) --no-print-directory signoff-tile-1250-run; status=$$?; \
 	$(MAKE) --no-print-directory signoff-strip-1250-run || status=1; exit $$status
 
 signoff_verdict = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(1).log 2>&1; \
   status=$$?; cat $(BUILD)/signoff_$(1).log; \
-  echo "$$(grep "^SIGNOFF" $(BUILD)/signoff_$(1).log | tail -1 || echo "SIGNOFF FAIL (no verdict)")  $(1)" >> $(GRADE_SUMMARY); \
+  verdict=$$(grep "^SIGNOFF" $(BUILD)/signoff_$(1).log | tail -1); \
+  echo "$${verdict:-SIGNOFF FAIL (no verdict)}  $(1)" >> $(GRADE_SUMMARY); \
   exit $$status
 
 signoff-tile-1250-run:
 	@$(call signoff_verdict,lrf_tile_1250)
 
 signoff-strip-1250-run:
-	@grep -q '"verdict": "PASS"' $(BUILD)/signoff/lrf_tile_1250/report.json \
-	  || { echo "SIGNOFF FAIL (not run: the grade's tile has not passed)  lrf_strip_1250" >> $(GRADE_SUMMARY); exit 1; }
+	@test -f $(BUILD)/signoff/lrf_tile_1250/report.json \
+	  || { echo "SIGNOFF FAIL (not run: the grade's tile has no report)  lrf_strip_1250" >> $(GRADE_SUMMARY); exit 1; }
 	@$(call signoff_verdict,lrf_strip_1250)
