@@ -107,10 +107,43 @@ file serves every corner.
      - ``ring_clk``
      - ``u_ring_root.host_header[7]$_DFFE_PP_``
 
-On release 1.0's layouts the registers of that release lay within 0.02 ps
-of the tile's mean arrival at every corner and within 1.33 ps of the strip's
-(``clk`` at FF). Their offsets on release 1.2's layouts were not measured
-again.
+``make reference-offsets`` reads a routed level one corner at a time, as
+sign-off does, and gives each reference register's offset from its clock's
+mean arrival at that corner. On release 1.2's layouts (the release build of
+commit 8345555) the four registers above are still those that the hand-off
+files name with all three corners loaded, and they lie within 0.035 ps of
+the tile's mean and within 1.18 ps of the strip's. On release 1.0's layouts
+they lay within 0.02 and 1.33 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - SS
+     - TT
+     - FF
+   * - tile
+     - ``clk``
+     - -0.035 ps
+     - +0.035 ps
+     - -0.031 ps
+   * - tile
+     - ``ring_clk``
+     - +0.008 ps
+     - -0.003 ps
+     - -0.009 ps
+   * - strip
+     - ``clk``
+     - +1.183 ps
+     - +0.108 ps
+     - -0.778 ps
+   * - strip
+     - ``ring_clk``
+     - +0.281 ps
+     - -0.152 ps
+     - -0.377 ps
+
 Sign-off reads each corner alone and takes the register nearest the mean at
 that corner, so its port delays can differ from the hand-off files by about
 that much.

@@ -593,3 +593,45 @@ spread to the east and north-east.
 The strip keeps its netlist, placement, clock tree and wires. ``make eco-strip`` runs the
 flow's final report and GDS again on release 1.1's filled strip with the new tile's views, LEF
 and GDS, and its clock report must count no target missed.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade (release 1.3) lays out revision 2 again for an 800 ps ``clk`` in release 1.2's
+slot. The tile keeps its outline, pins and pin order, and the strip its outline, tile positions,
+ports and bumps, so both levels' floorplan scripts run unchanged. ``make signoff-1250`` builds
+each level in ``build/LEVEL_1250`` and the flow variant ``1250``, with the grade's functional
+constraints and the settings in ``flow/LEVEL_1250/``, which include release 1.2's and change two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setting
+     - release 1.2
+     - 1.25 GHz grade
+   * - tile
+     - M5 pairs
+     - 5.4 um a net, 2.7 between x 57 and 165 um
+     - 2.7 um a net over the whole tile
+   * - strip
+     - port hold margin after the last balance
+     - 5 ps
+     - 10 ps
+
+Synthesis for 800 ps takes the placed tile's worst path from 955.6 to 913.1 ps with ideal clocks
+and before repair, and the flow's repair after the tree meets the period with SLVT on 1.7% of the
+cells, against 1.1% in release 1.2. The virus draws 36.1 mW a tile at 800 ps against 31.8 mW at
+888.8 ps, and under it the tile's own drop rose to 3.40 mV in the zones where M5 stood 5.4 um
+apart: the bond registers of the north rows and the clock leaves and slew buffers of the
+middle band west of x = 57 um and east of x = 165 um. M5 pairs halfway between the others there
+took the worst point to 2.17 mV, 2.71 mV at 1.25 times the power against the tile's 4.20 mV.
+An M6 pair over the north rows took the bond registers' spots 0.2 to 0.35 mV lower still, but
+not the tile's worst, and it is left out to keep the M6 tracks of the buses. The run record
+*1.25 GHz grade: first layouts, tile grid and strip port hold* lists each hot spot and its
+figures. The strip's M8 and M9 straps are unchanged.
+
+At FF sign-off counts the strip's port delays from the lockup latch ``scan_lockup_9_out``, nearest
+the mean there, and the flow's port hold rounds compare edge-triggered registers only, which left
+74 flit inputs of spine 6 up to 1.5 ps under hold on the grade's first strip. The grade's strip
+buffers every port under 10 ps of hold.
