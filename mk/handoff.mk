@@ -79,7 +79,7 @@ $(HANDOFF_DIR)/$(LEVEL)_%.spef: $(HANDOFF_DB) $(call handoff_block_libs,%) scrip
 
 # the tile's timing model at each corner on that corner's parasitics, and its LEF, by the
 # views' own script; the constraints lose their driving cells as for the strip's flow
-$(HANDOFF_WORK)/abstract.sdc: constraints/$(LEVEL).func.sdc
+$(HANDOFF_WORK)/abstract.sdc: $(SDC)
 	mkdir -p $(@D)
 	grep -v "^ *set_driving_cell" $< > $@
 
@@ -102,7 +102,12 @@ handoff_corner_inputs = HANDOFF_CORNERS="$(1)" $(foreach corner,$(1),HANDOFF_LIB
   $(call handoff_block_libs,$(corner))" HANDOFF_SPEF_$(corner)=$(HANDOFF_DIR)/$(LEVEL)_$(corner).spef)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).spef)
 
-$(HANDOFF_DIR)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(HANDOFF_SPEFS) \
+# each mode's file, the speed grade's functional one where GRADE is given
+HANDOFF_MODE_SDC_func = $(SDC)
+HANDOFF_MODE_SDC_shift = constraints/$(LEVEL).shift.sdc
+
+.SECONDEXPANSION:
+$(HANDOFF_DIR)/$(LEVEL).%.sdc: $$(HANDOFF_MODE_SDC_$$*) $(HANDOFF_SPEFS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_libs,$(corner))) scripts/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_corner_inputs,$(HANDOFF_CORNERS)) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC_IN=$< HANDOFF_SDC_OUT=$@ \

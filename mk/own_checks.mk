@@ -159,14 +159,20 @@ ir-map-strip:
 
 # Offset of each level's hand-off reference register from the mean clock arrival, at each corner
 # in a session of its own as sign-off reads it, and the register that the hand-off constraints
-# name with every corner loaded. The registers are those of release 1.2's hand-off constraints.
+# name with every corner loaded. The registers are those of the hand-off constraints of release
+# 1.2 and of the 1.25 GHz grade.
 REFERENCE_BUILD ?= $(BUILD)
 REFERENCE_VARIANT ?= $(or $(GRADE),eco)
 REFERENCE_TILE_VIEWS ?= $(REFERENCE_BUILD)/lrf_tile_$(REFERENCE_VARIANT)
 REFERENCE_OUT ?= $(OWN)/reference
 REFERENCE_CORNERS := SS TT FF
-REFERENCE_REGISTERS_lrf_tile ?= clk u_tx_group_1.select[107]$$_DFF_P_ ring_clk u_ring_node.in_valid$$_DFF_P_
-REFERENCE_REGISTERS_lrf_strip ?= clk u_reset_sync.second$$_DFF_PN0_ ring_clk u_ring_root.host_header[7]$$_DFFE_PP_
+REFERENCE_REGISTERS_eco_lrf_tile := clk u_tx_group_1.select[107]$$_DFF_P_ ring_clk u_ring_node.in_valid$$_DFF_P_
+REFERENCE_REGISTERS_eco_lrf_strip := clk u_reset_sync.second$$_DFF_PN0_ ring_clk u_ring_root.host_header[7]$$_DFFE_PP_
+REFERENCE_REGISTERS_1250_lrf_tile := clk u_rx_group_5.data.u_steer.lane[5].select[0]$$_DFF_P_ \
+  ring_clk u_ring_node.take_wdata[10]$$_DFFE_PP_
+REFERENCE_REGISTERS_1250_lrf_strip := clk u_spine_1.tile_tx_data[117]$$_DFF_P_ ring_clk u_ring_root.ring_out_data[1]$$_DFF_P_
+REFERENCE_REGISTERS_lrf_tile ?= $(REFERENCE_REGISTERS_$(REFERENCE_VARIANT)_lrf_tile)
+REFERENCE_REGISTERS_lrf_strip ?= $(REFERENCE_REGISTERS_$(REFERENCE_VARIANT)_lrf_strip)
 reference_db = $(REFERENCE_BUILD)/flow_$(1)/results/asap7/$(1)/$(REFERENCE_VARIANT)/6_final.odb
 
 # one session of a level at the given corners, its log named by the third argument
