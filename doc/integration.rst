@@ -59,6 +59,37 @@ the ECO variant of each level; without the variant it writes release 1.1's.
      - 2.1 MB each
      - the project's constraints of the mode, read on the routed level and written back as plain commands
 
+``make handoff GRADE=1250 FLOW_VARIANT=1250 HANDOFF=build/handoff_1250``
+writes the views of the 1.25 GHz grade from its own routed levels and its own
+functional constraints, the same files under ``build/handoff_1250/``. On the
+grade's layouts of commit 9896822 both levels took six and a half minutes on
+two threads beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view, 1.25 GHz grade
+     - tile
+     - strip
+   * - ``LEVEL.gds``
+     - 66 MB
+     - 114 MB, the tile merged in
+   * - ``LEVEL.lef``
+     - 102 kB
+     - 780 kB
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 1.7 MB each
+     - none
+   * - ``LEVEL.v``
+     - 5.9 MB, 44,941 instances
+     - 2.1 MB, 20,394 instances
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - 55 MB each
+     - 21 MB each
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - 0.3 MB each
+     - 2.1 MB each
+
 The corners are SS (0.63 V, 100 C), TT and FF of the ASAP7 libraries. The
 strip's netlist instantiates ``lrf_tile`` eight times, so the tile's
 netlist, LEF, Liberty and SPEF are part of the strip's hand-off. The strip's
@@ -106,6 +137,18 @@ file serves every corner.
    * - strip
      - ``ring_clk``
      - ``u_ring_root.host_header[7]$_DFFE_PP_``
+   * - tile, 1.25 GHz grade
+     - ``clk``
+     - ``u_rx_group_5.data.u_steer.lane[5].select[0]$_DFF_P_``
+   * - tile, 1.25 GHz grade
+     - ``ring_clk``
+     - ``u_ring_node.take_wdata[10]$_DFFE_PP_``
+   * - strip, 1.25 GHz grade
+     - ``clk``
+     - ``u_spine_1.tile_tx_data[117]$_DFF_P_``
+   * - strip, 1.25 GHz grade
+     - ``ring_clk``
+     - ``u_ring_root.ring_out_data[1]$_DFF_P_``
 
 ``make reference-offsets`` reads a routed level one corner at a time, as
 sign-off does, and gives each reference register's offset from its clock's
@@ -143,7 +186,30 @@ they lay within 0.02 and 1.33 ps.
      - +0.281 ps
      - -0.152 ps
      - -0.377 ps
+   * - tile, 1.25 GHz grade
+     - ``clk``
+     - -0.014 ps
+     - -0.047 ps
+     - +0.055 ps
+   * - tile, 1.25 GHz grade
+     - ``ring_clk``
+     - +0.028 ps
+     - +0.027 ps
+     - +0.021 ps
+   * - strip, 1.25 GHz grade
+     - ``clk``
+     - -1.153 ps
+     - +0.769 ps
+     - +2.053 ps
+   * - strip, 1.25 GHz grade
+     - ``ring_clk``
+     - +0.293 ps
+     - +0.021 ps
+     - -0.149 ps
 
+On the grade's layouts (commit 9896822) the grade's four registers are those
+that its hand-off files name, within 0.055 ps of the tile's mean and within
+2.05 ps of the strip's.
 Sign-off reads each corner alone and takes the register nearest the mean at
 that corner, so its port delays can differ from the hand-off files by about
 that much.

@@ -18,6 +18,24 @@ lrf_strip,setup_slack_ns,0.074459
 lrf_strip,synth_cells,7286
 lrf_strip,timed_endpoints,18930
 lrf_strip,wire_length_um,163597
+lrf_strip_1250,bench_cycles,5814
+lrf_strip_1250,bench_flits_per_cycle,2
+lrf_strip_1250,bench_rx_latency_cycles,8
+lrf_strip_1250,bench_tx_latency_cycles,7
+lrf_strip_1250,bench_virus_end_ns,2943
+lrf_strip_1250,bench_virus_start_ns,1663
+lrf_strip_1250,cell_area_um2,2308.48
+lrf_strip_1250,core_area_um2,138316
+lrf_strip_1250,die_area_um2,142682
+lrf_strip_1250,excepted_endpoints,90
+lrf_strip_1250,exceptions,10
+lrf_strip_1250,hold_slack_ns,0.006912
+lrf_strip_1250,max_delays_ns,2.8
+lrf_strip_1250,period_ns,0.8
+lrf_strip_1250,power_mw,323.034
+lrf_strip_1250,setup_slack_ns,0.03835
+lrf_strip_1250,synth_cells,7287
+lrf_strip_1250,wire_length_um,165449
 lrf_strip_eco,bench_cycles,5423
 lrf_strip_eco,bench_flits_per_cycle,2
 lrf_strip_eco,bench_rx_latency_cycles,8
@@ -56,6 +74,24 @@ lrf_tile,setup_slack_ns,0.062541
 lrf_tile,synth_cells,40976
 lrf_tile,timed_endpoints,40234
 lrf_tile,wire_length_um,280458
+lrf_tile_1250,bench_cycles,5814
+lrf_tile_1250,bench_flits_per_cycle,2
+lrf_tile_1250,bench_rx_latency_cycles,8
+lrf_tile_1250,bench_tx_latency_cycles,7
+lrf_tile_1250,bench_virus_end_ns,2943
+lrf_tile_1250,bench_virus_start_ns,1663
+lrf_tile_1250,cell_area_um2,7201.46
+lrf_tile_1250,core_area_um2,12994.6
+lrf_tile_1250,die_area_um2,13615
+lrf_tile_1250,excepted_endpoints,118
+lrf_tile_1250,exceptions,9
+lrf_tile_1250,hold_slack_ns,0.003839
+lrf_tile_1250,max_delays_ns,2.8
+lrf_tile_1250,period_ns,0.8
+lrf_tile_1250,power_mw,35.6126
+lrf_tile_1250,setup_slack_ns,0.027281
+lrf_tile_1250,synth_cells,41020
+lrf_tile_1250,wire_length_um,287220
 lrf_tile_eco,bench_cycles,5423
 lrf_tile_eco,bench_flits_per_cycle,2
 lrf_tile_eco,bench_rx_latency_cycles,8
