@@ -361,9 +361,10 @@ budgets at 800 ps. The budgets are derived in the constraints reference
        launches on the falling edge (minimum T/2 = 400 ps), as the
        integration notes state. Chain 7 keeps -40 ps against ``ring_clk``,
        and release 1.2 keeps -40 ps.
-     - sign-off of the grade at each level in both modes at SS and FF
-       (RUN-TBD); flat timing of the grade (RUN-TBD); scan shift simulation
-       of the grade (RUN-TBD)
+     - sign-off of the grade at each level in both modes at SS and FF,
+       flat timing and the scan shift simulation of the grade, all in
+       release 1.3's runs (*Release 1.3*); ``make scan-input-arcs`` on the
+       grade's tile
    * - DR-28
      - The plan let the spine window follow the period, 5% of 800 ps or
        40 ps. The flit minimum delays rest on its hold side, 15 ps at FF.
@@ -375,8 +376,8 @@ budgets at 800 ps. The budgets are derived in the constraints reference
        minimum delays stay +5 and -25 ps. Only the port-register bar (40 ps)
        and the setup-side skew term (40 + 20 = 60 ps) follow the period,
        which gives flit maximum delays of 160 and 96 ps.
-     - the strip's clock report on the grade's tile views (RUN-TBD); the
-       tile's flit port budgets in its grade run (RUN-TBD)
+     - the strip's clock report on the grade's tile views and the tile's
+       flit port budgets, in release 1.3's runs (*Release 1.3*)
    * - DR-29
      - The plan found room at the virus power (the tile's 0.47% against
        0.6%), but each tile's own drop is held to 0.6% (4.20 mV) at 1.25
@@ -384,9 +385,14 @@ budgets at 800 ps. The budgets are derived in the constraints reference
        which becomes about 4.17 mV at 800 ps, leaving 0.7% of the tile's
        power. Wider M8 and M9 straps lower only the strip's share.
      - medium
-     - The tile's grid is planned on the placed grade against its own share.
-       M6 straps are widened or added over the north band's hot spots only,
-       to keep tracks for the distributor and merger buses. SLVT leakage at
-       the power corner is small (about 0.2 mW with 28% of the cells SLVT).
-     - the tile drop maps of the grade (RUN-TBD); the grade's hot-spot
-       record (RUN-TBD)
+     - The tile's grid is planned on the grade's own layout against its own
+       share. The drop map put the hot spots in every band where the M5
+       pairs stood 5.4 um apart, west and east of the flit ports, and not
+       under sparse M6, so M5 pairs stand halfway between the others there
+       too. An M6 pair over the north rows, as the review proposed, lowered
+       the bond registers' spots but not the tile's worst, and is left out.
+       SLVT leakage at the power corner is small (about 0.2 mW with 28% of
+       the cells SLVT).
+     - the tile drop maps of the grade in release 1.3's runs
+       (*Release 1.3*); the hot-spot record (*1.25 GHz grade: first
+       layouts, tile grid and strip port hold*)

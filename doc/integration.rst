@@ -450,7 +450,7 @@ strip 1.43% and 1.47%, both under the virus load.
 Clocks
 ------
 
-``clk`` is the cache die's clock, 888.8 ps, and must reach the strip's
+``clk`` is the cache die's clock, 888.8 ps (800 ps in the 1.25 GHz grade), and must reach the strip's
 ``clk`` port in phase with the bond I/O cells, which retime receive data to
 it. ``ring_clk``, 5 ns, is unrelated to ``clk``. In scan shift, the tester
 drives both from one source at 100 MHz, and the two are timed together.
@@ -529,7 +529,10 @@ the reference registers above.
      - T/2 - 240 ps
      - 0
 
-Here T is the period of the clock in the mode. A bond input may thus arrive
+Here T is the period of the clock in the mode. In the 1.25 GHz grade the
+inputs of chains 0 to 6 and 8 take a minimum of T/2 (400 ps) instead of 0,
+because the tester launches their data on the falling edge (section Scan);
+every other budget is the same. A bond input may thus arrive
 up to 311 ps after the strip's mean clock arrival, and a bond output must be
 valid 311 ps before the next edge. In the functional mode the scan inputs
 have no setup path, and ``rst_n`` and ``ring_rst_n`` are bounded to 2 ns

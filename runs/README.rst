@@ -497,6 +497,72 @@ synthesis rows count the netlist.
      - 2,417.4
      - 21,696
      - ``release_1_2.rst``
+   * - 1.25 GHz grade, release 1.2's grid
+     - tile
+     - routed, GDS, sign-off slack, power and drop
+     - +28.6
+     - 0
+     - +3.2
+     - not kept
+     - 0
+     - 7,235.3
+     - 45,386
+     - ``grade_1250.rst``
+   * - 1.25 GHz grade on that tile
+     - strip
+     - routed, GDS, sign-off slack
+     - +21.8
+     - 0
+     - -1.5 (74 ends, -36.4)
+     - not kept
+     - 0
+     - 2,357.4
+     - 20,934
+     - ``grade_1250.rst``
+   * - 1.25 GHz grade, M5 at 2.7 um over the whole tile (grid A)
+     - tile
+     - routed, GDS, own drop map
+     - +20.1 (flow)
+     - 0
+     - +3.7 (flow)
+     - 4 tracks
+     - 0
+     - 7,201.5
+     - 44,941
+     - ``grade_1250.rst``
+   * - 1.25 GHz grade, grid A and an M6 pair over the north rows (grid B)
+     - tile
+     - routed, GDS, own drop map
+     - +23.5 (flow)
+     - 0
+     - +5.5 (flow)
+     - not read
+     - 0
+     - 7,210.9
+     - 45,288
+     - ``grade_1250.rst``
+   * - 1.25 GHz grade with grid A, recording run
+     - tile
+     - routed, GDS, recording run
+     - +27.3
+     - 0
+     - +3.8
+     - 4 tracks
+     - 0
+     - 7,201.5
+     - 44,941
+     - ``grade_1250.rst``, ``release_1_3.rst``
+   * - 1.25 GHz grade, ports under 10 ps of hold buffered, recording run
+     - strip
+     - routed, GDS, recording run
+     - +38.4
+     - 0
+     - +6.9
+     - 18 tracks
+     - 0
+     - 2,308.5
+     - 20,386
+     - ``release_1_3.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
