@@ -259,3 +259,34 @@ start ranges of 125 to 1,000 cycles. Tiles 1 to 7 gave the same figures, and til
 against its virus's 32.403 mW. It timed 241 span figures and 9 window figures of one part each,
 78 of them taken from a tile with the same activity, in three rounds on four threads.
 
+
+One run from a clean clone
+--------------------------
+
+Because the release runs above were not one ``make signoff``, the target was run again whole:
+``make signoff SIGNOFF_ARGS=--release OWN_THREADS=4`` from a clean clone of commit cfa6f6d, with
+an empty build folder and beside other runs on the same machine. Commit cfa6f6d is 4f6df56 with
+the 1.25 GHz grade's locked limits added; no file that release 1.2 builds or checks from differs
+from commit 8345555. It started at 22:53:46 and ended at 01:12:15 the next day, after 2 hours 18
+minutes and 29 seconds, and make exited with status 0. The summary it printed::
+
+   SIGNOFF PASS lrf_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lrf_strip_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   own checks:
+   PASS  scan-shift (493 s)
+   PASS  xcheck (9 s)
+   PASS  flat-timing (51 s)
+   PASS  clock-skew (36 s)
+   PASS  cell-mix (3 s)
+   PASS  window-power (6876 s)
+   PASS  ir-map (415 s)
+   PASS  ir-map-strip (15 s)
+   PASS  eco-clock-arrivals (0 s)
+
+The layouts took 9 minutes on eight threads, the tile's release run 33 minutes (mutants last, at
+2,001 s) and the strip's 58 minutes (the deck, at 3,481 s), which started as soon as the tile's
+had passed. Both release runs passed their ``record`` check, 21 of 21 figures within 2% of the
+run record: the tile's 31.775 mW and the strip's 279.37 mW are those above. The own checks gave
+the same figures as above, among them a window bound of 32.208 mW against the virus's 32.407 mW
+on tiles 1 to 7 (ratio 1.006), a tile drop of 3.00 mV (3.75 mV at 1.25 times the power), a worst
+instance of 17.17 mV against 21 mV, and clock sinks within +1.87 ps of release 1.1's at SS.
