@@ -91,6 +91,7 @@ lrf_tile_1250,period_ns,0.8
 lrf_tile_1250,power_mw,35.6126
 lrf_tile_1250,setup_slack_ns,0.027281
 lrf_tile_1250,synth_cells,41020
+lrf_tile_1250,timed_endpoints,40234
 lrf_tile_1250,wire_length_um,287220
 lrf_tile_eco,bench_cycles,5423
 lrf_tile_eco,bench_flits_per_cycle,2

@@ -28,13 +28,9 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# chains 7 and 9 start on ring_clk; the tester launches the fabric chains' data on the falling edge
-[[timing.port]]
-name = ["scan_in?7?", "scan_in?9?"]
-modes = ["func"]
-input_ns = [0.0, 0.670]
-driver = "BUFx4_ASAP7_75t_L"
-
+# The fabric chains' inputs change no earlier than the falling edge of the lockup latch or tester
+# that drives them. A budget names whole ports, so chains 7 and 9, which keep the ring ports'
+# minimum against ring_clk, fall under the same bound, which only caps the constraints' minimum.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]

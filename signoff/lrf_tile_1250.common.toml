@@ -37,14 +37,9 @@ output_ns = [0.0, 8.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# chain 7 starts on ring_clk and keeps the ring ports' minimum; the fabric chains' inputs change
-# no earlier than the falling edge of the lockup latch or tester that drives them
-[[timing.port]]
-name = ["scan_in?7?"]
-modes = ["func"]
-input_ns = [-0.040, 0.710]
-driver = "BUFx4_ASAP7_75t_L"
-
+# The fabric chains' inputs change no earlier than the falling edge of the lockup latch or tester
+# that drives them. A budget names whole ports, so chain 7, which keeps the ring ports'
+# minimum against ring_clk, fall under the same bound, which only caps the constraints' minimum.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
