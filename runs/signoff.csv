@@ -35,6 +35,7 @@ lrf_strip_1250,period_ns,0.8
 lrf_strip_1250,power_mw,323.034
 lrf_strip_1250,setup_slack_ns,0.03835
 lrf_strip_1250,synth_cells,7287
+lrf_strip_1250,timed_endpoints,18930
 lrf_strip_1250,wire_length_um,165449
 lrf_strip_eco,bench_cycles,5423
 lrf_strip_eco,bench_flits_per_cycle,2
