@@ -267,11 +267,13 @@ eight tiles, with that tile's own activity in ``virus.saif``
 ``VDD`` and ``VSS``, fed at the tile's M6 supply pins. The eight runs take one
 thread each and go side by side. ``ir_map.py`` draws the drop of each rail of
 each tile as a PNG, lists the ten worst points with the cells beside them, and
-judges the worst drop of the eight tiles against the tile's share of the
-limit. The specification allows 3% at 1.25 times the virus power, which is
-2.4% at the virus power because static drop is linear in current. The tile
-holds 0.6% of that (4.2 mV), the strip the rest. The figures are also given at
-1.25 times. The files of tile N are ``build/own/ir_tiles/u_tile_N*``.
+judges the worst drop of the eight tiles, scaled to 1.25 times the virus
+power, against the tile's share of the limit. The specification allows 3% at
+1.25 times the virus power. The tile holds 0.6% of that (4.2 mV) at 1.25
+times, and the strip's own share at the virus power is 1.8%. Static drop is
+linear in current, so the drop at the virus power is scaled by 1.25. Until
+commit 22b5c79 the check compared the unscaled drop with 4.2 mV and only
+printed the scaled one. The files of tile N are ``build/own/ir_tiles/u_tile_N*``.
 
 ``ir-map-strip`` gives the drop map of each tile in the strip. The strip's
 sign-off run writes the voltage of its grid at each tile's supply node into

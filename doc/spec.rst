@@ -5,8 +5,10 @@ Yssingeaux-LRF is the hybrid-bond lane-repair fabric between the core die and
 the cache die bonded beneath it. It is built in ASAP7 as one strip,
 ``lrf_strip``, holding eight identical hardened tiles ``lrf_tile``
 (``u_tile_0`` to ``u_tile_7``, west to east) and the strip's own logic. The
-fabric clock ``clk`` is the cache die's clock at 1.125 GHz (888.8 ps). The
-register ring runs on ``ring_clk`` at 200 MHz, asynchronous to ``clk``.
+fabric clock ``clk`` is the cache die's clock at 1.125 GHz (888.8 ps), or at
+1.25 GHz (800 ps) in the faster speed grade, which has the same function,
+registers and latencies in cycles. The register ring runs on ``ring_clk`` at
+200 MHz, asynchronous to ``clk``, in both grades.
 
 This document is the specification that the RTL, the testbench, the reference
 model and the layout are built and checked against. Ports, registers and the
