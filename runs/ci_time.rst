@@ -164,6 +164,16 @@ advises. Their length is set in the locked testbench and in revision 2's patch t
 longest is the bond test run, 20 of the 51 s, whose saturation case must count 65,535 errors in
 a row.
 
+With the grade's lock checks
+----------------------------
+
+``make ci`` gained one part for each 1.25 GHz grade configuration, the sign-off command's lock
+check, which takes under a second on one thread. The whole ``.ci/run`` on a clean clone of
+commit 5720096, with an empty ``HOME``, passed in 18 minutes 31 seconds (1,111 s) with 189
+tests. It ran beside the strip's grade release run on eight threads and the grade's window
+power check on four, so it is not a measurement alone; the last run alone took 15 minutes 56
+seconds.
+
 What was not checked
 --------------------
 
