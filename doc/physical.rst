@@ -635,3 +635,9 @@ At FF sign-off counts the strip's port delays from the lockup latch ``scan_locku
 the mean there, and the flow's port hold rounds compare edge-triggered registers only, which left
 74 flit inputs of spine 6 up to 1.5 ps under hold on the grade's first strip. The grade's strip
 buffers every port under 10 ps of hold.
+
+The grade's tile drop map at the virus power (``make signoff-1250``, own check ``ir-map``, on the
+layouts of commit 3717e30), ``VDD`` above ``VSS``, on a scale from 0 to the tile's 4.20 mV:
+
+.. image:: images/lrf_tile_1250_ir.png
+   :width: 600
