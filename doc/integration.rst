@@ -485,10 +485,21 @@ against it.
      - 474 ps
      - 372 ps
      - 314 ps
+   * - ``clk``, 1.25 GHz grade
+     - 2,117
+     - 540 ps
+     - 419 ps
+     - 349 ps
+   * - ``ring_clk``, 1.25 GHz grade
+     - 241
+     - 473 ps
+     - 371 ps
+     - 313 ps
 
 These are the mean arrivals after the strip's clock port at the strip's own
 registers, as the sign-off command measures them in release 1.2's run of the
-strip (commit 8345555), on the routed strip's extracted parasitics. The skew
+strip (commit 8345555) and in the grade's release run of the strip (commit
+94ec472), on the routed strip's extracted parasitics. The skew
 across the strip, tile registers included, is 57.5 ps for ``clk`` at SS
 against the specification's 100 ps (the project's clock skew check on the
 same layouts).
