@@ -51,14 +51,14 @@
   "bench": {
     "top": "lrf_strip_tb",
     "files": [
-      "build/eco/src/tb/lrf_bench_pkg.sv",
-      "build/eco/src/tb/lrf_bond_channel.sv",
-      "build/eco/src/tb/lrf_far_transmitter.sv",
-      "build/eco/src/tb/lrf_far_receiver.sv",
-      "build/eco/src/tb/lrf_flit_scoreboard.sv",
-      "build/eco/src/tb/lrf_mesh_stop.sv",
-      "build/eco/src/tb/lrf_ring_host.sv",
-      "build/eco/src/tb/lrf_strip_tb.sv"
+      "build/eco_1250/src/tb/lrf_bench_pkg.sv",
+      "build/eco_1250/src/tb/lrf_bond_channel.sv",
+      "build/eco_1250/src/tb/lrf_far_transmitter.sv",
+      "build/eco_1250/src/tb/lrf_far_receiver.sv",
+      "build/eco_1250/src/tb/lrf_flit_scoreboard.sv",
+      "build/eco_1250/src/tb/lrf_mesh_stop.sv",
+      "build/eco_1250/src/tb/lrf_ring_host.sv",
+      "build/eco_1250/src/tb/lrf_strip_tb.sv"
     ],
     "inc": [],
     "data": [],
