@@ -448,5 +448,12 @@ Colliding requests
    * - read of ``REVISION`` while the tile's fabric domain is in reset or its
        fabric clock is stopped
      - error response, as for any access to such a tile
+   * - ``CTRL`` write that clears ``tx_enable`` while the tile's fabric clock is
+       stopped
+     - the host gets an error response at the timeout. The write lands once
+       the clock runs again, as the specification gives under Register ring,
+       and the transmitter goes down after the training cycle in which it
+       lands. The far receiver never runs if that cycle is 23 or less, and
+       runs and then counts one link-down if it is 24 or more
    * - ``STICKY`` clear in the same cycle as a new event
      - the bit stays set

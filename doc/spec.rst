@@ -500,6 +500,54 @@ returns within 256 ``ring_clk`` cycles, and drops a later response whose tag
 does not match. The root sets the tag of each request that it sends on the
 ring and inverts it for the next.
 
+Each side of the handshake passes the other's signal through a two-stage
+synchronizer. The node raises the request for a new access only once it
+sees the acknowledge of the previous one low, and the ``clk`` side lowers
+the acknowledge only once it sees the request low. The register access then
+takes place as follows, where an edge is a rising edge and a synchronizer
+that resolves early or late can take one edge less or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - the node raises the request
+     - third ``ring_clk`` edge after the acknowledge falls, or as soon as the
+       node has taken the frame if the acknowledge is already low
+   * - the access is performed (``clk`` side)
+     - third ``clk`` edge after the request rises
+   * - the register loads, and a count read restarts its count
+     - fourth ``clk`` edge after the request rises
+   * - the acknowledge rises
+     - fifth ``clk`` edge after the request rises
+   * - the acknowledge falls
+     - third ``clk`` edge after the request falls
+
+While the tile's fabric clock is stopped, an access that arrives at the node
+waits there and the host gets an error response at the timeout. If the
+clock stopped before the acknowledge of the previous access had fallen, the
+acknowledge falls on the third ``clk`` edge after the clock runs again. The
+request rises on the third ``ring_clk`` edge after that, and the waiting
+access loads its register on the fourth ``clk`` edge after the request. In
+the testbench's ring case, which releases the clock on a ``ring_clk`` edge,
+the register loads 23 ``clk`` edges after the release at 800 ps and 21 at
+888.8 ps. If the acknowledge had already fallen, the
+node has raised the request while the clock was stopped, and the register
+loads on the fourth ``clk`` edge after the clock runs again, at any ratio of
+the two clocks.
+
+A ``CTRL`` write that clears ``tx_enable`` in training cycle ``t`` (the
+register loads on the edge that starts cycle ``t``) ends training there. The
+transmitter sends cycles 0 to ``t`` and is down from cycle ``t + 1``. The last
+checksum bit is sent in cycle 24 (see Training), so the far receiver can train
+only if ``t`` is 24 or more. With ``t`` of 23 or less it sees the link-down in
+wait marker, returns to wait down and never runs, and its ``link_down`` stays
+clear. With ``t`` of 24 or more it runs, then sees the all-high bonds as a
+link-down while running, sets ``link_down`` and returns to wait down. A write
+that lands once training has ended takes the transmitter from run to down,
+with the same outcome at the far receiver.
+
 The root joins the host port and the test sequencer onto the ring. It issues
 no frame until 16 ``ring_clk`` cycles after its own ring reset has been
 released, which covers every tile's ring reset pipeline, and holds
