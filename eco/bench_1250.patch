@@ -186,3 +186,41 @@
  
      // ring reset: maps untouched, first access as soon as the root is ready
      pulse_reset(RESET_RING, RESET_MIN_NS);
+@@ -2093,18 +2194,25 @@
+     end
+     if (first == 40)
+       fail("no read under a fabric reset got its normal response");
+-    for (real offset = (first - 1) * RING_PERIOD_NS + 0.013; offset < (first + 3) * RING_PERIOD_NS;
+-         offset += 0.41) begin
+-      read_under_fabric_reset(offset, kind, value, cycle_index);
+-      if (cycle_index < 0)
+-        continue;
+-      if (kind == RESPONSE_ERROR && cycle_index > error_high)
+-        error_high = cycle_index;
+-      if (kind == RESPONSE_OK) begin
+-        normal_cycles.push_back(cycle_index);
+-        normal_values.push_back(value);
+-        if (cycle_index < normal_low)
+-          normal_low = cycle_index;
++    // At 800 ps four ring cycles hold exactly 25 fabric cycles, and the probes above all started
++    // their access on one phase of clk. The ring cycles around the first normal response are
++    // probed again from the three other phases, where a node that keeps its acknowledge into the
++    // fabric reset answers a read whose acknowledge rose just before the reset, with cleared data.
++    for (int shift = 0; shift < 4; shift++) begin
++      for (real offset = (first - 1) * RING_PERIOD_NS + 0.013;
++           offset < (shift == 0 ? first + 3 : first + 1) * RING_PERIOD_NS; offset += 0.41) begin
++        repeat (shift) @(negedge ring_clk);
++        read_under_fabric_reset(offset, kind, value, cycle_index);
++        if (cycle_index < 0)
++          continue;
++        if (kind == RESPONSE_ERROR && cycle_index > error_high)
++          error_high = cycle_index;
++        if (kind == RESPONSE_OK) begin
++          normal_cycles.push_back(cycle_index);
++          normal_values.push_back(value);
++          if (cycle_index < normal_low)
++            normal_low = cycle_index;
++        end
+       end
+     end
+ 
