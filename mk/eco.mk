@@ -64,7 +64,7 @@ bench-trace: eco-sources
 	  log=$(TRACE_DIR)/$$test.$$period.log; \
 	  $(TRACE_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=$$period > $$log 2>&1; \
 	  echo "== $$test at $$period ns: $$(grep -v '^- ' $$log | tail -n 1)"; \
-	  grep -h '^TRACE.*\(rising edges\|clock \|tile 5 \(transmitter\|CTRL\|node request\|node ack\|far\)\|count read\)' $$log \
-	    | grep -v ' CTRL write 0001\| t = [0-9]\{3,\}' ; \
+	  grep -h '^TRACE.*\(rising edges\|clock \|tile 5 \(transmitter\|CTRL\|node request\|node ack\|far\)\|tile 1 count read of group 4\|tile 0 count read of group 0\)' $$log \
+	    | grep -v 'tile 5 \(transmitter\|far\).*out of training' ; \
 	  grep -h '^tile 5 disable\|BENCH FAIL' $$log; \
 	done; done

@@ -10,6 +10,13 @@ module lrf_bench_trace;
   int train_start;
   int phase_ps [$];
 
+  // training cycle of tile 5's transmitter, while within 64 cycles of its last training start
+  function automatic string training_of(int cycle);
+    if (cycle - train_start >= 0 && cycle - train_start < 64)
+      return $sformatf("t = %0d", cycle - train_start);
+    return "out of training";
+  endfunction
+
   // ps from the last clk rising edge
   function automatic int phase_of(real at);
     return int'((at - clk_edge) * 1000.0);
@@ -34,8 +41,13 @@ module lrf_bench_trace;
   end
 
   // the fabric clock held and released
+  initial
+    release_ns = -1000.0;
+
   always @(lrf_strip_tb.clock_held)
-    if (lrf_strip_tb.clock_held)
+    if ($realtime == 0.0)
+      ;
+    else if (lrf_strip_tb.clock_held)
       $display("TRACE %0t clock held, fabric cycle %0d, ring cycle %0d", $time, lrf_strip_tb.cycle,
                lrf_strip_tb.ring_cycle);
     else begin
@@ -55,22 +67,24 @@ module lrf_bench_trace;
     if (lrf_strip_tb.dut.u_tile_5.tx_state != tx_state_5) begin
       if (lrf_strip_tb.dut.u_tile_5.tx_state == 1)
         train_start = lrf_strip_tb.cycle;
-      $display("TRACE %0t tile 5 transmitter state %0d, fabric cycle %0d, t = %0d", $time,
-               lrf_strip_tb.dut.u_tile_5.tx_state, lrf_strip_tb.cycle, lrf_strip_tb.cycle - train_start);
+      $display("TRACE %0t tile 5 transmitter state %0d, fabric cycle %0d, %s", $time,
+               lrf_strip_tb.dut.u_tile_5.tx_state, lrf_strip_tb.cycle, training_of(lrf_strip_tb.cycle));
     end
     tx_state_5 = lrf_strip_tb.dut.u_tile_5.tx_state;
     if (lrf_strip_tb.dut.u_tile_5.u_regs.ctrl_write)
-      $display("TRACE %0t tile 5 CTRL write %h on fabric cycle %0d, t = %0d, %0d fabric and %0d ring cycles after the release",
-               $time, lrf_strip_tb.dut.u_tile_5.acc_wdata, lrf_strip_tb.cycle, lrf_strip_tb.cycle - train_start,
+      $display("TRACE %0t tile 5 CTRL write %h loads on fabric cycle %0d, %s, %0d fabric and %0d ring cycles after the release",
+               $time, lrf_strip_tb.dut.u_tile_5.acc_wdata, lrf_strip_tb.cycle + 1, training_of(lrf_strip_tb.cycle + 1),
                lrf_strip_tb.cycle - release_cycle, lrf_strip_tb.ring_cycle - release_ring_cycle);
   end
 
   always @(lrf_strip_tb.dut.u_tile_5.u_ring_node.request)
-    $display("TRACE %0t tile 5 node request %0d, ring cycle %0d", $time,
+    if (lrf_strip_tb.clock_held || $realtime - release_ns < 100.0)
+      $display("TRACE %0t tile 5 node request %0d, ring cycle %0d", $time,
              lrf_strip_tb.dut.u_tile_5.u_ring_node.request, lrf_strip_tb.ring_cycle);
 
   always @(lrf_strip_tb.dut.u_tile_5.u_ring_node.ack)
-    $display("TRACE %0t tile 5 node acknowledge %0d, fabric cycle %0d", $time,
+    if (lrf_strip_tb.clock_held || $realtime - release_ns < 100.0)
+      $display("TRACE %0t tile 5 node acknowledge %0d, fabric cycle %0d", $time,
              lrf_strip_tb.dut.u_tile_5.u_ring_node.ack, lrf_strip_tb.cycle);
 
   always @(lrf_strip_tb.dut.u_tile_5.u_ring_node.state)
@@ -82,52 +96,60 @@ module lrf_bench_trace;
 
   always @(negedge lrf_strip_tb.clk) begin
     if (lrf_strip_tb.far_rx_state[5] != far_state_5)
-      $display("TRACE %0t tile 5 far receiver state %0d, fabric cycle %0d, t = %0d, link-downs %0d", $time,
-               lrf_strip_tb.far_rx_state[5], lrf_strip_tb.cycle, lrf_strip_tb.cycle - train_start,
+      $display("TRACE %0t tile 5 far receiver state %0d, fabric cycle %0d, %s, link-downs %0d", $time,
+               lrf_strip_tb.far_rx_state[5], lrf_strip_tb.cycle, training_of(lrf_strip_tb.cycle),
                lrf_strip_tb.far_rx_link_downs[5]);
     far_state_5 = lrf_strip_tb.far_rx_state[5];
   end
 
-  // count reads of tiles 0 and 1: the ring_clk edge of the read's header at the strip's ring input,
+  // count reads of tiles 0 and 1: the ring_clk edge on which the host launches the read's header,
   // the node's request and the clk edge that loads the read data
   real header_ns;
   int header_phase;
   int header_cycle;
   int header_hop;
 
-  always @(posedge lrf_strip_tb.ring_clk)
+  int launch_phase;
+  int previous_phase;
+  int previous_cycle;
+
+  always @(posedge lrf_strip_tb.ring_clk) begin
     if (lrf_strip_tb.ring_in_valid && lrf_strip_tb.ring_in_ready && lrf_strip_tb.u_host.phase == 1
         && lrf_strip_tb.ring_in_data[15:14] == 2'd1 && lrf_strip_tb.ring_in_data[13:11] == 3'd0
         && lrf_strip_tb.ring_in_data[8:5] == 4'h4) begin
       header_ns = $realtime;
       header_phase = phase_of($realtime);
-      header_cycle = lrf_strip_tb.count_cycle;
+      header_cycle = previous_cycle;
       header_hop = lrf_strip_tb.ring_in_data[10];
+      launch_phase = previous_phase;
     end
     else if ($realtime - header_ns > 100.0)
       header_hop = -1;
+    previous_phase = phase_of($realtime);
+    previous_cycle = lrf_strip_tb.count_cycle;
+  end
 
   always @(posedge lrf_strip_tb.dut.u_tile_0.u_ring_node.request)
     if (header_hop == 0)
-      $display("TRACE %0t tile 0 node request rises %0d ps after clk, %0d ring cycles after the header",
-               $time, phase_of($realtime), int'(($realtime - header_ns) / 5.0));
+      $display("TRACE %0t tile 0 node request rises %0d ps after clk, %0d ring cycles after the launch",
+               $time, phase_of($realtime), int'(($realtime - header_ns) / 5.0) + 1);
 
   always @(posedge lrf_strip_tb.dut.u_tile_1.u_ring_node.request)
     if (header_hop == 1)
-      $display("TRACE %0t tile 1 node request rises %0d ps after clk, %0d ring cycles after the header",
-               $time, phase_of($realtime), int'(($realtime - header_ns) / 5.0));
+      $display("TRACE %0t tile 1 node request rises %0d ps after clk, %0d ring cycles after the launch",
+               $time, phase_of($realtime), int'(($realtime - header_ns) / 5.0) + 1);
 
   always @(negedge lrf_strip_tb.clk) begin
     if (lrf_strip_tb.dut.u_tile_0.u_regs.acc_valid && !lrf_strip_tb.dut.u_tile_0.u_regs.acc_write
         && lrf_strip_tb.dut.u_tile_0.u_regs.count_region)
-      $display("TRACE %0t tile 0 count read of group %0d loads on pin cycle %0d, %0d after the header at %0d ps after clk",
-               $time, lrf_strip_tb.dut.u_tile_0.acc_addr[4:0], lrf_strip_tb.count_cycle + 1,
-               lrf_strip_tb.count_cycle + 1 - header_cycle, header_phase);
+      $display("TRACE %0t tile 0 count read of group %0d launched %0d ps after clk loads on pin cycle %0d, %0d after the launch",
+               $time, lrf_strip_tb.dut.u_tile_0.acc_addr[4:0], launch_phase, lrf_strip_tb.count_cycle + 1,
+               lrf_strip_tb.count_cycle + 1 - header_cycle);
     if (lrf_strip_tb.dut.u_tile_1.u_regs.acc_valid && !lrf_strip_tb.dut.u_tile_1.u_regs.acc_write
         && lrf_strip_tb.dut.u_tile_1.u_regs.count_region)
-      $display("TRACE %0t tile 1 count read of group %0d loads on pin cycle %0d, %0d after the header at %0d ps after clk",
-               $time, lrf_strip_tb.dut.u_tile_1.acc_addr[4:0], lrf_strip_tb.count_cycle + 1,
-               lrf_strip_tb.count_cycle + 1 - header_cycle, header_phase);
+      $display("TRACE %0t tile 1 count read of group %0d launched %0d ps after clk loads on pin cycle %0d, %0d after the launch",
+               $time, lrf_strip_tb.dut.u_tile_1.acc_addr[4:0], launch_phase, lrf_strip_tb.count_cycle + 1,
+               lrf_strip_tb.count_cycle + 1 - header_cycle);
   end
 
 endmodule
