@@ -43,7 +43,7 @@ CI_MUTANT_THREADS_lrf_tile_eco ?= 5
 CI_BENCH_THREADS ?= 2
 CI_LAYOUT_THREADS ?= 3
 CI_PARTS := $(foreach level,lrf_strip_eco lrf_tile_eco,ci-mutants-$(level) ci-coverage-$(level) ci-bench-$(level)) ci-layout ci-test \
-  $(foreach level,lrf_strip_1250 lrf_tile_1250,ci-lock-$(level))
+  ci-lock-lrf_strip_1250 ci-bench-lrf_tile_1250
 
 # the revision's sources are patched once, before the parts that read them
 ci:
@@ -70,7 +70,8 @@ ci-coverage-%:
 ci-mutants-%:
 	$(call ci_signoff,mutants,$(CI_MUTANT_THREADS_$*))
 
-# the speed grade's configurations against the locked limits
+# The speed grade's strip against its locked limits. The grade's tile runs its design and bench
+# checks as well, since its bench patch is the grade's own and the strip runs the same bench.
 ci-lock-%:
 	$(call ci_signoff,lock,1)
 
