@@ -110,11 +110,6 @@ workload = "test=virus"
 # the 1,600 cycles of full traffic, without power-on, training and drain
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-# The strip counts a hardened block's own power only from a run of the block that passed, and the
-# grade's tile cannot pass while the locked testbench misses two of its cases at 800 ps (the
-# pending list). Each tile instance is therefore given the power that the tile's own run measures
-# under the virus at 800 ps, 35.6 mW on the grade's layout and 36.1 mW on its first, rounded up.
-macro_mw.lrf_tile = 37.0
 # bump feed points on the M9 straps under each 20 um pad, made by scripts/bump_points.py from the strip's placed DEF
 sources.VDD = [
   ["M9", 32.813, 7.080],
