@@ -66,5 +66,5 @@ bench-trace: eco-sources
 	  echo "== $$test at $$period ns: $$(grep -v '^- ' $$log | tail -n 1)"; \
 	  grep -h '^TRACE.*\(rising edges\|clock \|tile 5 \(transmitter\|CTRL\|node request\|node ack\|far\)\|tile 1 count read of group 4\|tile 0 count read of group 0\)' $$log \
 	    | grep -v 'tile 5 \(transmitter\|far\).*out of training' ; \
-	  grep -h '^tile 5 disable\|BENCH FAIL' $$log; \
+	  grep -h '^tile 5 disable\|BENCH FAIL' $$log || true; \
 	done; done
