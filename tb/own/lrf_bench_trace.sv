@@ -72,9 +72,9 @@ module lrf_bench_trace;
     end
     tx_state_5 = lrf_strip_tb.dut.u_tile_5.tx_state;
     if (lrf_strip_tb.dut.u_tile_5.u_regs.ctrl_write)
-      $display("TRACE %0t tile 5 CTRL write %h loads on fabric cycle %0d, %s, %0d fabric and %0d ring cycles after the release",
+      $display("TRACE %0t tile 5 CTRL write %h loads on fabric cycle %0d, %s, clk edge %0d and ring cycle %0d after the release",
                $time, lrf_strip_tb.dut.u_tile_5.acc_wdata, lrf_strip_tb.cycle + 1, training_of(lrf_strip_tb.cycle + 1),
-               lrf_strip_tb.cycle - release_cycle, lrf_strip_tb.ring_cycle - release_ring_cycle);
+               lrf_strip_tb.cycle + 1 - release_cycle, lrf_strip_tb.ring_cycle - release_ring_cycle);
   end
 
   always @(lrf_strip_tb.dut.u_tile_5.u_ring_node.request)
