@@ -585,6 +585,28 @@ synthesis rows count the netlist.
      - 2,308.5
      - 20,386
      - ``release_1_3.rst``
+   * - 1.25 GHz grade with the grade's bench, release run (release 1.3, commit c9190e9)
+     - tile
+     - routed, GDS, release run, SIGNOFF PASS
+     - +27.3
+     - 0
+     - +3.8
+     - 4 tracks
+     - 0
+     - 7,201.5
+     - 44,941
+     - ``release_1_3.rst``
+   * - 1.25 GHz grade with the grade's bench, release run (release 1.3, commit c9190e9)
+     - strip
+     - routed, GDS, release run, SIGNOFF PASS
+     - +38.4
+     - 0
+     - +6.9
+     - 18 tracks
+     - 0
+     - 2,308.5
+     - 20,386
+     - ``release_1_3.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
