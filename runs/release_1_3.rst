@@ -279,6 +279,15 @@ carries no mutant: without its ``[[mutants.keep]]`` entry the mutants check of r
 on sign-off 1.6d again failed before any mutant, on the workload run at the first received flit
 of tile 3, as the entry's reason says.
 
+Continuous integration
+----------------------
+
+``.ci/run`` ran alone on the machine on a clean clone of commit fffb9af, with an empty ``HOME``
+and build folder, and passed in 814 s (13 minutes 34 s). It now also runs the lock, design and
+bench checks of the grade's tile, whose 16 bench runs pass at 800 ps::
+
+   SIGNOFF PARTIAL lrf_tile_1250 (not signed off): 3 passed; not run: coverage, mutants, ...
+
 The grade beside release 1.2
 ----------------------------
 
