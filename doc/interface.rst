@@ -395,8 +395,10 @@ Colliding requests
        same direction together
      - refused with an error response; ``CTRL`` is unchanged
    * - a write to ``CTRL`` that sets ``tx_bond_test`` while ``tx_enable`` is
-       set, or the reverse (likewise for receive)
-     - refused with an error response
+       set, or the reverse (likewise for receive), also where the same write
+       clears the bit that is set
+     - refused with an error response, so going between the bond test and
+       an enable takes two writes
    * - a ring access to a tile whose fabric domain is in reset, or enters it
        during the access
      - error response, unless the node sampled the acknowledge before the
@@ -453,7 +455,7 @@ Colliding requests
      - the host gets an error response at the timeout. The write lands once
        the clock runs again, as the specification gives under Register ring,
        and the transmitter goes down after the training cycle in which it
-       lands. The far receiver never runs if that cycle is 23 or less, and
-       runs and then counts one link-down if it is 24 or more
+       lands. The far receiver never runs if that cycle is 24 or less, and
+       runs and then counts one link-down if it is 25 or more
    * - ``STICKY`` clear in the same cycle as a new event
      - the bit stays set

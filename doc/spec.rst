@@ -318,10 +318,13 @@ offset between the two markers is ``d = t_data - t_fv``. If ``|d| <= L`` the
 group delays the earlier of the two by ``|d|`` cycles, ahead of the
 deserializer, for as long as the direction runs. It then reads the checksum
 from the aligned frame-valid lane at marker + ``2 + 2i`` and compares it with
-the checksum of its own receive map. The marker of a group is the later of
+the checksum of its own receive map. A frame-valid lane that is high alone in
+an odd cycle from marker + 3 to marker + 17 is a checksum error, and the group
+trains after marker + 17. The marker of a group is the later of
 its two markers. A group whose offset exceeds ``L``, whose checksum differs,
 or whose marker arrives more than ``L`` cycles after the first marker of any
-group, fails training. A link-down seen in wait marker by a group that has
+group, fails training. A group that has no marker ``L`` cycles after the
+first marker of any group fails training in the next cycle. A link-down seen in wait marker by a group that has
 found its markers means that the far transmitter has started again, and
 returns the receiver to wait down, from which it joins the next training. A
 group that has not found its markers is not counted, because a group later
@@ -539,12 +542,12 @@ the two clocks.
 
 A ``CTRL`` write that clears ``tx_enable`` in training cycle ``t`` (the
 register loads on the edge that starts cycle ``t``) ends training there. The
-transmitter sends cycles 0 to ``t`` and is down from cycle ``t + 1``. The last
-checksum bit is sent in cycle 24 (see Training), so the far receiver can train
-only if ``t`` is 24 or more. With ``t`` of 23 or less it sees the link-down in
-wait marker, returns to wait down and never runs, and its ``link_down`` stays
-clear. With ``t`` of 24 or more it runs, then sees the all-high bonds as a
-link-down while running, sets ``link_down`` and returns to wait down. A write
+transmitter sends cycles 0 to ``t`` and is down from cycle ``t + 1``. The far
+receiver trains after cycle 25 (see Training), so it can train only if ``t``
+is 25 or more. With ``t`` of 24 or less it sees the link-down in wait marker,
+returns to wait down and never runs, and its ``link_down`` stays clear. With
+``t`` of 25 or more it runs, then sees the all-high bonds as a link-down while
+running, sets ``link_down`` and returns to wait down. A write
 that lands once training has ended takes the transmitter from run to down,
 with the same outcome at the far receiver.
 
@@ -571,6 +574,10 @@ value of ``SEQ_DWELL`` at that response. An error response ends the work on
 its tile. The sequencer then clears the tile's bond-test bits if it had set
 them, and goes on with the next tile. A tile with an enable set refuses the
 bond-test write, so it is left unchanged.
+
+A fabric reset during a sequence makes it void, and the host runs it again.
+After a sequence that did not end done without error, the host writes
+``CTRL`` = 0 to each tile of the mask.
 
 Resets
 ------
