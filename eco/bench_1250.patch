@@ -51,7 +51,7 @@
  
 +  // training cycles that tile 5 sends, counted at its transmit bonds, and the far receiver's
 +  // entries into run and returns from run to wait down
-+  localparam int LAST_CHECKSUM_CYCLE = 24;
++  localparam int FIRST_RUNNING_CUT = 25;
 +
 +  int training_sent;
 +  int training_last;
@@ -126,7 +126,7 @@
 +      fail("tile 5 transmit bonds not all high after the disable");
 +
 +    if (through_node) begin
-+      if (landed >= LAST_CHECKSUM_CYCLE)
++      if (landed >= FIRST_RUNNING_CUT)
 +        fail($sformatf("tile 5 disable let through to the node landed in training cycle %0d", landed));
 +      if (far_runs != runs || far_rx_link_downs[5] != downs)
 +        fail("tile 5 transmitter finished its training after the disable");
@@ -136,10 +136,10 @@
 +      latest = held_after + 9 + int'($ceil(3.0 * RING_PERIOD_NS / period_ns));
 +      if (landed < earliest || landed > latest)
 +        fail($sformatf("tile 5 disable landed in training cycle %0d, expected %0d to %0d", landed, earliest, latest));
-+      if (landed >= LAST_CHECKSUM_CYCLE) begin
++      if (landed >= FIRST_RUNNING_CUT) begin
 +        if (far_runs != runs + 1 || far_rx_link_downs[5] != downs + 1 || far_run_exits != exits + 1
 +            || far_rx_state[5] == RX_RUN)
-+          fail($sformatf("tile 5 disable after the last checksum bit: far receiver entered run %0d times, saw %0d link-downs and left run %0d times, expected once each",
++          fail($sformatf("tile 5 disable after the far receiver trained: far receiver entered run %0d times, saw %0d link-downs and left run %0d times, expected once each",
 +                         far_runs - runs, far_rx_link_downs[5] - downs, far_run_exits - exits));
 +      end
 +      else if (far_runs != runs || far_rx_link_downs[5] != downs)
