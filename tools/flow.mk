@@ -16,7 +16,8 @@ RESULTS := $(WORK)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
 # a speed grade's own constraints and flow settings: GRADE=1250
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-CONFIG := $(CURDIR)/flow/$(LEVEL)$(GRADE_SUFFIX)/config.mk
+# a flow variant's own settings where it has a folder of them, else the grade's or the level's
+CONFIG := $(CURDIR)/$(firstword $(wildcard flow/$(LEVEL)_$(FLOW_VARIANT)) flow/$(LEVEL)$(GRADE_SUFFIX))/config.mk
 # the tile's views that the strip reads
 TILE_VIEWS ?= $(CURDIR)/$(BUILD)/lrf_tile
 
@@ -83,9 +84,9 @@ $(LEVEL_DIR)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC) $(SYNTH_EXTRA_LIBS) | 
 check-sdc:
 	@test -f $(SDC) || (echo "missing constraints $(SDC); give SDC=FILE"; exit 1)
 
-# floorplan data for the layout, from the netlist; a grade's stands in a file of its own, since
-# grades are built side by side
-FLOORPLAN_DATA := $(WORK)/floorplan$(GRADE_SUFFIX).tcl
+# floorplan data for the layout, from the netlist; each flow variant's stands in a file of its
+# own, since variants are built side by side
+FLOORPLAN_DATA := $(WORK)/floorplan$(if $(filter base,$(FLOW_VARIANT)),,_$(FLOW_VARIANT)).tcl
 
 $(FLOORPLAN_DATA): $(LEVEL_DIR)/synth.v flow/floorplan.py flow/$(LEVEL)/config.mk $(FLOORPLAN_INPUTS)
 	mkdir -p $(WORK)
@@ -252,5 +253,5 @@ check-placed: $(RESULTS)/3_place.odb
 ci-flow:
 	$(MAKE) synth place LEVEL=lrf_tile FROM=1_synth
 	$(MAKE) check-placed LEVEL=lrf_tile
-	python3 scripts/check_floorplan.py tile --def $(BUILD)/lrf_tile/placed.def --config flow/lrf_tile/config.mk
+	python3 scripts/check_floorplan.py tile --def $(BUILD)/lrf_tile$(LEVEL_SUFFIX)/placed.def --config flow/lrf_tile/config.mk
 	$(MAKE) eqcheck LEVEL=lrf_tile
