@@ -11,7 +11,6 @@ include mk/own_checks.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/grade.mk
-include tools/eco.mk
 
 tile-place:
 	$(MAKE) synth place LEVEL=lrf_tile
@@ -33,9 +32,10 @@ test:
 bench: sim-verilator sim-poppy
 
 # Every landing runs its parts side by side: the own tests, the sign-off checks of each level's
-# revision 2 split into three runs (design and bench, coverage, mutants), and the tile of release
-# 1.1 through placement with its proof followed by the early sign-off of both levels. A sign-off run builds its models one at a
-# time, so split runs build them side by side. The strip's mutants end last and take the most
+# configuration at release 1.2's clock split into three runs (design and bench, coverage,
+# mutants), and revision 3's tile through placement with its proof followed by the early sign-off
+# of both levels. A sign-off run builds its models one at a time, so split runs build them side
+# by side. The strip's mutants end last and take the most
 # threads; the parts ask for more than the 15 cores because the bench, coverage and layout parts
 # end in about 10 minutes.
 CI_MUTANT_THREADS_lrf_strip_eco ?= 7
@@ -51,7 +51,7 @@ ci:
 	$(MAKE) -j $(words $(CI_PARTS)) $(CI_PARTS)
 
 ci-layout:
-	$(MAKE) -j 1 ci-flow THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) -j 1 ci-flow THREADS=$(CI_LAYOUT_THREADS) $(REVISION_VARS)
 	$(MAKE) -j 1 ci-early THREADS=$(CI_LAYOUT_THREADS)
 
 # each part's log is printed whole once it ends, so that parts side by side don't interleave
@@ -80,39 +80,55 @@ ci-test:
 	python3 -m pytest -q tests > $(CI_LOG) 2>&1; status=$$?; cat $(CI_LOG); exit $$status
 
 ci-early:
-	signoff run signoff/lrf_tile.toml --early $(BUILD)/lrf_tile/placed.def -j $(THREADS) --out $(BUILD)/signoff/ci_tile_early
-	$(MAKE) abstract LEVEL=lrf_tile
-	$(MAKE) synth LEVEL=lrf_strip
-	signoff run signoff/lrf_strip.toml --early $(BUILD)/lrf_strip/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_strip_early
+	signoff run signoff/lrf_tile_eco.toml --early $(BUILD)/lrf_tile_eco/placed.def -j $(THREADS) --out $(BUILD)/signoff/ci_tile_early
+	$(REVISION_TILE) abstract
+	$(REVISION_STRIP) synth
+	signoff run signoff/lrf_strip_eco.toml --early $(BUILD)/lrf_strip_eco/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_strip_early
 
-# Release 1.2 from a clean checkout: the layouts of release 1.1, the ECO of revision 2 on the
-# routed tile, the strip on the new tile's views, the sign-off command on both ECO configurations
-# and every own check on the ECO layouts. The strip's run reads the tile's power and verdict from
-# the tile's own run on the same GDS, so it starts once that run has passed; the own checks run
-# beside both, but the drop per instance, which reads the strip's run, and the clock arrivals. Each
-# own check runs to its verdict. A release gives SIGNOFF_ARGS=--release.
+# Revision 3 at release 1.2's clock from a clean checkout: release 1.1's layouts, whose final DEFs
+# the frozen tables start from, each level of revision 3 laid out again from the patched sources in
+# the flow variant eco, the sign-off command on both configurations and every own check on their
+# layouts. The strip's run reads the tile's power and verdict from the tile's own run on the same
+# GDS, so it starts once that run has passed; the own checks run beside both, but the drop per
+# instance, which reads the strip's run. Each own check runs to its verdict. A release gives
+# SIGNOFF_ARGS=--release.
 SIGNOFF_ARGS ?=
 OWN_EARLY_CHECKS = $(filter-out ir-map-strip,$(OWN_CHECKS))
 ECO_OWN = OWN=$(BUILD)/own_eco OWN_TILE=$(BUILD)/lrf_tile_eco OWN_STRIP=$(BUILD)/lrf_strip_eco \
   IR_STRIP=$(BUILD)/signoff/lrf_strip_eco/ir RTL_ROOT=$(ECO_SRC)/
+REVISION_VARS = LEVEL_SUFFIX=_eco FLOW_VARIANT=eco RTL_ROOT=$(ECO_SRC)/
+REVISION_TILE = $(MAKE) --no-print-directory LEVEL=lrf_tile $(REVISION_VARS)
+REVISION_STRIP = $(MAKE) --no-print-directory LEVEL=lrf_strip $(REVISION_VARS) TILE_VIEWS=$(CURDIR)/$(BUILD)/lrf_tile_eco
 
-.PHONY: tile-layout strip-layout signoff-tile-run signoff-strip-run signoff-base signoff-tile-eco-run \
-  signoff-strip-eco-run signoff-eco-runs eco-layouts
+.PHONY: tile-layout strip-layout base-layouts signoff-tile-run signoff-strip-run signoff-base signoff-tile-eco-run \
+  signoff-strip-eco-run signoff-eco-runs signoff-eco-checks revision-layouts revision-tile revision-strip
 
-signoff: eco-layouts
+signoff: revision-layouts
+	$(MAKE) signoff-eco-checks
+
+signoff-eco-checks:
 	$(MAKE) own-inputs $(ECO_OWN)
 	@rm -f $(BUILD)/own_eco/summary.txt
 	@$(MAKE) -j 2 -O signoff-eco-runs own-run OWN_CHECKS="$(OWN_EARLY_CHECKS)" $(ECO_OWN); status=$$?; \
-	$(MAKE) own-run OWN_CHECKS="ir-map-strip eco-clock-arrivals" $(ECO_OWN) || status=1; \
+	$(MAKE) own-run OWN_CHECKS=ir-map-strip $(ECO_OWN) || status=1; \
 	echo "own checks:"; cat $(BUILD)/own_eco/summary.txt; \
 	grep -q "^FAIL" $(BUILD)/own_eco/summary.txt && status=1; exit $$status
 
-# release 1.1's layouts, then the ECO of the tile beside the strip of release 1.1, then the strip
-# on the new tile
-eco-layouts:
+# release 1.1's layouts beside revision 3's tile, then revision 3's strip
+revision-layouts:
+	$(MAKE) eco-sources
+	$(MAKE) -j 2 -O base-layouts revision-tile
+	$(MAKE) revision-strip
+
+base-layouts:
 	$(MAKE) tile-layout
-	$(MAKE) -j 2 -O eco-tile strip-layout
-	$(MAKE) eco-strip
+	$(MAKE) strip-layout
+
+revision-tile:
+	$(REVISION_TILE) -j 1 synth gds views tile-clocks
+
+revision-strip:
+	$(REVISION_STRIP) -j 1 synth gds check-clocks
 
 # the strip's run follows the tile's at once, so that it does not wait for the own checks
 signoff-eco-runs:

@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/lrf_strip/config.mk",
+    "config": "flow/lrf_strip_eco/config.mk",
     "sdc": [
       "constraints/lrf_strip.func.sdc"
     ]

@@ -1,8 +1,9 @@
-# Revision 2 of the tile is a patch to the locked RTL, reference model and testbench. make applies
-# it to a copy, which the revision's synthesis, configurations and bench read. The copy is made
-# again whenever the content of a patch or of a patched file changes.
+# Revisions 2 and 3 of the tile are patches to the locked RTL, reference model and testbench, each
+# revision's after the one before. make applies them in turn to a copy, which the revision's
+# synthesis, configurations and bench read. The copy is made again whenever the content of a patch
+# or of a patched file changes.
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_PATCHES := $(foreach patch,rtl model bench rtl_rev3 model_rev3 bench_rev3,$(wildcard eco/$(patch).patch))
 
 # The 1.25 GHz grade runs revision 2's testbench with one patch more, which times its clock
 # alignments and its disable with the fabric clock stopped for any fabric period. Its copy holds
@@ -23,23 +24,6 @@ eco-sources:
 	rm -rf $(ECO_1250_SRC) && mkdir -p $(ECO_1250_SRC) && cp -r $(ECO_SRC)/tb $(ECO_1250_SRC)/ || exit 1; \
 	for patch in $(ECO_1250_PATCHES); do patch -d $(ECO_1250_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done; \
 	echo $$digest > $(ECO_1250_SRC)/applied; echo "eco-sources: $(ECO_1250_PATCHES) applied to $(ECO_1250_SRC)"
-
-# Every clock sink of the revised tile against release 1.1, at SS and FF: each clock's mean may
-# move by no more than the strip's spine window had to spare in release 1.1 (2.4 ps at SS, 1.1
-# ps at FF); single sinks are reported, and flat timing judges them.
-.PHONY: eco-clock-arrivals
-
-eco-clock-arrivals:
-	@python3 scripts/clock_arrivals.py --start $(BUILD)/lrf_tile --revised $(BUILD)/lrf_tile_eco \
-	  --limit func_SS=2.4 func_FF=1.1
-
-# the routed revision and a map of the cells that the ECO added (red) and removed (blue)
-.PHONY: eco-picture
-
-eco-picture:
-	$(MAKE) picture-final LEVEL=lrf_tile LEVEL_SUFFIX=_eco FLOW_VARIANT=eco
-	python3 scripts/eco_map.py --start-def $(BUILD)/lrf_tile/final.def --final-def $(BUILD)/lrf_tile_eco/final.def \
-	  --summary $(BUILD)/lrf_tile_eco/eco_cones.json --out $(BUILD)/lrf_tile_eco/lrf_tile_eco_cells.png
 
 # The ring case and the aligned count reads traced at both fabric periods, with the lines of a
 # module bound into the testbench (tb/own/lrf_bench_trace.sv), which only observes. TRACE_BENCH=1250

@@ -1,4 +1,4 @@
-# The 1.25 GHz grade is revision 2 laid out again for 800 ps in release 1.2's slot. Each level is
+# The 1.25 GHz grade is revision 3 laid out for 800 ps in release 1.2's slot. Each level is
 # built from the patched sources in a level folder and flow variant of its own, with the grade's
 # constraints (constraints/LEVEL_1250.func.sdc) and flow settings (flow/LEVEL_1250/).
 GRADE_VARS = GRADE=1250 LEVEL_SUFFIX=_1250 FLOW_VARIANT=1250 RTL_ROOT=$(ECO_SRC)/
@@ -10,15 +10,18 @@ GRADE_OWN = GRADE=1250 RTL_ROOT=$(ECO_SRC)/ OWN=$(BUILD)/own_1250 OWN_TILE=$(GRA
   OWN_STRIP=$(GRADE_STRIP_DIR) IR_STRIP=$(BUILD)/signoff/lrf_strip_1250/ir
 GRADE_SUMMARY = $(BUILD)/signoff_1250.txt
 
-.PHONY: signoff-1250 grade-layouts grade-tile grade-strip signoff-1250-runs signoff-tile-1250-run \
+.PHONY: signoff-1250 signoff-1250-checks grade-layouts grade-tile grade-strip signoff-1250-runs signoff-tile-1250-run \
   signoff-strip-1250-run
 
-# Release 1.3 from a clean checkout: release 1.2's layouts, whose final DEFs the grade's frozen
+# The grade from a clean checkout: release 1.1's layouts, whose final DEFs the grade's frozen
 # tables start from, beside the grade's tile; the grade's strip; the sign-off command on both
 # grade configurations, the strip's once the tile's has passed, beside every own check on the
 # grade's layouts; then the drop per instance, which reads the strip's run. Each run goes to its
 # verdict, a summary line each follows, and any failure fails the target.
 signoff-1250: grade-layouts
+	$(MAKE) signoff-1250-checks
+
+signoff-1250-checks:
 	$(MAKE) own-inputs $(GRADE_OWN)
 	@rm -f $(BUILD)/own_1250/summary.txt $(GRADE_SUMMARY)
 	@$(MAKE) -j 2 -O signoff-1250-runs own-run OWN_CHECKS="$(OWN_EARLY_CHECKS)" $(GRADE_OWN); status=$$?; \
@@ -29,8 +32,21 @@ signoff-1250: grade-layouts
 
 grade-layouts:
 	$(MAKE) eco-sources
-	$(MAKE) -j 2 -O eco-layouts grade-tile
+	$(MAKE) -j 2 -O base-layouts grade-tile
 	$(MAKE) grade-strip
+
+# Both configurations of revision 3 from a clean checkout: the layouts once, then the sign-off
+# runs and own checks of both side by side.
+.PHONY: signoff-all all-layouts
+
+signoff-all: all-layouts
+	@$(MAKE) -j 2 -O signoff-eco-checks signoff-1250-checks; status=$$?; \
+	echo "sign-off:"; cat $(GRADE_SUMMARY); exit $$status
+
+all-layouts:
+	$(MAKE) eco-sources
+	$(MAKE) -j 3 -O base-layouts revision-tile grade-tile
+	$(MAKE) -j 2 -O revision-strip grade-strip
 
 grade-tile:
 	$(GRADE_TILE) -j 1 synth gds views tile-clocks

@@ -14,7 +14,8 @@ gds = "build/lrf_tile_1250/final.gds"
 lib = { slow = "build/lrf_tile_1250/lrf_tile_SS.lib", typical = "build/lrf_tile_1250/lrf_tile_TT.lib", fast = "build/lrf_tile_1250/lrf_tile_FF.lib" }
 report = "build/signoff/lrf_tile_1250/report.json"
 
-# the same outline, ports and pins as release 1.2's strip; placement and netlist are new
+# the same outline, ports and pins as release 1.1's strip, which release 1.2 kept; placement
+# and netlist are new
 [frozen]
-start = "build/lrf_strip_eco/final.def"
+start = "build/lrf_strip/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
