@@ -1,4 +1,4 @@
-include = ["signoff/lrf_tile_eco.limits.toml", "signoff/lrf_tile.common.toml"]
+include = ["signoff/lrf_tile_eco.limits.toml", "signoff/lrf_tile_eco.common.toml"]
 design = "designs/lrf_tile_eco.json"
 
 # revision 3 at release 1.2's clock, laid out again in release 1.2's slot
