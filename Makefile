@@ -106,12 +106,15 @@ REVISION_STRIP = $(MAKE) --no-print-directory LEVEL=lrf_strip $(REVISION_VARS) T
 signoff: revision-layouts
 	$(MAKE) signoff-eco-checks
 
+ECO_SUMMARY = $(BUILD)/signoff_eco.txt
+
 signoff-eco-checks:
 	$(MAKE) own-inputs $(ECO_OWN)
-	@rm -f $(BUILD)/own_eco/summary.txt
+	@rm -f $(BUILD)/own_eco/summary.txt $(ECO_SUMMARY)
 	@$(MAKE) -j 2 -O signoff-eco-runs own-run OWN_CHECKS="$(OWN_EARLY_CHECKS)" $(ECO_OWN); status=$$?; \
 	$(MAKE) own-run OWN_CHECKS=ir-map-strip $(ECO_OWN) || status=1; \
-	echo "own checks:"; cat $(BUILD)/own_eco/summary.txt; \
+	echo "sign-off:"; cat $(ECO_SUMMARY); echo "own checks:"; cat $(BUILD)/own_eco/summary.txt; \
+	grep -qv "SIGNOFF PASS" $(ECO_SUMMARY) && status=1; \
 	grep -q "^FAIL" $(BUILD)/own_eco/summary.txt && status=1; exit $$status
 
 # release 1.1's layouts beside revision 3's tile, then revision 3's strip
@@ -130,17 +133,19 @@ revision-tile:
 revision-strip:
 	$(REVISION_STRIP) -j 1 synth gds check-clocks
 
-# the strip's run follows the tile's at once, so that it does not wait for the own checks
+# The strip's run follows the tile's at once, so that it does not wait for the own checks. Both
+# go to their verdicts; the strip's levels check passes only on a tile that passed.
 signoff-eco-runs:
-	$(MAKE) signoff-tile-eco-run
-	$(MAKE) signoff-strip-eco-run
+	@$(MAKE) --no-print-directory signoff-tile-eco-run; status=$$?; \
+	$(MAKE) --no-print-directory signoff-strip-eco-run || status=1; exit $$status
 
 signoff-tile-eco-run:
-	signoff run signoff/lrf_tile_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	@$(call signoff_verdict,lrf_tile_eco,$(ECO_SUMMARY))
 
 signoff-strip-eco-run:
-	grep -q '"verdict": "PASS"' $(BUILD)/signoff/lrf_tile_eco/report.json
-	signoff run signoff/lrf_strip_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	@test -f $(BUILD)/signoff/lrf_tile_eco/report.json \
+	  || { echo "SIGNOFF FAIL (not run: the tile has no report)  lrf_strip_eco" >> $(ECO_SUMMARY); exit 1; }
+	@$(call signoff_verdict,lrf_strip_eco,$(ECO_SUMMARY))
 
 # Release 1.1: every level from a clean checkout to GDS, the sign-off command at each level, and
 # the project's own checks, with the strip's layout beside the tile's run and the own checks but

@@ -41,7 +41,7 @@ grade-layouts:
 
 signoff-all: all-layouts
 	@$(MAKE) -j 2 -O signoff-eco-checks signoff-1250-checks; status=$$?; \
-	echo "sign-off:"; cat $(GRADE_SUMMARY); exit $$status
+	echo "sign-off:"; cat $(ECO_SUMMARY) $(GRADE_SUMMARY); exit $$status
 
 all-layouts:
 	$(MAKE) eco-sources
@@ -61,16 +61,18 @@ signoff-1250-runs:
 	@$(MAKE) --no-print-directory signoff-tile-1250-run; status=$$?; \
 	$(MAKE) --no-print-directory signoff-strip-1250-run || status=1; exit $$status
 
-signoff_verdict = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(1).log 2>&1; \
+# threads of each sign-off run, apart from the layouts' THREADS, which their results depend on
+SIGNOFF_THREADS ?= $(THREADS)
+signoff_verdict = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(1).log 2>&1; \
   status=$$?; cat $(BUILD)/signoff_$(1).log; \
   verdict=$$(grep "^SIGNOFF" $(BUILD)/signoff_$(1).log | tail -1); \
-  echo "$${verdict:-SIGNOFF FAIL (no verdict)}  $(1)" >> $(GRADE_SUMMARY); \
+  echo "$${verdict:-SIGNOFF FAIL (no verdict)}  $(1)" >> $(2); \
   exit $$status
 
 signoff-tile-1250-run:
-	@$(call signoff_verdict,lrf_tile_1250)
+	@$(call signoff_verdict,lrf_tile_1250,$(GRADE_SUMMARY))
 
 signoff-strip-1250-run:
 	@test -f $(BUILD)/signoff/lrf_tile_1250/report.json \
 	  || { echo "SIGNOFF FAIL (not run: the grade's tile has no report)  lrf_strip_1250" >> $(GRADE_SUMMARY); exit 1; }
-	@$(call signoff_verdict,lrf_strip_1250)
+	@$(call signoff_verdict,lrf_strip_1250,$(GRADE_SUMMARY))
