@@ -76,12 +76,7 @@
       "+test=ring",
       "+test=resets",
       "+test=ring_reset",
-      "+test=credit_stall",
-      "+test=enable_under_traffic",
-      "+test=idle_enable",
-      "+test=ready_edges",
-      "+test=ring_reset_held",
-      "+test=two_timeouts"
+      "+test=credit_stall"
     ]
   },
   "spec": "doc/spec.rst",

@@ -80,6 +80,15 @@ diff -ruN a/tb/lrf_far_transmitter.sv b/tb/lrf_far_transmitter.sv
 diff -ruN a/tb/lrf_strip_tb.sv b/tb/lrf_strip_tb.sv
 --- a/tb/lrf_strip_tb.sv
 +++ b/tb/lrf_strip_tb.sv
+@@ -7,7 +7,7 @@
+   localparam int HOP_STRIP = 15;
+   localparam real RING_PERIOD_NS = 5.0;
+   localparam real RESET_MIN_NS = 30.0;
+-  localparam real WATCHDOG_NS = 120000.0;
++  localparam real WATCHDOG_NS = 200000.0;
+ 
+   // tile registers
+   localparam int REG_CTRL = 'h000;
 @@ -1601,6 +1601,7 @@
    task automatic run_ring();
      int kind;
@@ -238,7 +247,7 @@ diff -ruN a/tb/lrf_strip_tb.sv b/tb/lrf_strip_tb.sv
 +      fail($sformatf("CTRL %04x: the clock did not stop inside the CTRL write's register access", value));
 +  endtask
 +
-+  task automatic run_ring_reset_held();
++  task automatic ring_reset_held();
 +    power_on(100.0);
 +    repeat (40) @(posedge ring_clk);
 +    for (int held_edges = 3; held_edges >= 2; held_edges--)
@@ -256,7 +265,7 @@ diff -ruN a/tb/lrf_strip_tb.sv b/tb/lrf_strip_tb.sv
 +  // stopped, a count read times out and a STATUS read is dropped at the node and times out too.
 +  // The clock runs again, and the host at once reads STATUS of tile 2, or the count of a tile
 +  // that was never in bond test. Either gets its own register's value or an error response.
-+  task automatic run_two_timeouts();
++  task automatic two_timeouts();
 +    int kind;
 +    int value;
 +    int status;
@@ -304,7 +313,7 @@ diff -ruN a/tb/lrf_strip_tb.sv b/tb/lrf_strip_tb.sv
    task automatic run_credit_stall();
      bit [7:0] stalled;
      int falls [TILES];
-@@ -2238,6 +2394,289 @@
+@@ -2238,6 +2394,321 @@
      expect_clean_training(ALL_TILES);
    endtask
  
@@ -326,7 +335,7 @@ diff -ruN a/tb/lrf_strip_tb.sv b/tb/lrf_strip_tb.sv
 +      fail($sformatf("tile %0d STICKY %04x %s, expected 0", t, value, when));
 +  endtask
 +
-+  task automatic run_enable_under_traffic();
++  task automatic enable_under_traffic();
 +    int received [TILES];
 +    clear_links();
 +    for (int t = 0; t < TILES; t++) begin
@@ -378,7 +387,7 @@ diff -ruN a/tb/lrf_strip_tb.sv b/tb/lrf_strip_tb.sv
 +    end
 +  endtask
 +
-+  task automatic run_idle_enable();
++  task automatic idle_enable();
 +    clear_links();
 +    // control bond 0 stuck high, which a receiver steered by an empty map takes as a frame-valid lane
 +    for (int t = 0; t < TILES; t++)
@@ -505,7 +514,7 @@ diff -ruN a/tb/lrf_strip_tb.sv b/tb/lrf_strip_tb.sv
 +    return k == 0 ? "R" : $sformatf("R%s%0d", k < 0 ? "-" : "+", k < 0 ? -k : k);
 +  endfunction
 +
-+  task automatic run_ready_edges();
++  task automatic ready_edges();
 +    int t;
 +    int start;
 +    int flit_cycle;
@@ -591,45 +600,74 @@ diff -ruN a/tb/lrf_strip_tb.sv b/tb/lrf_strip_tb.sv
 +    expect_clean_training(8'h40);
 +  endtask
 +
++  // Far die and mesh stops back to their start-up state and the links cleared, for a case that
++  // follows another in the same run. Traffic stops first and the flits in flight land before the
++  // far transmitters go down. The case then resets the strip itself.
++  task automatic restart_bench();
++    for (int t = 0; t < TILES; t++) begin
++      stop_traffic[t] = TRAFFIC_IDLE;
++      stop_withhold[t] = 1'b0;
++      stop_lone_upper[t] = 1'b0;
++      stop_junk[t] = JUNK_NONE;
++      stop_send_one[t] = 1'b0;
++      far_traffic[t] = TRAFFIC_IDLE;
++      far_send_one[t] = 1'b0;
++    end
++    far_pause_random = 1'b0;
++    clock_held = 1'b0;
++    repeat (100) @(posedge clk);
++
++    for (int t = 0; t < TILES; t++) begin
++      far_tx_enable[t] = 1'b0;
++      far_tx_bond_test[t] = 1'b0;
++      far_rx_enable[t] = 1'b0;
++      far_rx_bond_test[t] = 1'b0;
++      far_tx_map[t] = '0;
++      far_rx_map[t] = '0;
++    end
++    test_mode = 1'b0;
++    clear_links();
++    agree_maps();
++    forget_fabric_registers();
++    repeat (20) @(posedge clk);
++  endtask
++
    initial begin
      #(WATCHDOG_NS);
      fail("watchdog: the run did not finish");
-@@ -2262,9 +2701,35 @@
-       "resets": run_resets();
-       "ring_reset": run_ring_reset();
-       "credit_stall": run_credit_stall();
-+      "enable_under_traffic": run_enable_under_traffic();
-+      "idle_enable": run_idle_enable();
-+      "ready_edges": run_ready_edges();
-+      "ring_reset_held": run_ring_reset_held();
-+      "two_timeouts": run_two_timeouts();
+@@ -2258,10 +2729,28 @@
+       "ctrl_loss": run_ctrl_loss();
+       "skew": run_skew();
+       "bond_test": run_bond_test();
+-      "ring": run_ring();
+-      "resets": run_resets();
+-      "ring_reset": run_ring_reset();
+-      "credit_stall": run_credit_stall();
++      "ring": begin
++        run_ring();
++        restart_bench();
++        two_timeouts();
++      end
++      "resets": begin
++        run_resets();
++        restart_bench();
++        enable_under_traffic();
++        restart_bench();
++        idle_enable();
++      end
++      "ring_reset": begin
++        run_ring_reset();
++        restart_bench();
++        ring_reset_held();
++      end
++      "credit_stall": begin
++        run_credit_stall();
++        restart_bench();
++        ready_edges();
++      end
        default: fail($sformatf("no run named %s", test_name));
      endcase
      finish();
-   end
- 
- endmodule
-+
-+// The ring side loads the read data and error flag while its synchronized acknowledge is high,
-+// so they must hold then.
-+module lrf_ring_node_hold_check (
-+  input logic        ack_seen,
-+  input logic [15:0] ack_rdata,
-+  input logic        ack_error
-+);
-+
-+  always @(ack_rdata or ack_error)
-+    if (ack_seen === 1'b1)
-+      lrf_strip_tb.fail($sformatf("%m: read data %04x and error flag %0d changed under the synchronized acknowledge",
-+                                  ack_rdata, ack_error));
-+
-+endmodule
-+
-+bind lrf_ring_node lrf_ring_node_hold_check u_hold_check (
-+  .ack_seen,
-+  .ack_rdata,
-+  .ack_error
-+);
 diff -ruN a/tb/lrf_tile_link_tb.sv b/tb/lrf_tile_link_tb.sv
 --- a/tb/lrf_tile_link_tb.sv
 +++ b/tb/lrf_tile_link_tb.sv

@@ -52,3 +52,49 @@ bench-trace: eco-sources
 	    | grep -v 'tile 5 \(transmitter\|far\).*out of training' ; \
 	  grep -h '^tile 5 disable\|BENCH FAIL' $$log || true; \
 	done; done
+
+# Revision 3's strip bench with tb/own/lrf_ring_node_hold.sv bound into every ring node, which
+# fails a run when a node's read data or error flag changes while its synchronized acknowledge is
+# high. The ring reset and reset runs go at both fabric periods on this one bench, without the
+# grade's bench patch. RING_HOLD_SRC takes the RTL from another source root; make ring-hold-rev2
+# builds the same bench on revision 2's RTL and passes only if the checker fails its ring reset
+# run. Both stay outside CI, since each bench takes about 9 GB and ten minutes to build.
+RING_HOLD_SRC ?= $(ECO_SRC)
+RING_HOLD_DIR ?= $(BUILD)/ring_hold
+RING_HOLD_RUNS := ring_reset resets
+RING_HOLD_PERIODS := 0.8888 0.8
+RING_HOLD_THREADS ?= 2
+RING_HOLD_BUILD_THREADS := 4
+
+.PHONY: ring-hold-bench ring-hold-check ring-hold-rev2
+
+ring-hold-bench: eco-sources
+	mkdir -p $(RING_HOLD_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(RING_HOLD_BUILD_THREADS) \
+	  --top-module lrf_strip_tb -Mdir $(RING_HOLD_DIR)/obj -o bench \
+	  $(addprefix $(RING_HOLD_SRC)/,$(shell cat rtl/files.f)) $(SIM_CELLS) \
+	  $(foreach file,$(TRACE_TB),$(ECO_SRC)/tb/$(file).sv) tb/own/lrf_ring_node_hold.sv \
+	  > $(RING_HOLD_DIR)/build.log 2>&1 || (tail -20 $(RING_HOLD_DIR)/build.log; exit 1)
+
+# runs side by side, then a verdict and wall time for each
+ring-hold-check: ring-hold-bench
+	@for period in $(RING_HOLD_PERIODS); do for test in $(RING_HOLD_RUNS); do echo $$test $$period; done; done \
+	  | xargs -P $(RING_HOLD_THREADS) -n 2 sh -c 'start=$$(date +%s%N); \
+	    $(RING_HOLD_DIR)/obj/bench +test=$$0 +period_ns=$$1 > $(RING_HOLD_DIR)/$$0.$$1.log 2>&1; \
+	    echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(RING_HOLD_DIR)/$$0.$$1.ms'
+	@failed=0; for period in $(RING_HOLD_PERIODS); do for test in $(RING_HOLD_RUNS); do \
+	  log=$(RING_HOLD_DIR)/$$test.$$period.log; \
+	  if $(call sim_verdict,$$log); then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf 'ring-hold %-4s %-10s %-6s %6d ms\n' $$verdict $$test $$period $$(cat $(RING_HOLD_DIR)/$$test.$$period.ms); \
+	  grep -h 'BENCH FAIL\|%Error' $$log | head -5; \
+	done; done; exit $$failed
+
+RING_HOLD_REV2 := $(BUILD)/ring_hold_rev2
+
+ring-hold-rev2:
+	rm -rf $(RING_HOLD_REV2)/src && mkdir -p $(RING_HOLD_REV2)/src && cp -r rtl $(RING_HOLD_REV2)/src/
+	patch -d $(RING_HOLD_REV2)/src -p1 -s --no-backup-if-mismatch < eco/rtl.patch
+	$(MAKE) --no-print-directory ring-hold-bench RING_HOLD_SRC=$(RING_HOLD_REV2)/src RING_HOLD_DIR=$(RING_HOLD_REV2)
+	@$(RING_HOLD_REV2)/obj/bench +test=ring_reset +period_ns=0.8888 > $(RING_HOLD_REV2)/ring_reset.log 2>&1; \
+	grep -m 3 "changed under the synchronized acknowledge" $(RING_HOLD_REV2)/ring_reset.log \
+	  || { echo "FAIL  the checker did not fire on revision 2"; exit 1; }
