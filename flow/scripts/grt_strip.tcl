@@ -11,12 +11,14 @@ estimate_parasitics -global_routing
 
 # The routes move each tile's clock by up to 20 ps against the estimates that the tree was built
 # on, so the tiles are brought near the strip's mean again on the routes' parasitics. They are
-# left 20 ps early, since detailed routing moved them by up to 33 ps either way, and only an
-# early tile can be mended after it. Each change is routed before it is judged, since a net's
-# old route leaves out a pin that it has gained.
+# left 20 ps early on ring_clk and CLOCK_GRT_AIM early on clk (20 ps unless set), since detailed
+# routing moved them by up to 33 ps either way, and only an early tile can be mended after it.
+# Each change is routed before it is judged, since a net's old route leaves out a pin that it has
+# gained.
+set aims [dict create clk [expr { [info exists ::env(CLOCK_GRT_AIM)] ? $::env(CLOCK_GRT_AIM) : -20 }] ring_clk -20]
 set ::clock_balance_touched {}
 foreach clock {clk ring_clk} {
-  clock_balance_tiles $clock $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_REPORT_LIBS) -20 {
+  clock_balance_tiles $clock $::env(CLOCK_BALANCE_CELL) $::env(CLOCK_REPORT_LIBS) [dict get $aims $clock] {
     global_route -end_incremental
     global_route -start_incremental
     estimate_parasitics -global_routing

@@ -1,10 +1,11 @@
 # The tree builder sets each tile's clock pin by the view's clock tree latency, and the tiles
 # came out as much as 30 ps after the strip's mean, which only moving registers could mend.
-# Here it sees that latency 25% longer, so that every tile's pin comes early, and buffers ahead
-# of the pins bring each tile to the mean after routing. The later stages read the views as
-# they are.
+# Here it sees that latency longer by CLOCK_TILE_GUARD (25% unless set), so that every tile's pin
+# comes early, and buffers ahead of the pins bring each tile to the mean after routing. The later
+# stages read the views as they are.
+set ::clock_tile_guard [expr { [info exists ::env(CLOCK_TILE_GUARD)] ? $::env(CLOCK_TILE_GUARD) : 1.25 }]
 proc clock_guard_values { values } {
-  return "values(\"[join [lmap value [split $values ,] { format %.3f [expr { $value * 1.25 }] }] ,]\")"
+  return "values(\"[join [lmap value [split $values ,] { format %.3f [expr { $value * $::clock_tile_guard }] }] ,]\")"
 }
 
 foreach {corner lib} $::env(CLOCK_REPORT_LIBS) {
