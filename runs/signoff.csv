@@ -75,41 +75,41 @@ lrf_tile,setup_slack_ns,0.062541
 lrf_tile,synth_cells,40976
 lrf_tile,timed_endpoints,40234
 lrf_tile,wire_length_um,280458
-lrf_tile_1250,bench_cycles,5814
+lrf_tile_1250,bench_cycles,5864
 lrf_tile_1250,bench_flits_per_cycle,2
 lrf_tile_1250,bench_rx_latency_cycles,8
 lrf_tile_1250,bench_tx_latency_cycles,7
-lrf_tile_1250,bench_virus_end_ns,2943
-lrf_tile_1250,bench_virus_start_ns,1663
-lrf_tile_1250,cell_area_um2,7201.46
+lrf_tile_1250,bench_virus_end_ns,2983
+lrf_tile_1250,bench_virus_start_ns,1703
+lrf_tile_1250,cell_area_um2,7239.83
 lrf_tile_1250,core_area_um2,12994.6
 lrf_tile_1250,die_area_um2,13615
-lrf_tile_1250,excepted_endpoints,118
+lrf_tile_1250,excepted_endpoints,120
 lrf_tile_1250,exceptions,9
-lrf_tile_1250,hold_slack_ns,0.003839
+lrf_tile_1250,hold_slack_ns,0.004866
 lrf_tile_1250,max_delays_ns,2.8
 lrf_tile_1250,period_ns,0.8
-lrf_tile_1250,power_mw,35.6126
-lrf_tile_1250,setup_slack_ns,0.027281
-lrf_tile_1250,synth_cells,41020
-lrf_tile_1250,timed_endpoints,40234
-lrf_tile_1250,wire_length_um,287220
-lrf_tile_eco,bench_cycles,5423
+lrf_tile_1250,power_mw,36.1291
+lrf_tile_1250,setup_slack_ns,0.029938
+lrf_tile_1250,synth_cells,41172
+lrf_tile_1250,timed_endpoints,40382
+lrf_tile_1250,wire_length_um,289024
+lrf_tile_eco,bench_cycles,5468
 lrf_tile_eco,bench_flits_per_cycle,2
 lrf_tile_eco,bench_rx_latency_cycles,8
 lrf_tile_eco,bench_tx_latency_cycles,7
-lrf_tile_eco,bench_virus_end_ns,3099
-lrf_tile_eco,bench_virus_start_ns,1678
-lrf_tile_eco,cell_area_um2,7204.49
+lrf_tile_eco,bench_virus_end_ns,3139
+lrf_tile_eco,bench_virus_start_ns,1718
+lrf_tile_eco,cell_area_um2,7226.21
 lrf_tile_eco,core_area_um2,12994.6
 lrf_tile_eco,die_area_um2,13615
-lrf_tile_eco,excepted_endpoints,118
+lrf_tile_eco,excepted_endpoints,120
 lrf_tile_eco,exceptions,9
-lrf_tile_eco,hold_slack_ns,0.006853
+lrf_tile_eco,hold_slack_ns,0.004362
 lrf_tile_eco,max_delays_ns,2.8888
 lrf_tile_eco,period_ns,0.8888
-lrf_tile_eco,power_mw,31.7747
-lrf_tile_eco,setup_slack_ns,0.036981
-lrf_tile_eco,synth_cells,41265
-lrf_tile_eco,timed_endpoints,40234
-lrf_tile_eco,wire_length_um,284980
+lrf_tile_eco,power_mw,31.9865
+lrf_tile_eco,setup_slack_ns,0.060922
+lrf_tile_eco,synth_cells,41089
+lrf_tile_eco,timed_endpoints,40382
+lrf_tile_eco,wire_length_um,282544
