@@ -10,8 +10,9 @@ export PORT_HOLD_MARGIN = 10
 
 # The tree builder left tiles up to 10 ps after their spines' middle on the global routes with the
 # tile latency taken 25% longer, and detailed routing then moved the tiles 20 to 38 ps later at SS
-# on revision 3's views, where only an early tile can be mended after routing. The tiles are
-# therefore set early by a latency taken 50% longer (each 10% moves them about 19 ps at SS), and
-# left 35 ps early on the global routes.
-export CLOCK_TILE_GUARD = 1.35
+# on revision 3's views, where only an early tile can be mended after routing. The tree builder
+# therefore takes the latency 40% longer, and clk's tiles are left 35 ps early on the global routes.
+# Of the trial layouts at 1.25 to 1.5 times, this one came closest, with one spine register of tile
+# 1 0.1 ps beyond the window at FF, which the resize of its balance buffer after routing mends.
+export CLOCK_TILE_GUARD = 1.4
 export CLOCK_GRT_AIM = -35

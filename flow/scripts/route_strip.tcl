@@ -40,6 +40,90 @@ foreach clock {clk ring_clk} {
 }
 global_route -end_incremental
 
+# A buffer ahead of a tile's clock pin moves the tile by about 10 ps, where a tile can still miss
+# its spine window or offset by a few tenths. Such a tile, where its pin is driven by a balance
+# buffer of its own, takes whichever size of that buffer leaves the largest margin over both
+# corners, each size routed and extracted before it is judged.
+proc clock_tile_margin { pin scenes } {
+  regexp {u_tile_(\d+)/} [get_full_name $pin] -> tile
+  set margin 1e9
+  foreach scene $scenes {
+    set registers [clock_registers clk $scene]
+    set tile_mean [clock_tile_mean $pin $scene clk]
+    set margin [expr { min($margin, 20 - abs($tile_mean - [clock_mean $registers])) }]
+    set window [dict get $::clock_spine_windows [$scene name]]
+    foreach arrival [clock_spine_arrivals $registers $tile] {
+      set margin [expr { min($margin, $window - abs($arrival - $tile_mean)) }]
+    }
+  }
+  return $margin
+}
+
+proc clock_resize_balance { inst master } {
+  $inst setPlacementStatus PLACED
+  unset_dont_touch [get_cells [$inst getName]]
+  replace_cell [get_cells [$inst getName]] [get_lib_cells $master]
+  detailed_placement
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  extract_for_timing
+  global_route -start_incremental
+}
+
+set scenes [clock_scenes $::env(CLOCK_REPORT_LIBS)]
+set missing {}
+foreach pin [get_pins u_tile_*/clk] {
+  set margin [clock_tile_margin $pin $scenes]
+  if { $margin < 0 } {
+    lappend missing [list $pin $margin]
+  }
+}
+if { [llength $missing] > 0 } {
+  global_route -start_incremental
+}
+foreach entry $missing {
+  lassign $entry pin margin
+  set net [[[$block findInst [lindex [split [get_full_name $pin] /] 0]] findITerm clk] getNet]
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || ![string match clock_balance_u_tile_* [$driver getName]] } {
+    utl::info FLW 916 "Clock resize [get_full_name $pin]: margin [format %.1f $margin] ps, no balance buffer of its own."
+    continue
+  }
+  set start [[$driver getMaster] getName]
+  set best $start
+  set best_margin $margin
+  foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    if { $size == $start } {
+      continue
+    }
+    clock_resize_balance $driver $size
+    set tried [clock_tile_margin $pin $scenes]
+    utl::info FLW 917 "Clock resize [get_full_name $pin]: [$driver getName] as $size, margin [format %.1f $tried] ps."
+    if { $tried > $best_margin } {
+      set best $size
+      set best_margin $tried
+    }
+  }
+  if { [[$driver getMaster] getName] != $best } {
+    clock_resize_balance $driver $best
+  }
+  utl::info FLW 918 "Clock resize [get_full_name $pin]: [$driver getName] kept as $best, margin [format %.1f $margin] to [format %.1f $best_margin] ps."
+}
+if { [llength $missing] > 0 } {
+  global_route -end_incremental
+}
+
 # Port hold counts from one register of the strip's own, the one nearest the mean arrival, and
 # which register that is turns on fractions of a picosecond. The constraints that this session
 # reads took theirs at the clock tree stage, on estimates, and routing moved it by about 20 ps
