@@ -37,25 +37,25 @@ lrf_strip_1250,setup_slack_ns,0.03835
 lrf_strip_1250,synth_cells,7287
 lrf_strip_1250,timed_endpoints,18930
 lrf_strip_1250,wire_length_um,165449
-lrf_strip_eco,bench_cycles,5423
+lrf_strip_eco,bench_cycles,5468
 lrf_strip_eco,bench_flits_per_cycle,2
 lrf_strip_eco,bench_rx_latency_cycles,8
 lrf_strip_eco,bench_tx_latency_cycles,7
-lrf_strip_eco,bench_virus_end_ns,3099
-lrf_strip_eco,bench_virus_start_ns,1678
-lrf_strip_eco,cell_area_um2,2417.38
+lrf_strip_eco,bench_virus_end_ns,3139
+lrf_strip_eco,bench_virus_start_ns,1718
+lrf_strip_eco,cell_area_um2,2250.98
 lrf_strip_eco,core_area_um2,138316
 lrf_strip_eco,die_area_um2,142682
 lrf_strip_eco,excepted_endpoints,90
 lrf_strip_eco,exceptions,10
-lrf_strip_eco,hold_slack_ns,0.002129
+lrf_strip_eco,hold_slack_ns,0.00702
 lrf_strip_eco,max_delays_ns,2.8888
 lrf_strip_eco,period_ns,0.8888
-lrf_strip_eco,power_mw,279.37
-lrf_strip_eco,setup_slack_ns,0.074394
-lrf_strip_eco,synth_cells,7286
+lrf_strip_eco,power_mw,279.83
+lrf_strip_eco,setup_slack_ns,0.081102
+lrf_strip_eco,synth_cells,7284
 lrf_strip_eco,timed_endpoints,18930
-lrf_strip_eco,wire_length_um,163597
+lrf_strip_eco,wire_length_um,168425
 lrf_tile,bench_cycles,5423
 lrf_tile,bench_flits_per_cycle,2
 lrf_tile,bench_rx_latency_cycles,8
