@@ -15,10 +15,11 @@ Hand-off views
 databases into ``build/handoff/lrf_tile/`` and ``build/handoff/lrf_strip/``.
 The routed levels must exist first (``make gds`` at each level), and the tile
 is written before the strip, because the strip is timed on the tile's own
-views. Both levels took eleven minutes on three threads. The sizes and
-reference registers below are those of release 1.2's layouts (revision 2 of
-the tile), from ``make handoff FLOW_VARIANT=eco``, which writes the views of
-the ECO variant of each level; without the variant it writes release 1.1's.
+views. Both levels took eleven minutes on three threads. ``make handoff FLOW_VARIANT=eco`` writes the views of the variant ``eco``,
+which holds revision 3 at release 1.2's clock; without the variant it writes
+release 1.1's. The sizes and reference registers below are those of release
+1.2's layouts (revision 2 of the tile, the ECO at the time); the views of
+release 1.4's layouts were not written again.
 
 .. list-table::
    :header-rows: 1
@@ -645,8 +646,9 @@ Bring-up
 1. Release ``ring_rst_n`` and ``rst_n`` (each low for at least its minimum
    time) and wait for ``ring_in_ready``.
 2. For each tile, read ``STATUS`` until a read gets a normal response, then
-   read ``REVISION`` (0x006). A normal response of 0x0002 is revision 2, and
-   an error response is revision 1 (release 1.1). Take the revision again in
+   read ``REVISION`` (0x006). A normal response of 0x0002 is revision 2 or
+   3, which its registers do not tell apart (releases 1.2 to 1.4), and an
+   error response is revision 1 (release 1.1). Take the revision again in
    the same way after every fabric reset of the die.
 3. With both dies' transmitters disabled, set ``SEQ_CTRL.start`` on this die
    while the far die sends the bond test on every bond; wait for

@@ -273,7 +273,7 @@ registers are in the ``clk`` domain and are cleared by the fabric reset.
      - w1c
      - [0] ``link_down``, [1] ``checksum``, [2] ``align`` (training offset or
        skew beyond ``L``), [3] ``overflow``, [4] ``tx_drop`` (a flit arrived
-       while ``flit_tx_ready`` was low)
+       in a cycle in which ``flit_tx_ready`` was low)
    * - 0x003
      - ``CHECKSUM``
      - ro
@@ -313,8 +313,8 @@ registers are in the ``clk`` domain and are cleared by the fabric reset.
 Revisions
 ~~~~~~~~~
 
-Release 1.1 holds revision 1 of the tile and release 1.2 revision 2. They
-differ in two registers only:
+Release 1.1 holds revision 1 of the tile, release 1.2 and 1.3 revision 2,
+and release 1.4 revision 3. Revisions 1 and 2 differ in two registers only:
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +330,11 @@ differ in two registers only:
        clearing write are lost
      - returns the count and restarts it on the clock edge that loads the
        read data, from the error of that cycle
+
+Revision 3 mends faults of revision 2 in the receiver, the ring node and the
+transmit flit port and changes no register. Its ``REVISION`` also reads 0x0002,
+so software cannot tell it from revision 2, and what is given here for
+revision 2 holds for revision 3 as well.
 
 In revision 2 every error of a group is therefore in exactly one value that a
 read returns, until the count reaches 0xFFFF. It stays there until the next
@@ -386,8 +391,13 @@ Colliding requests
      - both are dealt in that cycle only if the group buffer has room for
        two; otherwise the first alone is dealt and the second waits. The
        merger pops both in one cycle only if the FIFO holds two. Order is kept
-   * - a flit on ``flit_tx_*`` while ``flit_tx_ready`` is low
+   * - a flit on ``flit_tx_*`` while ``flit_tx_ready`` is low, the cycle
+       before ready rises included
      - the flit is dropped and ``STICKY.tx_drop`` is set; no credit is returned
+   * - a flit on ``flit_tx_*`` in the last cycle in which ``flit_tx_ready`` is
+       high
+     - the flit is lost with the queue as the direction goes down.
+       ``STICKY.tx_drop`` is not set and no credit is returned
    * - a write to ``TX_MAP`` while ``tx_enable`` or ``tx_bond_test`` is set, or
        to ``RX_MAP`` while ``rx_enable`` is set
      - refused with an error response; the map is unchanged
@@ -406,7 +416,9 @@ Colliding requests
        reset clears the registers in either case
    * - a ring access during a ring reset
      - dropped; the host gets no response and ``ring_in_ready`` is low until
-       16 ``ring_clk`` cycles after release
+       16 ``ring_clk`` cycles after release. An access that the tile had
+       started is finished, and the first access after the reset waits for
+       it and gets its own response
    * - a host access while the sequencer runs
      - the root alternates between the host and the sequencer, one access at
        a time; the order between them is free
@@ -416,9 +428,10 @@ Colliding requests
        start
    * - a write of ``SEQ_DWELL`` while the sequencer is busy
      - the new value applies from the next tile's dwell
-   * - a late response after a timeout, and another frame, at one ring node
-     - the other frame is dropped if its header arrives under the late
-       response; its requester gets an error response at the timeout
+   * - an access that the tile finishes more than 192 ``ring_clk`` cycles
+       after its node took the request
+     - the access takes effect, and the node drops its response; the
+       requester gets an error response at the timeout
    * - a request for a tile whose ring node still holds a timed-out access
      - dropped; the requester gets an error response at the timeout
    * - ``BT_FLAGS`` write-one-to-clear in the same cycle as a new error on
@@ -439,11 +452,8 @@ Colliding requests
    * - ``BT_COUNT`` read that times out while the tile's fabric clock is
        stopped (revision 2)
      - the host gets an error response at the timeout. The tile performs the
-       read once its clock runs, which restarts the count, and its late
-       response is dropped by the root. After two timeouts in a row the
-       root's tag is back at the late response's, so a later request with
-       that tag takes the late response as its own and credits the first
-       read's value to its own address
+       read once its clock runs, which restarts the count, and the node drops
+       the read's response, so no later request gets the first read's value
    * - ``BT_COUNT`` read under way at the tile during a ring reset
        (revision 2)
      - the count restarts and the access is dropped with no response
@@ -457,5 +467,9 @@ Colliding requests
        and the transmitter goes down after the training cycle in which it
        lands. The far receiver never runs if that cycle is 24 or less, and
        runs and then counts one link-down if it is 25 or more
+   * - ``CTRL`` write that sets ``rx_enable`` while the far transmitter runs
+     - the receiver stays in wait down (``STATUS`` receive state 1), delivers
+       nothing and sets no sticky bit until the far transmitter's next
+       link-down, then trains with it
    * - ``STICKY`` clear in the same cycle as a new event
      - the bit stays set

@@ -267,7 +267,11 @@ A receive direction is in one of five states.
 
 Setting ``rx_enable`` enters wait down. A receiver therefore accepts nothing
 from a transmitter that was already running when the receiver was enabled,
-and joins only after the far transmitter has gone down and trained again.
+and joins only after the far transmitter has gone down and trained again. A
+receive group counts a link-down only on frame-valid samples taken from the
+second ``clk`` edge after its clock starts, because until then its bond
+registers and steering can still hold samples from before the enable and
+follow an earlier map.
 The host enables a link in this order: far transmitter disabled, receiver
 enabled, far transmitter enabled. Each step is a ring access that completes
 before the next is issued, so the receiver sees the far transmitter held
@@ -310,7 +314,14 @@ offered to the transmit flit port are accepted only from then on (see
 In wait marker, each receive group looks for the frame-valid marker (its
 frame-valid lane 1 after a cycle at 0) only after its own frame-valid lane has
 shown the link-down, and for the data marker (all its data lanes 1 in a cycle
-after a cycle with all of them 0) only from ``L`` cycles after that. Until
+after a cycle with all of them 0) only from cycle ``L + 1`` after the first
+cycle of its latest link-down, the first cycle in which its frame-valid lane
+is high after a high cycle. That count starts from the group's own link-down
+in whatever state the direction is, so a running receiver counts from the
+link-down that sends it to wait down. The cycle exactly ``L`` after the
+link-down is not searched, because a link-down right after a beat 0 shows its
+two high cycles one cycle early, and with the data lanes ``L`` cycles late
+their rising edge falls on that cycle. Until
 then a late group, or data lanes later than their frame-valid lane, can still
 carry the end of the traffic or of an abandoned training, or the rising edge
 of the link-down itself, and none of these may be taken for a marker. The
@@ -371,7 +382,11 @@ of the port (``flit_tx_valid[0]``, ``flit_tx_data[63:0]``) is older than lane
 ``flit_tx_ready`` stays low for at least 8 cycles whenever it falls, so that
 every flit sent before the stop saw it fall has arrived and been dropped
 before new credits are granted. The spine register delays ready, credits and
-flits alike by one cycle.
+flits alike by one cycle. The tile judges each flit by ``flit_tx_ready`` in
+the cycle in which the flit reaches its port. A flit that the stop sends in
+either of the last two cycles in which the strip's ``flit_tx_ready`` is high
+therefore reaches the tile after its ready has fallen, is dropped and sets
+``tx_drop``.
 
 The receive flit port carries valid and data only. The mesh stop accepts
 every flit. ``flit_rx_valid`` reads ``00``, ``01`` or ``11``, and lane 0 is
@@ -484,12 +499,14 @@ issuing the next, so a node can always send its response when it is ready.
 The response carries the address and tag of the request, hop count 0, and
 the read data (0 for a write and for an error response).
 
-A node forwards each frame whole or drops it whole. After a timeout, the
-late response of a slow tile can meet the root's next frame. A node
-therefore starts its response only in a cycle in which no frame passes it,
-and drops a frame whose header arrives under the response's data word. A
-request for a node that still holds an earlier access is dropped as well.
-Either frame then ends in its own timeout. A request with a hop count of 8
+A node forwards each frame whole or drops it whole. A node sends its response
+only within 192 ``ring_clk`` cycles of taking the request and drops it after
+that, so every response that is sent reaches the root before its timeout on a
+ring of up to 31 tiles, and no response can answer a later request. The
+access itself is still performed. A node starts its response only in a cycle
+in which no frame passes it, and drops a frame whose header arrives under the
+response's data word. A request for a node that still holds an earlier
+access is dropped and ends in its own timeout. A request with a hop count of 8
 to 14 passes every tile and returns to the root, which answers it with an
 error response.
 
@@ -504,9 +521,12 @@ does not match. The root sets the tag of each request that it sends on the
 ring and inverts it for the next.
 
 Each side of the handshake passes the other's signal through a two-stage
-synchronizer. The node raises the request for a new access only once it
-sees the acknowledge of the previous one low, and the ``clk`` side lowers
-the acknowledge only once it sees the request low. The register access then
+synchronizer. The ``clk`` side holds a busy flag from taking an access until
+its acknowledge has fallen, and passes it to the ring side through a
+synchronizer of its own. The node raises the request for a new access only
+once it sees both the acknowledge of the previous one and the busy flag low,
+and the ``clk`` side lowers the acknowledge only once it sees the request
+low. The register access then
 takes place as follows, where an edge is a rising edge and a synchronizer
 that resolves early or late can take one edge less or more.
 
@@ -517,7 +537,8 @@ that resolves early or late can take one edge less or more.
      - edge
    * - the node raises the request
      - third ``ring_clk`` edge after the acknowledge falls, or as soon as the
-       node has taken the frame if the acknowledge is already low
+       node has taken the frame if the acknowledge is already low; one edge
+       later for the first access after a ring reset
    * - the access is performed (``clk`` side)
      - third ``clk`` edge after the request rises
    * - the register loads, and a count read restarts its count
@@ -615,7 +636,11 @@ edge, 20 ns), so that a handshake in progress is aborted. The ring reset's
 minimum covers its synchronizer and pipeline in ``ring_clk`` (5 cycles, 25
 ns); the ``clk`` side of a handshake follows within 3 ``clk`` cycles. A write
 that is in its handshake when the ring reset asserts may or may not take
-effect. No port accepts a transfer while the logic behind it is in reset:
+effect. An access that the ``clk`` side has started before the ring reset is
+finished there, and the node raises the request of the first access after
+the reset only once that access's acknowledge has fallen, so the first access
+gets its own response, or an error response at the timeout while the fabric
+clock is stopped. No port accepts a transfer while the logic behind it is in reset:
 ``flit_tx_ready`` and ``ring_in_ready`` are low, the receiver is disabled.
 
 A fabric reset that asserts during a ring access ends the tile's handshake
@@ -626,8 +651,9 @@ raises the acknowledge on the fifth. Five ``clk`` cycles (4.4 ns) fit in one
 acknowledge high, and the ring side takes the read data and error flag two
 ``ring_clk`` edges after that. The fabric reset reaches the node's ``clk``
 registers on the fourth ``clk`` edge after ``rst_n`` falls. That edge clears
-the acknowledge, the read data, the error flag, the pending access and the
-request synchronizer, and no register access starts after it. The response
+the acknowledge, the busy flag, the pending access and the request
+synchronizer, and no register access starts after it. The read data and error
+flag are kept, because the ring side may be loading them. The response
 follows from the order of that edge and the ``ring_clk`` edges of the access.
 
 .. list-table::
@@ -637,10 +663,7 @@ follows from the order of that edge and the ``ring_clk`` edges of the access.
      - response
    * - before the ``ring_clk`` edge that samples the acknowledge
      - error response, sent as soon as the ring side sees the reset
-   * - after it, and before the second ``ring_clk`` edge after it
-     - response with data word 0, also for an access that the registers
-       refused
-   * - later
+   * - at or after it
      - the access's own response
 
 A write whose register access came before that ``clk`` edge has taken

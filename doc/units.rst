@@ -114,7 +114,8 @@ state machine and the dealing of flits to groups.
    * - ``tx_drop``
      - out
      - 1
-     - a flit arrived while not ready (pulse)
+     - a flit arrived in a cycle in which ready was low (pulse); the input
+       register keeps ready beside each flit
 
 ``lrf_tx_group``
 ~~~~~~~~~~~~~~~~
@@ -190,7 +191,10 @@ them onto the eight frame-valid lanes, with the same pipeline depth as a data
 group's lanes.
 
 The steering selects are registered from ``mask`` in two stages, so they
-follow a map change two cycles later. ``marked`` rises in the cycle after the
+follow a map change two cycles later. A data group's training takes its lanes
+as live only from the second cycle after the receive state leaves disabled or
+bond test, since the group's clock has been stopped and its bond registers and
+selects still hold older samples until then. ``marked`` rises in the cycle after the
 group has found both markers within the skew limits. ``train_error`` with
 ``marked`` low is an alignment failure and with ``marked`` high a checksum
 failure. A flit that finds the deskew FIFO full is dropped and pulses
@@ -425,7 +429,11 @@ The register file of the interface reference, in ``clk``.
 ``lrf_ring_node``
 ~~~~~~~~~~~~~~~~~
 
-One ring hop in ``ring_clk`` and the ``clk`` side of its handshake.
+One ring hop in ``ring_clk`` and the ``clk`` side of its handshake. The
+``clk`` side's busy flag reaches the ring side through a synchronizer of its
+own, beside the acknowledge. The request fields, the read data and the error
+flag have no reset, and a count from the taking of a request drops a response
+that is not sent within 192 ``ring_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
