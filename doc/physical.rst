@@ -535,12 +535,69 @@ hold cells of both tiles, and the scan and ring wires that cross the channel.
 
 .. image:: images/lrf_strip_routed_middle.png
 
+Revision 3 layouts
+------------------
+
+Release 1.4 lays out revision 3 of both levels again, once for release 1.2's 888.8 ps ``clk``
+(flow variant ``eco``, level folders ``build/LEVEL_eco``) and once for the 1.25 GHz grade's 800
+ps (variant ``1250``, see below). Each keeps release 1.1's outline, pins and pin order at the tile
+and its outline, tile positions, ports and bumps at the strip, which releases 1.2 and 1.3 kept, so
+the floorplan scripts run unchanged. ``make signoff`` first builds release 1.1's layouts from the
+locked RTL, because the ``[frozen]`` tables of all four configurations compare with their final
+DEFs. The variant ``eco`` takes release 1.1's settings, and the grade's tile those of release 1.3.
+Both strips change three settings (``flow/lrf_strip_eco/``, ``flow/lrf_strip_1250/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release 1.1
+     - revision 3
+   * - port hold margin after the last balance
+     - 5 ps (10 ps in the grade of release 1.3)
+     - 10 ps
+   * - tile clock tree latency as the strip's tree builder sees it
+     - 1.25 times the view's
+     - 1.3 times (release 1.2's clock), 1.4 times (grade)
+   * - tiles' offset from their spines' middle on the global routes
+     - 20 ps early
+     - 35 ps early
+
+The strip's tree builder sets each tile's clock pin by the latency in the tile's view, and only an
+early tile can be mended once the strip is routed, by buffers ahead of its clock pin. On revision
+3's tile views the release 1.1 settings left tiles up to 10 ps after their spines' middle on the
+global routes, and detailed routing then moved the tiles 20 to 38 ps later at SS, so tiles 0 and
+1 ended up to 23 ps late against the 20 ps limit. A longer latency sets the tiles earlier after
+the tree (each 10% moves them about 19 ps at SS), and the balance on the global routes leaves them
+35 ps early for detailed routing. Which latency factor leaves every tile early without
+spreading a spine cannot be told beforehand: of the trial layouts at 1.25 to 1.5 times, the strip at
+release 1.2's clock met every target at 1.3 and the grade's came closest at 1.4, with one spine
+register of tile 1 0.1 ps beyond its window at FF. A buffer step moves a tile by about 10 ps, so
+after the buffer balance on the routed strip a tile that still misses a target, where its pin is
+driven by a balance buffer of its own, takes the size of that buffer (``BUFx4`` to ``BUFx12f``)
+that leaves it the largest margin over both corners, each size routed and extracted before it is
+judged. In the grade's strip tile 1's buffer became a ``BUFx8``, which took its margin from -0.1
+to +2.8 ps.
+
+The grade's strip then meets every clock target but misses setup at SS by 14.5 ps on 49 flit
+inputs of spine 6, the worst from ``flit_tx_data[793]`` to ``u_spine_6.tile_tx_data[25]``. Each of
+these paths carries about 180 ps of hold cells, which spine 6's inputs need at FF, and spine 6's
+registers arrive up to 18.7 ps before tile 6's mean at SS. The miss stays open for a layout that
+holds spine 6 together at both corners.
+
+On the same views the strip at release 1.2's clock
+left 12 bond receive inputs up to 0.4 ps under hold at FF, where the flow's last port hold round
+had seen 5 ps or more, so both strips buffer every port under 10 ps.
+
 Revision 2 ECO
 --------------
 
-Revision 2 of the tile (release 1.2) is made on the routed tile of release 1.1, whose outline,
-pins, placement and clock tree stay. ``make eco-tile`` builds it in ``build/lrf_tile_eco`` from
-release 1.1's final database and the revised RTL, in five steps that each restart on their own.
+Revision 2 of the tile (release 1.2) was made on the routed tile of release 1.1, whose outline,
+pins, placement and clock tree stayed. Since revision 3 lays both levels out again, the ECO's make
+rules (``tools/eco.mk``, ``mk/eco_rev2.mk``) and scripts stay in the tree but are not part of the
+build, and they run at commit 47ba272. ``make eco-tile`` built the tile in
+``build/lrf_tile_eco`` from release 1.1's final database and the revised RTL, in five steps that
+each restart on their own.
 
 1. The revised RTL is synthesized by the same script as release 1.1.
 2. The equivalence checker compares the synthesized netlists of the two RTLs, register by
@@ -597,11 +654,12 @@ and GDS, and its clock report must count no target missed.
 1.25 GHz grade
 --------------
 
-The 1.25 GHz grade (release 1.3) lays out revision 2 again for an 800 ps ``clk`` in release 1.2's
-slot. The tile keeps its outline, pins and pin order, and the strip its outline, tile positions,
+The 1.25 GHz grade lays out the tile's revision (revision 2 in release 1.3, revision 3 in
+release 1.4) again for an 800 ps ``clk`` in release 1.2's slot. The tile keeps its outline, pins and pin order, and the strip its outline, tile positions,
 ports and bumps, so both levels' floorplan scripts run unchanged. ``make signoff-1250`` builds
 each level in ``build/LEVEL_1250`` and the flow variant ``1250``, with the grade's functional
-constraints and the settings in ``flow/LEVEL_1250/``, which include release 1.2's and change two:
+constraints and the settings in ``flow/LEVEL_1250/``, which include release 1.2's and change the
+two below, and at the strip also the two clock settings given under Revision 3 layouts:
 
 .. list-table::
    :header-rows: 1
