@@ -292,6 +292,15 @@ once in the strip's file fails the check.
 Results on the routed levels
 ----------------------------
 
+On release 1.4's layouts of revision 3 at release 1.2's clock (*Runs*, release 1.4), scan shift
+passed for every chain at both levels, the four-state check passed, flat timing passed in both
+modes (setup +32.7 ps at SS, hold +7.4 ps at FF), clock skew was 28.0 ps in the tile and 68.3 ps
+in the strip with its tiles at SS, and the tile filled 55.9% of its rows with 1.1% SLVT. The window power check did not
+finish in that session, so the drop maps that read its activity were not run.
+On the grade's layouts of revision 3 flat timing missed setup by 11.8 ps at SS in the functional
+mode and hold by 2.1 ps at FF in the shift mode, and the tile filled 56.0% of its rows; its
+window power and drop maps were not run. The figures that follow are release 1.2's.
+
 The release 1.2 run of ``make signoff`` on commit 8d5e262, on the ECO
 layouts of revision 2, passed every check: scan shift of every chain at both
 levels, the four-state check, flat timing (setup +3.4 ps at SS, hold +3.7 ps
