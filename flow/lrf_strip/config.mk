@@ -68,9 +68,14 @@ export MIN_CLK_ROUTING_LAYER = M6
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/grt_strip.tcl
 export POST_DETAIL_ROUTE_TCL = $(LRF_ROOT)/flow/scripts/route_strip.tcl
+# a tile whose late clk pin arrival leads its early ring_clk pin arrival by more than 45 ps at FF
+# takes a buffer ahead of its ring_clk pin
+export CLOCK_RING_LEAD = 45
 # after the last balance, data ports under 5 ps of hold on the extracted parasitics take a buffer
 export PORT_HOLD_MARGIN = 5
 export PORT_HOLD_CELL = BUFx2_ASAP7_75t_L
+# then port paths under 10 ps of setup give up hold cells that they no longer need
+export PORT_SETUP_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_strip.tcl
 export POST_FINAL_REPORT_TCL = $(LRF_ROOT)/flow/scripts/final_report_strip.tcl
 export ADDITIONAL_GDS = $(TILE_VIEWS)/final.gds

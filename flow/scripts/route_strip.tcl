@@ -239,6 +239,57 @@ proc port_hold_iterm { inst direction } {
   error "[$inst getName] has no $direction pin"
 }
 
+# In shift both clocks come from the tester's one source, and the tiles are identical, so a path
+# from ring_clk to clk inside a tile loses hold one for one with the lead of the tile's late clk
+# pin arrival over its early ring_clk pin arrival at FF. Flat timing of the grade's strip missed
+# hold by 2.1 ps in tile 1 at a lead of 54 ps, where the other tiles led by 29 to 41 ps and met
+# it. A tile that leads by more than the limit takes a buffer ahead of its ring_clk pin, routed
+# and extracted before it is judged, while the lead falls.
+proc clock_ring_lead { tile scene } {
+  set clk [port_hold_arrival [get_pins u_tile_$tile/clk] $scene clk late]
+  set ring [port_hold_arrival [get_pins u_tile_$tile/ring_clk] $scene ring_clk early]
+  return [expr { $clk - $ring }]
+}
+
+set lead_limit $::env(CLOCK_RING_LEAD)
+foreach scene [clock_scenes $::env(CLOCK_REPORT_LIBS)] {
+  if { [$scene name] == "fast" } {
+    set fast $scene
+  }
+}
+foreach pin [get_pins u_tile_*/ring_clk] {
+  set name [get_full_name $pin]
+  regexp {u_tile_(\d+)/} $name -> tile
+  set inst [$block findInst u_tile_$tile]
+  set iterm [$inst findITerm ring_clk]
+  set lead [clock_ring_lead $tile $fast]
+  for { set k 0 } { $k < 2 && $lead > $lead_limit } { incr k } {
+    global_route -start_incremental
+    set pin_box [$iterm getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+    set y [expr { [[$inst getBBox] yMin] / double([$block getDbUnitsPerMicron]) - 1.0 }]
+    set touched [list [$iterm getNet]]
+    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins $pin -location [list $x $y] \
+      -buffer_name "clock_balance_u_tile_${tile}_ring_clk_lead_$k" -net_name "clock_balance_u_tile_${tile}_ring_clk_lead_${k}_output"
+    lappend touched [$iterm getNet]
+    detailed_placement
+    foreach net $touched {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    extract_for_timing
+    set after [clock_ring_lead $tile $fast]
+    utl::info FLW 928 "Clock lead $name: buffer $k ahead of the pin, lead at FF [format %.1f $lead] to [format %.1f $after] ps against $lead_limit ps."
+    if { $after >= $lead } {
+      break
+    }
+    set lead $after
+  }
+}
+
 set margin $::env(PORT_HOLD_MARGIN)
 set dbu [$block getDbUnitsPerMicron]
 for { set round 0 } { $round < 3 } { incr round } {
@@ -305,6 +356,151 @@ foreach port [port_hold_ports] {
   }
 }
 utl::info FLW 923 "Port hold after padding: worst [format %.2f $worst] ps against the margin of $margin ps."
+
+# The tree stage repairs hold before the tiles' clocks are balanced, and the balance and the routes
+# then move a spine's registers against the port delays' register. A port path can so keep hold
+# cells that it no longer needs at FF, and miss setup at SS: in the grade's strip, flit inputs of
+# spine 6 missed by 11 ps with 34 ps of hold to spare. On each port path under the setup margin,
+# each hold cell takes the smaller size that gives the most setup while every path through it keeps
+# the hold margin, against both port registers as above. The changes are routed and extracted
+# before they are judged again. Both setup and hold are judged here without credit for the clock
+# path that a port path shares with the port delays' register, because which register stands
+# nearest the mean turns on fractions of a picosecond: flat timing, with its register on spine 0,
+# read flit outputs of spine 4 35 ps under setup that had 40 ps with the constraints' register.
+set hold_sizes {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+proc port_setup_paths { margin } {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if { [llength [get_ports -quiet [get_full_name $start]]] || [llength [get_ports -quiet [get_full_name $end]]] } {
+      lappend found $path
+    }
+  }
+  return $found
+}
+
+proc port_setup_endpoint_slack { end } {
+  set paths [find_timing_paths -path_delay max -to $end -group_path_count 1 -endpoint_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+# the worst hold slack of the paths through a cell's output, a port's counted against both registers
+proc port_setup_hold_slack { inst shifts } {
+  set worst 1e9
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  foreach path [find_timing_paths -path_delay min -through $output -group_path_count 50 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if { [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] } {
+      set clock [get_full_name [get_property $path startpoint_clock]]
+      if { [dict exists $shifts $clock] } {
+        set slack [expr { $slack + [dict get $shifts $clock launch] }]
+      }
+    }
+    if { [llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]] } {
+      set clock [get_full_name [get_property $path endpoint_clock]]
+      if { [dict exists $shifts $clock] } {
+        set slack [expr { $slack - [dict get $shifts $clock capture] }]
+      }
+    }
+    set worst [expr { min($worst, $slack) }]
+  }
+  return $worst
+}
+
+# a path's hold cells, the slowest first
+proc port_setup_hold_cells { path sizes } {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [$pin instance]
+    if { [get_property $pin direction] == "output" && [lsearch -exact $sizes [get_property $cell ref_name]] >= 0 && $previous != "" } {
+      lappend cells [list [get_full_name $cell] [expr { $arrival - $previous }]]
+    }
+    set previous $arrival
+  }
+  return [lmap entry [lsort -real -decreasing -index 1 $cells] { lindex $entry 0 }]
+}
+
+set setup_margin $::env(PORT_SETUP_MARGIN)
+set ::sta_crpr_enabled 0
+for { set round 0 } { $round < 2 } { incr round } {
+  set paths [port_setup_paths $setup_margin]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set shifts [port_hold_shifts]
+  set resized {}
+  set touched {}
+  global_route -start_incremental
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    set slack [port_setup_endpoint_slack $end]
+    foreach name [port_setup_hold_cells $path $hold_sizes] {
+      if { $slack >= $setup_margin } {
+        break
+      }
+      set inst [$block findInst $name]
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      set start [[$inst getMaster] getName]
+      set best $start
+      set best_slack $slack
+      foreach size [lrange $hold_sizes [expr { [lsearch -exact $hold_sizes $start] + 1 }] end] {
+        replace_cell [get_cells $name] [get_lib_cells $size]
+        set tried [port_setup_endpoint_slack $end]
+        if { $tried > $best_slack && [port_setup_hold_slack $inst $shifts] >= $margin } {
+          set best $size
+          set best_slack $tried
+        }
+      }
+      if { [[$inst getMaster] getName] != $best } {
+        replace_cell [get_cells $name] [get_lib_cells $best]
+      }
+      if { $best == $start } {
+        $inst setPlacementStatus $status
+      } else {
+        lappend resized "$name $start $best"
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getNet] != "NULL" } {
+            lappend touched [$iterm getNet]
+          }
+        }
+      }
+      set slack $best_slack
+    }
+  }
+  utl::info FLW 925 "Port setup round $round: [llength $paths] port paths under $setup_margin ps, [llength $resized] hold cells resized: [join $resized {, }]"
+  if { [llength $resized] == 0 } {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  foreach net [lsort -unique $touched] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  extract_for_timing
+}
+set paths [port_setup_paths $setup_margin]
+set worst [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : "none" }]
+utl::info FLW 926 "Port setup after resizing: [llength $paths] port paths under $setup_margin ps, worst $worst ps."
+set ::sta_crpr_enabled 1
+set worst ""
+set shifts [port_hold_shifts]
+foreach port [port_hold_ports] {
+  set slack [port_hold_slack $port $shifts]
+  if { $slack != "" && ($worst == "" || $slack < $worst) } {
+    set worst $slack
+  }
+}
+utl::info FLW 927 "Port hold after resizing: worst [format %.2f $worst] ps against the margin of $margin ps."
 
 foreach inst $held {
   $inst setPlacementStatus PLACED
