@@ -579,11 +579,33 @@ that leaves it the largest margin over both corners, each size routed and extrac
 judged. In the grade's strip tile 1's buffer became a ``BUFx8``, which took its margin from -0.1
 to +2.8 ps.
 
-The grade's strip then meets every clock target but misses setup at SS by 14.5 ps on 49 flit
-inputs of spine 6, the worst from ``flit_tx_data[793]`` to ``u_spine_6.tile_tx_data[25]``. Each of
-these paths carries about 180 ps of hold cells, which spine 6's inputs need at FF, and spine 6's
-registers arrive up to 18.7 ps before tile 6's mean at SS. The miss stays open for a layout that
-holds spine 6 together at both corners.
+Two more steps follow the balance on the routed strip. Each change is routed and extracted
+before it is judged, and neither changes the strip at release 1.2's clock, which has no tile and
+no port path that they act on.
+
+In shift both clocks come from the tester's one source, and the tiles are identical, so a path
+from ``ring_clk`` to ``clk`` inside a tile loses hold one for one with the lead of the tile's late
+``clk`` pin arrival over its early ``ring_clk`` pin arrival at FF. The tile's own constraints allow
+30 ps for this lead. In the grade's strip tile 1 led by 54.4 ps, after its ``clk`` balance buffer
+had become a ``BUFx8``, and flat timing missed hold by 2.1 ps on such a path inside it, so these
+paths of the grade's tile hold up to a lead of about 52 ps. A tile that leads by more than 45 ps
+(``CLOCK_RING_LEAD``) takes a buffer ahead of its ``ring_clk`` pin. One buffer took tile 1 to
+43.0 ps.
+
+The tree stage repairs hold before the tiles' clocks are balanced, and the balance and the
+routes then move a spine's registers against the register that the port delays count from. A
+port path can therefore keep hold cells that it no longer needs at FF and miss setup at SS. In
+the grade's strip 49 flit inputs of spine 6 missed setup by up to 14.5 ps with about 180 ps of
+hold cells each, where the flow read 34 ps of hold to spare at FF. On each port path under 10 ps of
+setup (``PORT_SETUP_MARGIN``), each hold cell takes the smaller size (``HB4xp67`` down to
+``HB1xp67``, then ``BUFx2``) that gives the most setup while every path through it keeps the 10
+ps hold margin. Setup and hold are judged here without credit for the clock path that a port
+path shares with the register of the port delays, because which register stands nearest the
+mean turns on fractions of a picosecond: flat timing, with its register on spine 0, read flit
+outputs of spine 4 35 ps under setup that had 40 ps against the constraints' register. In the
+grade's strip 274 hold cells changed size, and every port path then had at least 10 ps of
+setup and hold in the flow's timing, except six ``scan_out`` outputs in the functional mode,
+which carry no hold cell and which sign-off and flat timing pass.
 
 On the same views the strip at release 1.2's clock
 left 12 bond receive inputs up to 0.4 ps under hold at FF, where the flow's last port hold round

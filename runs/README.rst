@@ -563,50 +563,6 @@ synthesis rows count the netlist.
      - 2,308.5
      - 20,386
      - ``release_1_3.rst``
-   * - revision 3 at 888.8 ps, release run (release 1.4, commit 777f59a)
-     - tile
-     - routed, GDS, release run, SIGNOFF PASS
-     - +60.9
-     - 0
-     - +4.4
-     - not read
-     - 0
-     - 7,226.2
-     - 45,297
-     - ``release_1_4.rst``
-   * - revision 3 at 800 ps, release run (release 1.4, commit 777f59a)
-     - tile
-     - routed, GDS, release run, SIGNOFF PASS
-     - +29.9
-     - 0
-     - +4.9
-     - not read
-     - 0
-     - 7,239.8
-     - 45,302
-     - ``release_1_4.rst``
-   * - revision 3 at 888.8 ps, tile latency 1.3 times, release run (release 1.4, commit 6c15f66)
-     - strip
-     - routed, GDS, release run, SIGNOFF PASS
-     - +81.1
-     - 0
-     - +7.0
-     - not read
-     - 0
-     - 2,251.0
-     - 19,574
-     - ``release_1_4.rst``
-   * - revision 3 at 800 ps, tile latency 1.4 times and a buffer resize, slack check (commit ddae77e)
-     - strip
-     - routed, GDS, clock targets met, setup open
-     - -14.5
-     - -378.2
-     - met
-     - not read
-     - 0
-     - not read
-     - 23,907
-     - ``release_1_4.rst``
    * - 1.25 GHz grade, release run (release 1.3)
      - tile
      - routed, GDS, release run (FAIL on the open bench cases)
@@ -629,50 +585,6 @@ synthesis rows count the netlist.
      - 2,308.5
      - 20,386
      - ``release_1_3.rst``
-   * - revision 3 at 888.8 ps, release run (release 1.4, commit 777f59a)
-     - tile
-     - routed, GDS, release run, SIGNOFF PASS
-     - +60.9
-     - 0
-     - +4.4
-     - not read
-     - 0
-     - 7,226.2
-     - 45,297
-     - ``release_1_4.rst``
-   * - revision 3 at 800 ps, release run (release 1.4, commit 777f59a)
-     - tile
-     - routed, GDS, release run, SIGNOFF PASS
-     - +29.9
-     - 0
-     - +4.9
-     - not read
-     - 0
-     - 7,239.8
-     - 45,302
-     - ``release_1_4.rst``
-   * - revision 3 at 888.8 ps, tile latency 1.3 times, release run (release 1.4, commit 6c15f66)
-     - strip
-     - routed, GDS, release run, SIGNOFF PASS
-     - +81.1
-     - 0
-     - +7.0
-     - not read
-     - 0
-     - 2,251.0
-     - 19,574
-     - ``release_1_4.rst``
-   * - revision 3 at 800 ps, tile latency 1.4 times and a buffer resize, slack check (commit ddae77e)
-     - strip
-     - routed, GDS, clock targets met, setup open
-     - -14.5
-     - -378.2
-     - met
-     - not read
-     - 0
-     - not read
-     - 23,907
-     - ``release_1_4.rst``
    * - 1.25 GHz grade with the grade's bench, release run (release 1.3, commit c9190e9)
      - tile
      - routed, GDS, release run, SIGNOFF PASS
