@@ -417,8 +417,9 @@ Colliding requests
    * - a ring access during a ring reset
      - dropped; the host gets no response and ``ring_in_ready`` is low until
        16 ``ring_clk`` cycles after release. An access that the tile had
-       started is finished, and the first access after the reset waits for
-       it and gets its own response
+       started is finished with its own address, data and kind, a request
+       that the reset cuts short changes no register, and the first access
+       after the reset waits for it and gets its own response
    * - a host access while the sequencer runs
      - the root alternates between the host and the sequencer, one access at
        a time; the order between them is free
