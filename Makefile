@@ -11,6 +11,7 @@ include mk/own_checks.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/grade.mk
+include tools/eqcheck/mutants.mk
 
 tile-place:
 	$(MAKE) synth place LEVEL=lrf_tile
