@@ -15,11 +15,12 @@ Hand-off views
 databases into ``build/handoff/lrf_tile/`` and ``build/handoff/lrf_strip/``.
 The routed levels must exist first (``make gds`` at each level), and the tile
 is written before the strip, because the strip is timed on the tile's own
-views. Both levels took eleven minutes on three threads. ``make handoff FLOW_VARIANT=eco`` writes the views of the variant ``eco``,
-which holds revision 3 at release 1.2's clock; without the variant it writes
-release 1.1's. The sizes and reference registers below are those of release
-1.2's layouts (revision 2 of the tile, the ECO at the time); the views of
-release 1.4's layouts were not written again.
+views. ``make handoff FLOW_VARIANT=eco`` writes the views of the variant
+``eco``, which holds revision 3 at release 1.2's clock; without the variant it
+writes release 1.1's. The sizes below are those of release 1.5's layouts
+(``make handoff FLOW_VARIANT=eco HANDOFF=build/handoff_eco`` on commit
+3a7af46, ten minutes on two threads for both levels); the reference
+registers are those of release 1.2's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,8 @@ release 1.4's layouts were not written again.
      - written by
    * - layout
      - ``LEVEL.gds``
-     - 65 MB
-     - 113 MB, the tile merged in
+     - 64 MB
+     - 112 MB, the tile merged in
      - the final stage's stream from the final DEF with the cells' GDS
    * - abstract
      - ``LEVEL.lef``
@@ -46,8 +47,8 @@ release 1.4's layouts were not written again.
      - each corner in a session of its own, on that corner's parasitics
    * - netlist
      - ``LEVEL.v``
-     - 5.9 MB, 45,156 instances
-     - 2.1 MB, 21,696 instances
+     - 5.9 MB, 45,297 instances
+     - 2.0 MB, 19,582 instances
      - the routed database, without taps, fill and decap cells
    * - parasitics
      - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -63,8 +64,8 @@ release 1.4's layouts were not written again.
 ``make handoff GRADE=1250 FLOW_VARIANT=1250 HANDOFF=build/handoff_1250``
 writes the views of the 1.25 GHz grade from its own routed levels and its own
 functional constraints, the same files under ``build/handoff_1250/``. On the
-grade's layouts of commit 9896822 both levels took six and a half minutes on
-two threads beside other runs.
+grade's layouts of release 1.5 (commit 3a7af46) both levels took ten minutes
+on two threads beside other runs.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +74,8 @@ two threads beside other runs.
      - tile
      - strip
    * - ``LEVEL.gds``
-     - 66 MB
-     - 114 MB, the tile merged in
+     - 67 MB
+     - 116 MB, the tile merged in
    * - ``LEVEL.lef``
      - 102 kB
      - 780 kB
@@ -82,8 +83,8 @@ two threads beside other runs.
      - 1.7 MB each
      - none
    * - ``LEVEL.v``
-     - 5.9 MB, 44,941 instances
-     - 2.1 MB, 20,394 instances
+     - 5.9 MB, 45,302 instances
+     - 2.4 MB, 23,916 instances
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - 55 MB each
      - 21 MB each

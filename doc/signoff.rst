@@ -292,14 +292,19 @@ once in the strip's file fails the check.
 Results on the routed levels
 ----------------------------
 
-On release 1.4's layouts of revision 3 at release 1.2's clock (*Runs*, release 1.4), scan shift
-passed for every chain at both levels, the four-state check passed, flat timing passed in both
-modes (setup +32.7 ps at SS, hold +7.4 ps at FF), clock skew was 28.0 ps in the tile and 68.3 ps
-in the strip with its tiles at SS, and the tile filled 55.9% of its rows with 1.1% SLVT. The window power check did not
-finish in that session, so the drop maps that read its activity were not run.
-On the grade's layouts of revision 3 flat timing missed setup by 11.8 ps at SS in the functional
-mode and hold by 2.1 ps at FF in the shift mode, and the tile filled 56.0% of its rows; its
-window power and drop maps were not run. The figures that follow are release 1.2's.
+On release 1.4's layouts of revision 3 at release 1.2's clock (*Runs*, release 1.4 and 1.5), scan
+shift passed for every chain at both levels, the four-state check passed, flat timing passed in
+both modes (setup +32.7 ps at SS, hold +7.4 ps at FF), clock skew was 28.0 ps in the tile and 68.3
+ps in the strip with its tiles at SS, and the tile filled 55.9% of its rows with 1.1% SLVT. The
+virus drew at least 1.013 times the power of any 1,000-cycle window of the workload in each
+tile and 1.035 times in the strip. Each tile's own map read 3.45 mV (0.493%) at 1.25 times the power against
+4.20 mV, and the drop per instance in the strip 16.95 mV (2.42%) on ``VSS`` of tile 4 against 21
+mV. On the grade's layouts of release 1.5 scan shift, the four-state check and flat timing
+passed (setup +9.6 ps at SS, hold +8.4 ps at FF), clock skew was 23.8 ps in the tile and 72.8 ps in
+the strip, the virus drew at least 1.006 times the power of any window in each tile and 1.037
+times in the strip, each tile's map read 2.79 mV, the drop per instance 17.54 mV (2.51%) on
+``VDD`` of tile 3, and cell mix failed on the tile's 56.02% of its rows (7,280.1 of 12,994.6
+um2), 0.02 points beyond 52% within 4 points. The figures that follow are release 1.2's.
 
 The release 1.2 run of ``make signoff`` on commit 8d5e262, on the ECO
 layouts of revision 2, passed every check: scan shift of every chain at both

@@ -651,6 +651,39 @@ synthesis rows count the netlist.
      - not read
      - 23,907
      - ``release_1_4.rst``
+   * - revision 3 at 800 ps, port hold cells resized with shared clock credit, ring_clk lead buffer (trial 2)
+     - strip
+     - routed, GDS, slack check passed, flat timing -34.4 ps
+     - met
+     - 0
+     - met
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``release_1_5.rst``
+   * - revision 3 at 800 ps, port hold cells resized without that credit (trial 3, commit adee57a)
+     - strip
+     - routed, GDS, slack check and flat timing passed
+     - +2.8
+     - 0
+     - +5.3
+     - not read
+     - not read
+     - not read
+     - 23,908
+     - ``release_1_5.rst``
+   * - revision 3 at 800 ps, release run (release 1.5, commit 5c06530)
+     - strip
+     - routed, GDS, release run, SIGNOFF PASS
+     - +2.8
+     - 0
+     - +5.3
+     - not read
+     - 0
+     - 2,611.1
+     - 23,908
+     - ``release_1_5.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
