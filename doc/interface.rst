@@ -313,8 +313,9 @@ registers are in the ``clk`` domain and are cleared by the fabric reset.
 Revisions
 ~~~~~~~~~
 
-Release 1.1 holds revision 1 of the tile, release 1.2 and 1.3 revision 2,
-and release 1.4 revision 3. Revisions 1 and 2 differ in two registers only:
+Release 1.1 holds revision 1 of the tile, releases 1.2 and 1.3 revision 2,
+releases 1.4 and 1.5 revision 3, and release 1.6 revision 4. Revisions 1 and
+2 differ in two registers only:
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +333,10 @@ and release 1.4 revision 3. Revisions 1 and 2 differ in two registers only:
        read data, from the error of that cycle
 
 Revision 3 mends faults of revision 2 in the receiver, the ring node and the
-transmit flit port and changes no register. Its ``REVISION`` also reads 0x0002,
-so software cannot tell it from revision 2, and what is given here for
-revision 2 holds for revision 3 as well.
+transmit flit port, and revision 4 mends the ring node's handshake after a
+ring reset; neither changes a register. Their ``REVISION`` also reads 0x0002,
+so software cannot tell them from revision 2, and what is given here for
+revision 2 holds for revisions 3 and 4 as well.
 
 In revision 2 every error of a group is therefore in exactly one value that a
 read returns, until the count reaches 0xFFFF. It stays there until the next
@@ -417,9 +419,11 @@ Colliding requests
    * - a ring access during a ring reset
      - dropped; the host gets no response and ``ring_in_ready`` is low until
        16 ``ring_clk`` cycles after release. An access that the tile had
-       started is finished with its own address, data and kind, a request
-       that the reset cuts short changes no register, and the first access
-       after the reset waits for it and gets its own response
+       started is finished with its own address, data and kind, and so is
+       one whose request the tile had seen but not started, once the tile's
+       fabric clock runs. A request that the reset cuts short changes no
+       register. The first access after the reset waits for the tile's
+       access, is performed once and gets its own response
    * - a host access while the sequencer runs
      - the root alternates between the host and the sequencer, one access at
        a time; the order between them is free

@@ -513,8 +513,8 @@ error response.
 A tile's registers live in its ``clk`` domain. The node passes each access
 through one four-phase request and acknowledge handshake into ``clk``, with
 the address and data held stable in ``ring_clk`` registers while the request
-is high. A request that reaches a tile whose fabric domain is in reset gets
-an error response, and so does one whose fabric domain enters reset during
+or the ``clk`` side's synchronized request is high. A request that reaches a
+tile whose fabric domain is in reset gets an error response, and so does one whose fabric domain enters reset during
 the handshake before the node has sampled the acknowledge (see Resets). The root answers the host with an error response when no response
 returns within 256 ``ring_clk`` cycles, and drops a later response whose tag
 does not match. The root sets the tag of each request that it sends on the
@@ -522,10 +522,12 @@ ring and inverts it for the next.
 
 Each side of the handshake passes the other's signal through a two-stage
 synchronizer. The ``clk`` side holds a busy flag from taking an access until
-its acknowledge has fallen, and passes it to the ring side through a
-synchronizer of its own. The node raises the request for a new access only
-once it sees both the acknowledge of the previous one and the busy flag low,
-and the ``clk`` side lowers the acknowledge only once it sees the request
+its acknowledge has fallen, and passes it and its synchronized request back
+to the ring side, each through a synchronizer of its own. The node raises
+the request for a new access only once it sees the acknowledge of the
+previous one, the busy flag and the synchronized request all low, and it
+loads the new access's address and data on the edge that raises the request.
+The ``clk`` side lowers the acknowledge only once it sees the request
 low. The register access then
 takes place as follows, where an edge is a rising edge and a synchronizer
 that resolves early or late can take one edge less or more.
@@ -537,8 +539,7 @@ that resolves early or late can take one edge less or more.
      - edge
    * - the node raises the request
      - third ``ring_clk`` edge after the acknowledge falls, or as soon as the
-       node has taken the frame if the acknowledge is already low; one edge
-       later for the first access after a ring reset
+       node has taken the frame if the acknowledge is already low
    * - the access is performed (``clk`` side)
      - third ``clk`` edge after the request rises
    * - the register loads, and a count read restarts its count
@@ -637,11 +638,14 @@ minimum covers its synchronizer and pipeline in ``ring_clk`` (5 cycles, 25
 ns); the ``clk`` side of a handshake follows within 3 ``clk`` cycles. A write
 that is in its handshake when the ring reset asserts may or may not take
 effect. An access that the ``clk`` side has started before the ring reset is
-finished there, and the node raises the request of the first access after
-the reset only once that access's acknowledge has fallen, so the first access
-gets its own response, or an error response at the timeout while the fabric
-clock is stopped. No port accepts a transfer while the logic behind it is in reset:
-``flit_tx_ready`` and ``ring_in_ready`` are low, the receiver is disabled.
+finished there. So is one whose request the ``clk`` side has seen but not
+yet started, with the address, data and kind of that request, once the
+fabric clock runs if it was stopped. The node raises the request of the first
+access after the reset only once that access's acknowledge has fallen, and
+otherwise once it sees the ``clk`` side's synchronized request low, so the
+first access is performed once and gets its own response, or an error
+response at the timeout while the fabric clock is stopped. No port accepts a
+transfer while the logic behind it is in reset: ``flit_tx_ready`` and ``ring_in_ready`` are low, the receiver is disabled.
 
 A fabric reset that asserts during a ring access ends the tile's handshake
 on both sides. The node raises the request on a ``ring_clk`` edge. The fabric

@@ -430,9 +430,9 @@ The register file of the interface reference, in ``clk``.
 ~~~~~~~~~~~~~~~~~
 
 One ring hop in ``ring_clk`` and the ``clk`` side of its handshake. The
-``clk`` side's busy flag reaches the ring side through a synchronizer of its
-own, beside the acknowledge. The request fields, the read data and the error
-flag have no reset, and a count from the taking of a request drops a response
+``clk`` side's busy flag and its synchronized request each reach the ring
+side through a synchronizer of their own, beside the acknowledge. The request
+fields, the read data and the error flag have no reset, and a count from the taking of a request drops a response
 that is not sent within 192 ``ring_clk`` cycles.
 
 .. list-table::

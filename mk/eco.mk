@@ -1,9 +1,9 @@
-# Revisions 2 and 3 of the tile are patches to the locked RTL, reference model and testbench, each
+# Revisions 2, 3 and 4 of the tile are patches to the locked RTL, reference model and testbench, each
 # revision's after the one before. make applies them in turn to a copy, which the revision's
 # synthesis, configurations and bench read. The copy is made again whenever the content of a patch
 # or of a patched file changes.
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(foreach patch,rtl model bench rtl_rev3 model_rev3 bench_rev3,$(wildcard eco/$(patch).patch))
+ECO_PATCHES := $(foreach patch,rtl model bench rtl_rev3 model_rev3 bench_rev3 rtl_rev4 bench_rev4,$(wildcard eco/$(patch).patch))
 
 # The 1.25 GHz grade runs revision 2's testbench with one patch more, which times its clock
 # alignments and its disable with the fabric clock stopped for any fabric period. Its copy holds

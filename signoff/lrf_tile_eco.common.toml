@@ -81,16 +81,16 @@ reason = "in test_mode the synchronizers pass the resets straight through, and t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request$*", "u_ring_node.ack$*", "u_ring_node.busy$*", "node_reset$*"]
+from = ["u_ring_node.request$*", "u_ring_node.ack$*", "u_ring_node.busy$*", "u_ring_node.u_request_sync.q$*", "node_reset$*"]
 modes = ["func"]
 gated_by = ["node_reset$*", "node_ring_reset$*"]
-reason = "the ring node's request, acknowledge and busy flag, and the fabric reset as the ring side sees it, each pass a two-stage synchronizer"
+reason = "the ring node's request, acknowledge and busy flag, the request as the clk side has synchronized it, and the fabric reset as the ring side sees it, each pass a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.take_write$*", "u_ring_node.take_addr*", "u_ring_node.take_wdata*", "u_ring_node.ack_rdata*", "u_ring_node.ack_error$*"]
 modes = ["func"]
-reason = "the access is held in ring_clk registers while the request is high, and the read data and error in clk registers from the edge that raises the acknowledge until the next access. No reset clears them, and each side loads them under its synchronized handshake"
+reason = "the access is held in ring_clk registers while the request is high and until the clk side's synchronized request, passed back to the ring side, has fallen, and the read data and error in clk registers from the edge that raises the acknowledge until the next access. No reset clears them, and each side loads them under its synchronized handshake"
 
 [[allow]]
 what = "latch"
