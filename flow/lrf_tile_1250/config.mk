@@ -3,3 +3,9 @@ include $(LRF_ROOT)/flow/lrf_tile/config.mk
 
 # M5 pairs twice as dense west and east of the flit ports too
 export PDN_TCL = $(LRF_ROOT)/flow/scripts/pdn_tile_1250.tcl
+
+# Setup repair on the global routes changes only a few cells at a time, so that the cells of paths
+# that met keep their sizes; revision 3's grade tile, with every cell sized together there, filled
+# 56.02% of its rows against 52% within 4 points. On revision 4 the repair resized 6 cells, and
+# the tile fills 55.8%.
+export LRF_GRT_SETUP_ARGS = -few_cells

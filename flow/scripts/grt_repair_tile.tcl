@@ -10,7 +10,7 @@ global_route -end_incremental
 
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}[env_var_or_empty LRF_GRT_SETUP_ARGS] -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_var_or_empty REPAIR_HOLD_ARGS] -verbose
 detailed_placement
 check_placement -verbose
