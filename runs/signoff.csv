@@ -75,25 +75,25 @@ lrf_tile,setup_slack_ns,0.062541
 lrf_tile,synth_cells,40976
 lrf_tile,timed_endpoints,40234
 lrf_tile,wire_length_um,280458
-lrf_tile_1250,bench_cycles,5864
+lrf_tile_1250,bench_cycles,5814
 lrf_tile_1250,bench_flits_per_cycle,2
 lrf_tile_1250,bench_rx_latency_cycles,8
 lrf_tile_1250,bench_tx_latency_cycles,7
-lrf_tile_1250,bench_virus_end_ns,2983
-lrf_tile_1250,bench_virus_start_ns,1703
-lrf_tile_1250,cell_area_um2,7239.83
+lrf_tile_1250,bench_virus_end_ns,2943
+lrf_tile_1250,bench_virus_start_ns,1663
+lrf_tile_1250,cell_area_um2,7214.77
 lrf_tile_1250,core_area_um2,12994.6
 lrf_tile_1250,die_area_um2,13615
-lrf_tile_1250,excepted_endpoints,120
+lrf_tile_1250,excepted_endpoints,122
 lrf_tile_1250,exceptions,9
-lrf_tile_1250,hold_slack_ns,0.004866
+lrf_tile_1250,hold_slack_ns,0.004858
 lrf_tile_1250,max_delays_ns,2.8
 lrf_tile_1250,period_ns,0.8
-lrf_tile_1250,power_mw,36.1291
-lrf_tile_1250,setup_slack_ns,0.029938
-lrf_tile_1250,synth_cells,41172
+lrf_tile_1250,power_mw,35.5994
+lrf_tile_1250,setup_slack_ns,0.035127
+lrf_tile_1250,synth_cells,41084
 lrf_tile_1250,timed_endpoints,40382
-lrf_tile_1250,wire_length_um,289024
+lrf_tile_1250,wire_length_um,280831
 lrf_tile_eco,bench_cycles,5468
 lrf_tile_eco,bench_flits_per_cycle,2
 lrf_tile_eco,bench_rx_latency_cycles,8
