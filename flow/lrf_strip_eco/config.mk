@@ -10,7 +10,10 @@ export PORT_HOLD_MARGIN = 10
 # The tree builder left tiles up to 10 ps after their spines' middle on the global routes with the
 # tile latency taken 25% longer, and detailed routing then moved the tiles 20 to 38 ps later at SS
 # on revision 3's views, where only an early tile can be mended after routing. The tree builder
-# therefore takes the latency 30% longer, and clk's tiles are left 35 ps early on the global routes.
-# Of the trial layouts at 1.25 to 1.5 times, this one met every clock target.
-export CLOCK_TILE_GUARD = 1.3
+# therefore takes the latency longer, and clk's tiles are left 35 ps early on the global routes.
+# On revision 3's views 1.3 times met every clock target. On revision 4's, 1.3 times left tiles 0
+# and 1 up to 14 ps late with their spine registers 22 ps early at SS, 1.5 times left tile offsets
+# of 20.6 ps on clk and 23.7 ps on ring_clk, and 1.4 times missed only tile 1's spine window at FF,
+# by 3.2 ps after the resize of its balance buffer.
+export CLOCK_TILE_GUARD = 1.4
 export CLOCK_GRT_AIM = -35

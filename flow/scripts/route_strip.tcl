@@ -43,7 +43,9 @@ global_route -end_incremental
 # A buffer ahead of a tile's clock pin moves the tile by about 10 ps, where a tile can still miss
 # its spine window or offset by a few tenths. Such a tile, where its pin is driven by a balance
 # buffer of its own, takes whichever size of that buffer leaves the largest margin over both
-# corners, each size routed and extracted before it is judged.
+# corners, each size routed and extracted before it is judged. Where every size still misses,
+# the buffer is also taken out, the pin joining the buffer's input net, and kept out if that
+# leaves a larger margin; otherwise it is put back at its place with the best size.
 proc clock_tile_margin { pin scenes } {
   regexp {u_tile_(\d+)/} [get_full_name $pin] -> tile
   set margin 1e9
@@ -74,6 +76,40 @@ proc clock_resize_balance { inst master } {
   detailed_route {*}$::all_args
   extract_for_timing
   global_route -start_incremental
+}
+
+proc clock_route_nets { nets } {
+  detailed_placement
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  extract_for_timing
+  global_route -start_incremental
+}
+
+# the balance buffer out, its output net gone and the tile pin on its input net
+proc clock_remove_balance { inst iterm } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  clock_route_nets [list $input]
+}
+
+# a balance buffer put back ahead of the tile pin, at the place it stood
+proc clock_restore_balance { pin iterm name master x y } {
+  insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] -buffer_name $name \
+    -net_name "${name}_output"
+  set inst [[ord::get_db_block] findInst $name]
+  clock_route_nets [list [[$inst findITerm A] getNet] [$iterm getNet]]
+  $inst setPlacementStatus FIRM
+  return $inst
 }
 
 set scenes [clock_scenes $::env(CLOCK_REPORT_LIBS)]
@@ -115,10 +151,25 @@ foreach entry $missing {
       set best_margin $tried
     }
   }
-  if { [[$driver getMaster] getName] != $best } {
+  set name [$driver getName]
+  if { $best_margin < 0 } {
+    set box [$driver getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set tile_iterm [[$block findInst [lindex [split [get_full_name $pin] /] 0]] findITerm clk]
+    clock_remove_balance $driver $tile_iterm
+    set tried [clock_tile_margin $pin $scenes]
+    utl::info FLW 919 "Clock resize [get_full_name $pin]: $name taken out, margin [format %.1f $tried] ps."
+    if { $tried > $best_margin } {
+      utl::info FLW 918 "Clock resize [get_full_name $pin]: $name taken out, margin [format %.1f $margin] to [format %.1f $tried] ps."
+      continue
+    }
+    set driver [clock_restore_balance $pin $tile_iterm $name $best $x $y]
+  } elseif { [[$driver getMaster] getName] != $best } {
     clock_resize_balance $driver $best
   }
-  utl::info FLW 918 "Clock resize [get_full_name $pin]: [$driver getName] kept as $best, margin [format %.1f $margin] to [format %.1f $best_margin] ps."
+  utl::info FLW 918 "Clock resize [get_full_name $pin]: $name kept as $best, margin [format %.1f $margin] to [format %.1f $best_margin] ps."
 }
 if { [llength $missing] > 0 } {
   global_route -end_incremental
