@@ -94,22 +94,22 @@ lrf_tile_1250,setup_slack_ns,0.035127
 lrf_tile_1250,synth_cells,41084
 lrf_tile_1250,timed_endpoints,40382
 lrf_tile_1250,wire_length_um,280831
-lrf_tile_eco,bench_cycles,5468
+lrf_tile_eco,bench_cycles,5423
 lrf_tile_eco,bench_flits_per_cycle,2
 lrf_tile_eco,bench_rx_latency_cycles,8
 lrf_tile_eco,bench_tx_latency_cycles,7
-lrf_tile_eco,bench_virus_end_ns,3139
-lrf_tile_eco,bench_virus_start_ns,1718
-lrf_tile_eco,cell_area_um2,7226.21
+lrf_tile_eco,bench_virus_end_ns,3099
+lrf_tile_eco,bench_virus_start_ns,1678
+lrf_tile_eco,cell_area_um2,7239.96
 lrf_tile_eco,core_area_um2,12994.6
 lrf_tile_eco,die_area_um2,13615
-lrf_tile_eco,excepted_endpoints,120
+lrf_tile_eco,excepted_endpoints,122
 lrf_tile_eco,exceptions,9
-lrf_tile_eco,hold_slack_ns,0.004362
+lrf_tile_eco,hold_slack_ns,0.006463
 lrf_tile_eco,max_delays_ns,2.8888
 lrf_tile_eco,period_ns,0.8888
-lrf_tile_eco,power_mw,31.9865
-lrf_tile_eco,setup_slack_ns,0.060922
-lrf_tile_eco,synth_cells,41089
+lrf_tile_eco,power_mw,32.5724
+lrf_tile_eco,setup_slack_ns,0.03887
+lrf_tile_eco,synth_cells,41166
 lrf_tile_eco,timed_endpoints,40382
-lrf_tile_eco,wire_length_um,282544
+lrf_tile_eco,wire_length_um,283540
