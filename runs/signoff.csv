@@ -18,25 +18,25 @@ lrf_strip,setup_slack_ns,0.074459
 lrf_strip,synth_cells,7286
 lrf_strip,timed_endpoints,18930
 lrf_strip,wire_length_um,163597
-lrf_strip_1250,bench_cycles,5864
+lrf_strip_1250,bench_cycles,5814
 lrf_strip_1250,bench_flits_per_cycle,2
 lrf_strip_1250,bench_rx_latency_cycles,8
 lrf_strip_1250,bench_tx_latency_cycles,7
-lrf_strip_1250,bench_virus_end_ns,2983
-lrf_strip_1250,bench_virus_start_ns,1703
-lrf_strip_1250,cell_area_um2,2611.09
+lrf_strip_1250,bench_virus_end_ns,2943
+lrf_strip_1250,bench_virus_start_ns,1663
+lrf_strip_1250,cell_area_um2,2396.41
 lrf_strip_1250,core_area_um2,138316
 lrf_strip_1250,die_area_um2,142682
 lrf_strip_1250,excepted_endpoints,90
 lrf_strip_1250,exceptions,10
-lrf_strip_1250,hold_slack_ns,0.005297
+lrf_strip_1250,hold_slack_ns,0.004928
 lrf_strip_1250,max_delays_ns,2.8
 lrf_strip_1250,period_ns,0.8
 lrf_strip_1250,power_mw,318.575
-lrf_strip_1250,setup_slack_ns,0.002848
-lrf_strip_1250,synth_cells,7286
+lrf_strip_1250,setup_slack_ns,0.008008
+lrf_strip_1250,synth_cells,7282
 lrf_strip_1250,timed_endpoints,18930
-lrf_strip_1250,wire_length_um,166987
+lrf_strip_1250,wire_length_um,163705
 lrf_strip_eco,bench_cycles,5468
 lrf_strip_eco,bench_flits_per_cycle,2
 lrf_strip_eco,bench_rx_latency_cycles,8
