@@ -17,9 +17,9 @@ The routed levels must exist first (``make gds`` at each level), and the tile
 is written before the strip, because the strip is timed on the tile's own
 views. ``make handoff FLOW_VARIANT=eco`` writes the views of the variant
 ``eco``, which holds revision 4 at release 1.2's clock; without the variant it
-writes release 1.1's. The sizes below are those of release 1.5's layouts
+writes release 1.1's. The sizes below are those of release 1.6's layouts
 (``make handoff FLOW_VARIANT=eco HANDOFF=build/handoff_eco`` on commit
-3a7af46, ten minutes on two threads for both levels); the reference
+4b5f3ed, seven minutes on two threads for both levels); the reference
 registers are those of release 1.2's layouts.
 
 .. list-table::
@@ -33,7 +33,7 @@ registers are those of release 1.2's layouts.
    * - layout
      - ``LEVEL.gds``
      - 64 MB
-     - 112 MB, the tile merged in
+     - 111 MB, the tile merged in
      - the final stage's stream from the final DEF with the cells' GDS
    * - abstract
      - ``LEVEL.lef``
@@ -47,13 +47,13 @@ registers are those of release 1.2's layouts.
      - each corner in a session of its own, on that corner's parasitics
    * - netlist
      - ``LEVEL.v``
-     - 5.9 MB, 45,297 instances
-     - 2.0 MB, 19,582 instances
+     - 5.9 MB, 45,170 instances
+     - 2.1 MB, 20,317 instances
      - the routed database, without taps, fill and decap cells
    * - parasitics
      - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - 55 MB each
-     - 21 MB each
+     - 20 MB each
      - each corner in a session of its own, extracted from the routed wires
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
@@ -64,8 +64,8 @@ registers are those of release 1.2's layouts.
 ``make handoff GRADE=1250 FLOW_VARIANT=1250 HANDOFF=build/handoff_1250``
 writes the views of the 1.25 GHz grade from its own routed levels and its own
 functional constraints, the same files under ``build/handoff_1250/``. On the
-grade's layouts of release 1.5 (commit 3a7af46) both levels took ten minutes
-on two threads beside other runs.
+grade's layouts of release 1.6 (commit 4b5f3ed) both levels took seven
+minutes on two threads beside other runs.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,8 @@ on two threads beside other runs.
      - tile
      - strip
    * - ``LEVEL.gds``
-     - 67 MB
-     - 116 MB, the tile merged in
+     - 66 MB
+     - 113 MB, the tile merged in
    * - ``LEVEL.lef``
      - 102 kB
      - 780 kB
@@ -83,11 +83,11 @@ on two threads beside other runs.
      - 1.7 MB each
      - none
    * - ``LEVEL.v``
-     - 5.9 MB, 45,302 instances
-     - 2.4 MB, 23,916 instances
+     - 5.9 MB, 45,117 instances
+     - 2.2 MB, 21,195 instances
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - 55 MB each
-     - 21 MB each
+     - 20 MB each
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - 0.3 MB each
      - 2.1 MB each

@@ -535,30 +535,32 @@ hold cells of both tiles, and the scan and ring wires that cross the channel.
 
 .. image:: images/lrf_strip_routed_middle.png
 
-Revision 3 layouts
-------------------
+Revision 3 and 4 layouts
+------------------------
 
-Release 1.4 lays out revision 3 of both levels again, once for release 1.2's 888.8 ps ``clk``
+Release 1.4 lays out revision 3 of both levels again, and release 1.6 revision 4, once for
+release 1.2's 888.8 ps ``clk``
 (flow variant ``eco``, level folders ``build/LEVEL_eco``) and once for the 1.25 GHz grade's 800
 ps (variant ``1250``, see below). Each keeps release 1.1's outline, pins and pin order at the tile
 and its outline, tile positions, ports and bumps at the strip, which releases 1.2 and 1.3 kept, so
 the floorplan scripts run unchanged. ``make signoff`` first builds release 1.1's layouts from the
 locked RTL, because the ``[frozen]`` tables of all four configurations compare with their final
-DEFs. The variant ``eco`` takes release 1.1's settings, and the grade's tile those of release 1.3.
-Both strips change three settings (``flow/lrf_strip_eco/``, ``flow/lrf_strip_1250/``):
+DEFs. The variant ``eco`` takes release 1.1's settings, and the grade's tile those of release 1.3,
+but for one setting of revision 4's tiles given below. Both strips change three settings
+(``flow/lrf_strip_eco/``, ``flow/lrf_strip_1250/``):
 
 .. list-table::
    :header-rows: 1
 
    * - setting
      - release 1.1
-     - revision 3
+     - revisions 3 and 4
    * - port hold margin after the last balance
      - 5 ps (10 ps in the grade of release 1.3)
      - 10 ps
    * - tile clock tree latency as the strip's tree builder sees it
      - 1.25 times the view's
-     - 1.3 times (release 1.2's clock), 1.4 times (grade)
+     - 1.4 times (1.3 times at release 1.2's clock on revision 3)
    * - tiles' offset from their spines' middle on the global routes
      - 20 ps early
      - 35 ps early
@@ -571,13 +573,17 @@ global routes, and detailed routing then moved the tiles 20 to 38 ps later at SS
 the tree (each 10% moves them about 19 ps at SS), and the balance on the global routes leaves them
 35 ps early for detailed routing. Which latency factor leaves every tile early without
 spreading a spine cannot be told beforehand: of the trial layouts at 1.25 to 1.5 times, the strip at
-release 1.2's clock met every target at 1.3 and the grade's came closest at 1.4, with one spine
-register of tile 1 0.1 ps beyond its window at FF. A buffer step moves a tile by about 10 ps, so
-after the buffer balance on the routed strip a tile that still misses a target, where its pin is
-driven by a balance buffer of its own, takes the size of that buffer (``BUFx4`` to ``BUFx12f``)
-that leaves it the largest margin over both corners, each size routed and extracted before it is
-judged. In the grade's strip tile 1's buffer became a ``BUFx8``, which took its margin from -0.1
-to +2.8 ps.
+release 1.2's clock met every target at 1.3 on revision 3's views and came closest at 1.4 on
+revision 4's, and the grade's came closest at 1.4 on revision 3's and met every target at 1.4 on
+revision 4's. A buffer step moves a tile by about 10 ps, so after the buffer balance on the routed
+strip a tile that still misses a target, where its pin is driven by a balance buffer of its own,
+takes the size of that buffer (``BUFx4`` to ``BUFx12f``) that leaves it the largest margin over
+both corners, each size routed and extracted before it is judged. Where every size still misses,
+the buffer is taken out, the pin joining the buffer's input net, and stays out if that leaves the
+larger margin; otherwise it goes back at its place with the best size. In revision 3's grade strip
+tile 1's buffer became a ``BUFx8``, which took its margin from -0.1 to +2.8 ps; in revision 4's
+strip at release 1.2's clock tile 1's buffer missed its spine window at FF at every size (-3.2 ps
+at best) and was taken out, which left +6.6 ps.
 
 Two more steps follow the balance on the routed strip. Each change is routed and extracted
 before it is judged, and neither changes the strip at release 1.2's clock, which has no tile and
@@ -610,6 +616,16 @@ which carry no hold cell and which sign-off and flat timing pass.
 On the same views the strip at release 1.2's clock
 left 12 bond receive inputs up to 0.4 ps under hold at FF, where the flow's last port hold round
 had seen 5 ps or more, so both strips buffer every port under 10 ps.
+
+Revision 4's tiles take setup repair on the global routes a few cells at a time (``-few_cells``,
+through ``LRF_GRT_SETUP_ARGS`` in ``flow/lrf_tile_eco/`` and ``flow/lrf_tile_1250/``), so that the
+cells of paths that met keep their sizes; the repair that sizes every cell together had left the
+tile at release 1.2's clock at 56.1% of its rows. The repair after the tree still sizes every cell
+together. Limited on the tree as well (``LRF_CTS_SETUP_ARGS``), the tile at release 1.2's clock
+filled 55.8%, but the strip around its views left the spine registers of tiles 2 to 5 80 to 130 ps
+after their tiles on the global routes at every tile latency factor from 1.25 to 1.4: a leaf clock
+net of spine 3 ran 60 um from the south band over tile 3 and took 104 ps. Those settings are not
+used.
 
 Revision 2 ECO
 --------------
@@ -677,11 +693,12 @@ and GDS, and its clock report must count no target missed.
 --------------
 
 The 1.25 GHz grade lays out the tile's revision (revision 2 in release 1.3, revision 3 in
-release 1.4) again for an 800 ps ``clk`` in release 1.2's slot. The tile keeps its outline, pins and pin order, and the strip its outline, tile positions,
+releases 1.4 and 1.5, revision 4 in release 1.6) again for an 800 ps ``clk`` in release 1.2's
+slot. The tile keeps its outline, pins and pin order, and the strip its outline, tile positions,
 ports and bumps, so both levels' floorplan scripts run unchanged. ``make signoff-1250`` builds
 each level in ``build/LEVEL_1250`` and the flow variant ``1250``, with the grade's functional
 constraints and the settings in ``flow/LEVEL_1250/``, which include release 1.2's and change the
-two below, and at the strip also the two clock settings given under Revision 3 layouts:
+two below, and at the strip also the two clock settings given under Revision 3 and 4 layouts:
 
 .. list-table::
    :header-rows: 1
