@@ -32,7 +32,7 @@ lrf_strip_1250,exceptions,10
 lrf_strip_1250,hold_slack_ns,0.004928
 lrf_strip_1250,max_delays_ns,2.8
 lrf_strip_1250,period_ns,0.8
-lrf_strip_1250,power_mw,318.575
+lrf_strip_1250,power_mw,313.125
 lrf_strip_1250,setup_slack_ns,0.008008
 lrf_strip_1250,synth_cells,7282
 lrf_strip_1250,timed_endpoints,18930
