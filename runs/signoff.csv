@@ -51,7 +51,7 @@ lrf_strip_eco,exceptions,10
 lrf_strip_eco,hold_slack_ns,0.00765
 lrf_strip_eco,max_delays_ns,2.8888
 lrf_strip_eco,period_ns,0.8888
-lrf_strip_eco,power_mw,279.83
+lrf_strip_eco,power_mw,285.491
 lrf_strip_eco,setup_slack_ns,0.080647
 lrf_strip_eco,synth_cells,7285
 lrf_strip_eco,timed_endpoints,18930
