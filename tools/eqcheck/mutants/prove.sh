@@ -1,5 +1,5 @@
 #!/bin/bash
-# prove.sh SOURCE WORK LIBS... : each row of proofs.txt, revision 3 against its mutant
+# prove.sh SOURCE WORK LIBS... : each row of proofs.txt, the patched sources against their mutant
 here=$(cd $(dirname $0) && pwd)
 source=$(realpath $1)
 work=$2
