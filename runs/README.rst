@@ -684,6 +684,149 @@ synthesis rows count the netlist.
      - 2,611.1
      - 23,908
      - ``release_1_5.rst``
+   * - revision 4 at 888.8 ps, release 1.5's settings
+     - tile
+     - routed, GDS, utilization 56.1%
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 7,251.2
+     - 45,354
+     - ``release_1_6.rst``
+   * - revision 4 at 888.8 ps, setup repair on the tree a few cells at a time
+     - tile
+     - routed, GDS, utilization 55.8%; its strip's spines 80 to 130 ps late on the global routes
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 7,212.7
+     - 45,172
+     - ``release_1_6.rst``
+   * - revision 4 at 888.8 ps, setup repair on the global routes a few cells at a time (commit f6e74ed)
+     - tile
+     - routed, GDS, records, utilization 56.02%
+     - +38.9
+     - 0
+     - +6.5
+     - not read
+     - 0
+     - 7,240.0
+     - 45,170
+     - ``release_1_6.rst``
+   * - revision 4 at 800 ps, setup repair on the global routes a few cells at a time (commit 45385f0)
+     - tile
+     - routed, GDS, records
+     - +35.1
+     - 0
+     - +4.9
+     - not read
+     - 0
+     - 7,214.8
+     - 45,117
+     - ``release_1_6.rst``
+   * - revision 4 at 888.8 ps, tile latency 1.3 times, on the kept tile
+     - strip
+     - routed, GDS, 2 clock targets missed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``release_1_6.rst``
+   * - revision 4 at 888.8 ps, tile latency 1.4 times
+     - strip
+     - routed, GDS, 1 clock target missed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``release_1_6.rst``
+   * - revision 4 at 888.8 ps, tile latency 1.5 times
+     - strip
+     - routed, GDS, 2 clock targets missed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``release_1_6.rst``
+   * - revision 4 at 888.8 ps, tile latency 1.4 times, balance buffer taken out (commit 518895d)
+     - strip
+     - routed, GDS, clock targets met, records
+     - +80.6
+     - 0
+     - +7.7
+     - not read
+     - not read
+     - 2,326.0
+     - 20,309
+     - ``release_1_6.rst``
+   * - revision 4 at 800 ps, tile latency 1.4 times (commit 45385f0)
+     - strip
+     - routed, GDS, clock targets met, records
+     - +8.0
+     - 0
+     - +4.9
+     - not read
+     - not read
+     - 2,396.4
+     - 21,187
+     - ``release_1_6.rst``
+   * - revision 4 at 888.8 ps, release run (release 1.6, commit 0685312)
+     - tile
+     - routed, GDS, release run, SIGNOFF PASS
+     - +38.9
+     - 0
+     - +6.5
+     - not read
+     - 0
+     - 7,240.0
+     - 45,170
+     - ``release_1_6.rst``
+   * - revision 4 at 800 ps, release run (release 1.6, commit f6e74ed)
+     - tile
+     - routed, GDS, release run, SIGNOFF PASS
+     - +35.1
+     - 0
+     - +4.9
+     - not read
+     - 0
+     - 7,214.8
+     - 45,117
+     - ``release_1_6.rst``
+   * - revision 4 at 888.8 ps, release run (release 1.6, commit cfcc93b)
+     - strip
+     - routed, GDS, release run, SIGNOFF PASS
+     - +80.6
+     - 0
+     - +7.7
+     - not read
+     - 0
+     - 2,326.0
+     - 20,309
+     - ``release_1_6.rst``
+   * - revision 4 at 800 ps, release run (release 1.6, commit ded05c3)
+     - strip
+     - routed, GDS, release run, SIGNOFF PASS
+     - +8.0
+     - 0
+     - +4.9
+     - not read
+     - 0
+     - 2,396.4
+     - 21,187
+     - ``release_1_6.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
