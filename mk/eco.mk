@@ -1,9 +1,15 @@
-# Revisions 2, 3 and 4 of the tile are patches to the locked RTL, reference model and testbench, each
+# Revisions 2 to 5 of the tile are patches to the locked RTL, reference model and testbench, each
 # revision's after the one before. make applies them in turn to a copy, which the revision's
 # synthesis, configurations and bench read. The copy is made again whenever the content of a patch
-# or of a patched file changes.
+# or of a patched file changes; it is built beside the old one and only files whose content
+# changed are replaced, so that the flow's stages are redone only where their inputs changed.
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(foreach patch,rtl model bench rtl_rev3 model_rev3 bench_rev3 rtl_rev4 bench_rev4,$(wildcard eco/$(patch).patch))
+ECO_PATCHES := $(foreach patch,rtl model bench rtl_rev3 model_rev3 bench_rev3 rtl_rev4 bench_rev4 rtl_rev5 bench_rev5,$(wildcard eco/$(patch).patch))
+
+# the copy in $(1).new replaces $(1), file by file where the content differs
+eco_replace = mkdir -p $(1) && (cd $(1).new && find . -type f) | while read -r file; do \
+    cmp -s $(1).new/$$file $(1)/$$file || { mkdir -p $$(dirname $(1)/$$file) && cp $(1).new/$$file $(1)/$$file; } || exit 1; \
+  done && (cd $(1) && find . -type f) | while read -r file; do [ -e $(1).new/$$file ] || rm -f $(1)/$$file; done && rm -rf $(1).new
 
 # The 1.25 GHz grade runs revision 2's testbench with one patch more, which times its clock
 # alignments and its disable with the fabric clock stopped for any fabric period. Its copy holds
@@ -16,14 +22,16 @@ ECO_1250_PATCHES := eco/bench_1250.patch
 eco-sources:
 	@digest=$$(cat $(ECO_PATCHES) $$(find rtl tb model -type f | sort) | sha256sum | cut -c1-16); \
 	if [ "$$(cat $(ECO_SRC)/applied 2>/dev/null)" = "$$digest" ]; then exit 0; fi; \
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/ || exit 1; \
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done; \
-	echo $$digest > $(ECO_SRC)/applied; echo "eco-sources: $(ECO_PATCHES) applied to $(ECO_SRC)"
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb model $(ECO_SRC).new/ || exit 1; \
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC).new -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done; \
+	echo $$digest > $(ECO_SRC).new/applied; $(call eco_replace,$(ECO_SRC)) || exit 1; \
+	echo "eco-sources: $(ECO_PATCHES) applied to $(ECO_SRC)"
 	@digest=$$(cat $(ECO_SRC)/applied $(ECO_1250_PATCHES) | sha256sum | cut -c1-16); \
 	if [ "$$(cat $(ECO_1250_SRC)/applied 2>/dev/null)" = "$$digest" ]; then exit 0; fi; \
-	rm -rf $(ECO_1250_SRC) && mkdir -p $(ECO_1250_SRC) && cp -r $(ECO_SRC)/tb $(ECO_1250_SRC)/ || exit 1; \
-	for patch in $(ECO_1250_PATCHES); do patch -d $(ECO_1250_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done; \
-	echo $$digest > $(ECO_1250_SRC)/applied; echo "eco-sources: $(ECO_1250_PATCHES) applied to $(ECO_1250_SRC)"
+	rm -rf $(ECO_1250_SRC).new && mkdir -p $(ECO_1250_SRC).new && cp -r $(ECO_SRC)/tb $(ECO_1250_SRC).new/ || exit 1; \
+	for patch in $(ECO_1250_PATCHES); do patch -d $(ECO_1250_SRC).new -p1 -s --no-backup-if-mismatch -r - < $$patch || exit 1; done; \
+	echo $$digest > $(ECO_1250_SRC).new/applied; $(call eco_replace,$(ECO_1250_SRC)) || exit 1; \
+	echo "eco-sources: $(ECO_1250_PATCHES) applied to $(ECO_1250_SRC)"
 
 # The ring case and the aligned count reads traced at both fabric periods, with the lines of a
 # module bound into the testbench (tb/own/lrf_bench_trace.sv), which only observes. TRACE_BENCH=1250

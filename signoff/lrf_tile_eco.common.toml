@@ -90,7 +90,7 @@ reason = "the ring node's request, acknowledge and busy flag, the request as the
 scheme = "qualified"
 from = ["u_ring_node.take_write$*", "u_ring_node.take_addr*", "u_ring_node.take_wdata*", "u_ring_node.ack_rdata*", "u_ring_node.ack_error$*"]
 modes = ["func"]
-reason = "the access is held in ring_clk registers while the request is high and until the clk side's synchronized request, passed back to the ring side, has fallen, and the read data and error in clk registers from the edge that raises the acknowledge until the next access. No reset clears them, and each side loads them under its synchronized handshake"
+reason = "the access is loaded into ring_clk registers on the edge that raises the request, while the clk side's synchronized request, passed back to the ring side, is low, and held until that request has fallen; the registers take what the clk side sampled only if its synchronized request is high on the edges before and after the sample. The read data and error are held in clk registers from the edge that raises the acknowledge until the next access. No reset clears them, and each side loads them under its synchronized handshake"
 
 [[allow]]
 what = "latch"

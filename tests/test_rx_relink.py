@@ -5,10 +5,11 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 
-# revision 4's sources, as make applies the patches to a copy
+# revision 5's sources, as make applies the patches to a copy
 PATCHES = ["rtl.patch", "model.patch", "bench.patch", "rtl_rev3.patch", "model_rev3.patch", "bench_rev3.patch",
-           "rtl_rev4.patch", "bench_rev4.patch"]
-REQUIRED = ["rtl.patch", "bench.patch", "rtl_rev3.patch", "bench_rev3.patch", "rtl_rev4.patch", "bench_rev4.patch"]
+           "rtl_rev4.patch", "bench_rev4.patch", "rtl_rev5.patch", "bench_rev5.patch"]
+REQUIRED = ["rtl.patch", "bench.patch", "rtl_rev3.patch", "bench_rev3.patch", "rtl_rev4.patch", "bench_rev4.patch",
+            "rtl_rev5.patch", "bench_rev5.patch"]
 RTL = ["lrf_pkg", "lrf_sync", "lrf_reset_sync", "lrf_clock_gate", "lrf_sched", "lrf_tx_dist", "lrf_tx_group",
        "lrf_rx_steer", "lrf_rx_train", "lrf_rx_deser", "lrf_rx_fifo", "lrf_rx_group", "lrf_rx_merge", "lrf_btu",
        "lrf_regs", "lrf_ring_node", "lrf_tile", "lrf_ring_root"]
@@ -18,7 +19,7 @@ BENCH = ["lrf_bench_pkg", "lrf_bond_channel", "lrf_far_transmitter", "lrf_flit_s
 
 @pytest.fixture(scope="module")
 def sources(tmp_path_factory):
-    copy = tmp_path_factory.mktemp("rev4")
+    copy = tmp_path_factory.mktemp("rev5")
     for folder in ("rtl", "tb", "model"):
         subprocess.run(["cp", "-r", str(ROOT / folder), str(copy / folder)], check=True)
     for name in PATCHES:
