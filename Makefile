@@ -34,7 +34,7 @@ bench: sim-verilator sim-poppy
 
 # Every landing runs its parts side by side: the own tests, the sign-off checks of each level's
 # configuration at release 1.2's clock split into three runs (design and bench, coverage,
-# mutants), and revision 3's tile through placement with its proof followed by the early sign-off
+# mutants), and revision 5's tile through placement with its proof followed by the early sign-off
 # of both levels. A sign-off run builds its models one at a time, so split runs build them side
 # by side. The strip's mutants end last and take the most
 # threads; the parts ask for more than the 15 cores because the bench, coverage and layout parts
@@ -86,8 +86,8 @@ ci-early:
 	$(REVISION_STRIP) synth
 	signoff run signoff/lrf_strip_eco.toml --early $(BUILD)/lrf_strip_eco/synth.v -j $(THREADS) --out $(BUILD)/signoff/ci_strip_early
 
-# Revision 3 at release 1.2's clock from a clean checkout: release 1.1's layouts, whose final DEFs
-# the frozen tables start from, each level of revision 3 laid out again from the patched sources in
+# Revision 5 at release 1.2's clock from a clean checkout: release 1.1's layouts, whose final DEFs
+# the frozen tables start from, each level of revision 5 laid out again from the patched sources in
 # the flow variant eco, the sign-off command on both configurations and every own check on their
 # layouts. The strip's run reads the tile's power and verdict from the tile's own run on the same
 # GDS, so it starts once that run has passed; the own checks run beside both, but the drop per
@@ -118,7 +118,7 @@ signoff-eco-checks:
 	grep -qv "SIGNOFF PASS" $(ECO_SUMMARY) && status=1; \
 	grep -q "^FAIL" $(BUILD)/own_eco/summary.txt && status=1; exit $$status
 
-# release 1.1's layouts beside revision 3's tile, then revision 3's strip
+# release 1.1's layouts beside revision 5's tile, then revision 5's strip
 revision-layouts:
 	$(MAKE) eco-sources
 	$(MAKE) -j 2 -O base-layouts revision-tile

@@ -16,7 +16,7 @@ databases into ``build/handoff/lrf_tile/`` and ``build/handoff/lrf_strip/``.
 The routed levels must exist first (``make gds`` at each level), and the tile
 is written before the strip, because the strip is timed on the tile's own
 views. ``make handoff FLOW_VARIANT=eco`` writes the views of the variant
-``eco``, which holds revision 4 at release 1.2's clock; without the variant it
+``eco``, which holds revision 5 at release 1.2's clock; without the variant it
 writes release 1.1's. The sizes below are those of release 1.6's layouts
 (``make handoff FLOW_VARIANT=eco HANDOFF=build/handoff_eco`` on commit
 4b5f3ed, seven minutes on two threads for both levels); the reference
@@ -647,10 +647,11 @@ Bring-up
 1. Release ``ring_rst_n`` and ``rst_n`` (each low for at least its minimum
    time) and wait for ``ring_in_ready``.
 2. For each tile, read ``STATUS`` until a read gets a normal response, then
-   read ``REVISION`` (0x006). A normal response of 0x0002 is revision 2, 3
-   or 4, which its registers do not tell apart (revision 2 in releases 1.2
-   and 1.3, revision 3 in releases 1.4 and 1.5, revision 4 in release 1.6),
-   and an error response is revision 1 (release 1.1). Take the revision
+   read ``REVISION`` (0x006). A normal response of 0x0002 is revision 2, 3,
+   4 or 5, which its registers do not tell apart (revision 2 in releases 1.2
+   and 1.3, revision 3 in releases 1.4 and 1.5, revision 4 in release 1.6,
+   revision 5 in release 1.7), and an error response is revision 1 (release
+   1.1). Take the revision
    again in the same way after every fabric reset of the die.
 3. With both dies' transmitters disabled, set ``SEQ_CTRL.start`` on this die
    while the far die sends the bond test on every bond; wait for

@@ -314,8 +314,8 @@ Revisions
 ~~~~~~~~~
 
 Release 1.1 holds revision 1 of the tile, releases 1.2 and 1.3 revision 2,
-releases 1.4 and 1.5 revision 3, and release 1.6 revision 4. Revisions 1 and
-2 differ in two registers only:
+releases 1.4 and 1.5 revision 3, release 1.6 revision 4 and release 1.7
+revision 5. Revisions 1 and 2 differ in two registers only:
 
 .. list-table::
    :header-rows: 1
@@ -333,10 +333,10 @@ releases 1.4 and 1.5 revision 3, and release 1.6 revision 4. Revisions 1 and
        read data, from the error of that cycle
 
 Revision 3 mends faults of revision 2 in the receiver, the ring node and the
-transmit flit port, and revision 4 mends the ring node's handshake after a
-ring reset; neither changes a register. Their ``REVISION`` also reads 0x0002,
-so software cannot tell them from revision 2, and what is given here for
-revision 2 holds for revisions 3 and 4 as well.
+transmit flit port, and revisions 4 and 5 mend the ring node's handshake
+after a ring reset; none of them changes a register. Their ``REVISION`` also
+reads 0x0002, so software cannot tell them from revision 2, and what is
+given here for revision 2 holds for revisions 3 to 5 as well.
 
 In revision 2 every error of a group is therefore in exactly one value that a
 read returns, until the count reaches 0xFFFF. It stays there until the next
@@ -419,11 +419,15 @@ Colliding requests
    * - a ring access during a ring reset
      - dropped; the host gets no response and ``ring_in_ready`` is low until
        16 ``ring_clk`` cycles after release. An access that the tile had
-       started is finished with its own address, data and kind, and so is
-       one whose request the tile had seen but not started, once the tile's
-       fabric clock runs. A request that the reset cuts short changes no
-       register. The first access after the reset waits for the tile's
-       access, is performed once and gets its own response
+       handed to its registers is finished with its own address, data and
+       kind, and so is one whose request the tile's synchronizer passes on
+       for two edges in a row, once the tile's fabric clock runs. A request
+       that the synchronizer had taken in but not yet passed on when the
+       reset asserted, as one that only its first stage held with the fabric
+       clock stopped, is dropped once the clock runs and changes no register;
+       so is any request that the reset cuts short. The first access after
+       the reset waits for the tile's access, is performed once and gets its
+       own response
    * - a host access while the sequencer runs
      - the root alternates between the host and the sequencer, one access at
        a time; the order between them is free

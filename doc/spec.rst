@@ -523,7 +523,10 @@ ring and inverts it for the next.
 Each side of the handshake passes the other's signal through a two-stage
 synchronizer. The ``clk`` side holds a busy flag from taking an access until
 its acknowledge has fallen, and passes it and its synchronized request back
-to the ring side, each through a synchronizer of its own. The node raises
+to the ring side, each through a synchronizer of its own. It starts an
+access on the edge after its synchronized request rises, and hands it to the
+registers on the next edge only if the synchronized request is still high;
+otherwise it drops the access and clears the busy flag. The node raises
 the request for a new access only once it sees the acknowledge of the
 previous one, the busy flag and the synchronized request all low, and it
 loads the new access's address and data on the edge that raises the request.
@@ -637,14 +640,17 @@ edge, 20 ns), so that a handshake in progress is aborted. The ring reset's
 minimum covers its synchronizer and pipeline in ``ring_clk`` (5 cycles, 25
 ns); the ``clk`` side of a handshake follows within 3 ``clk`` cycles. A write
 that is in its handshake when the ring reset asserts may or may not take
-effect. An access that the ``clk`` side has started before the ring reset is
-finished there. So is one whose request the ``clk`` side has seen but not
-yet started, with the address, data and kind of that request, once the
-fabric clock runs if it was stopped. The node raises the request of the first
-access after the reset only once that access's acknowledge has fallen, and
-otherwise once it sees the ``clk`` side's synchronized request low, so the
-first access is performed once and gets its own response, or an error
-response at the timeout while the fabric clock is stopped. No port accepts a
+effect. The reset lowers the node's request, and the ``clk`` side goes on as
+for any request, once the fabric clock runs if it was stopped. An access
+that it has handed to the registers is finished there, and so is one whose
+request its synchronizer passes on for two edges in a row, with the address,
+data and kind of that request. A request that the synchronizer had taken in
+but passes on for one edge alone, as one that only its first stage held when
+the fabric clock stopped, starts no register access and changes no register.
+The node raises the request of the first access after the reset only once it
+sees the ``clk`` side's acknowledge, busy flag and synchronized request all
+low, so the first access is performed once and gets its own response, or an
+error response at the timeout while the fabric clock is stopped. No port accepts a
 transfer while the logic behind it is in reset: ``flit_tx_ready`` and ``ring_in_ready`` are low, the receiver is disabled.
 
 A fabric reset that asserts during a ring access ends the tile's handshake

@@ -431,9 +431,12 @@ The register file of the interface reference, in ``clk``.
 
 One ring hop in ``ring_clk`` and the ``clk`` side of its handshake. The
 ``clk`` side's busy flag and its synchronized request each reach the ring
-side through a synchronizer of their own, beside the acknowledge. The request
-fields, the read data and the error flag have no reset, and a count from the taking of a request drops a response
-that is not sent within 192 ``ring_clk`` cycles.
+side through a synchronizer of their own, beside the acknowledge. The
+``clk`` side registers an access on the edge after its synchronized request
+rises, and ``acc_valid`` passes it to the registers on the next edge only
+while that request is still high. The request fields, the read data and the
+error flag have no reset, and a count from the taking of a request drops a
+response that is not sent within 192 ``ring_clk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -61,7 +61,7 @@ bench-trace: eco-sources
 	  grep -h '^tile 5 disable\|BENCH FAIL' $$log || true; \
 	done; done
 
-# Revision 3's strip bench with tb/own/lrf_ring_node_hold.sv bound into every ring node, which
+# The revision's strip bench with tb/own/lrf_ring_node_hold.sv bound into every ring node, which
 # fails a run when a node's read data or error flag changes while its synchronized acknowledge is
 # high. The ring reset and reset runs go at both fabric periods on this one bench, without the
 # grade's bench patch. RING_HOLD_SRC takes the RTL from another source root; make ring-hold-rev2

@@ -1,4 +1,4 @@
-# The 1.25 GHz grade is revision 3 laid out for 800 ps in release 1.2's slot. Each level is
+# The 1.25 GHz grade is revision 5 laid out for 800 ps in release 1.2's slot. Each level is
 # built from the patched sources in a level folder and flow variant of its own, with the grade's
 # constraints (constraints/LEVEL_1250.func.sdc) and flow settings (flow/LEVEL_1250/).
 GRADE_VARS = GRADE=1250 LEVEL_SUFFIX=_1250 FLOW_VARIANT=1250 RTL_ROOT=$(ECO_SRC)/
@@ -35,7 +35,7 @@ grade-layouts:
 	$(MAKE) -j 2 -O base-layouts grade-tile
 	$(MAKE) grade-strip
 
-# Both configurations of revision 3 from a clean checkout: the layouts once, then the sign-off
+# Both configurations of revision 5 from a clean checkout: the layouts once, then the sign-off
 # runs and own checks of both side by side.
 .PHONY: signoff-all all-layouts
 

@@ -1,7 +1,7 @@
 include = ["signoff/lrf_strip_eco.limits.toml", "signoff/lrf_strip.common.toml"]
 design = "designs/lrf_strip_eco.json"
 
-# the strip of revision 3 at release 1.2's clock around its own tile
+# the strip of revision 5 at release 1.2's clock around its own tile
 [files]
 synth = "build/lrf_strip_eco/synth.v"
 def = "build/lrf_strip_eco/final.def"

@@ -1,7 +1,7 @@
 include = ["signoff/lrf_tile_1250.limits.toml", "signoff/lrf_tile_1250.common.toml"]
 design = "designs/lrf_tile_1250.json"
 
-# revision 3 at 1.25 GHz, laid out again in release 1.2's slot
+# revision 5 at 1.25 GHz, laid out again in release 1.2's slot
 [files]
 synth = "build/lrf_tile_1250/synth.v"
 def = "build/lrf_tile_1250/final.def"

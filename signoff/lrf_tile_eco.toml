@@ -1,7 +1,7 @@
 include = ["signoff/lrf_tile_eco.limits.toml", "signoff/lrf_tile_eco.common.toml"]
 design = "designs/lrf_tile_eco.json"
 
-# revision 3 at release 1.2's clock, laid out again in release 1.2's slot
+# revision 5 at release 1.2's clock, laid out again in release 1.2's slot
 [files]
 synth = "build/lrf_tile_eco/synth.v"
 def = "build/lrf_tile_eco/final.def"

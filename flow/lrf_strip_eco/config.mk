@@ -1,4 +1,4 @@
-# the strip of revision 3 at release 1.2's clock around its own tile
+# the strip of revision 5 at release 1.2's clock around its own tile
 TILE_VIEWS ?= $(LRF_ROOT)/build/lrf_tile_eco
 include $(LRF_ROOT)/flow/lrf_strip/config.mk
 

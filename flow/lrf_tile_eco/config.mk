@@ -1,4 +1,4 @@
-# revision 4's tile at release 1.2's clock: release 1.1's outline, pins and settings, with the
+# revision 5's tile at release 1.2's clock: release 1.1's outline, pins and settings, with the
 # change below
 include $(LRF_ROOT)/flow/lrf_tile/config.mk
 
