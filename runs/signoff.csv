@@ -24,38 +24,38 @@ lrf_strip_1250,bench_rx_latency_cycles,8
 lrf_strip_1250,bench_tx_latency_cycles,7
 lrf_strip_1250,bench_virus_end_ns,2943
 lrf_strip_1250,bench_virus_start_ns,1663
-lrf_strip_1250,cell_area_um2,2396.41
+lrf_strip_1250,cell_area_um2,2486.05
 lrf_strip_1250,core_area_um2,138316
 lrf_strip_1250,die_area_um2,142682
 lrf_strip_1250,excepted_endpoints,90
 lrf_strip_1250,exceptions,10
-lrf_strip_1250,hold_slack_ns,0.004928
+lrf_strip_1250,hold_slack_ns,0.006411
 lrf_strip_1250,max_delays_ns,2.8
 lrf_strip_1250,period_ns,0.8
 lrf_strip_1250,power_mw,313.125
-lrf_strip_1250,setup_slack_ns,0.008008
-lrf_strip_1250,synth_cells,7282
+lrf_strip_1250,setup_slack_ns,0.00157
+lrf_strip_1250,synth_cells,7288
 lrf_strip_1250,timed_endpoints,18930
-lrf_strip_1250,wire_length_um,163705
+lrf_strip_1250,wire_length_um,165076
 lrf_strip_eco,bench_cycles,5423
 lrf_strip_eco,bench_flits_per_cycle,2
 lrf_strip_eco,bench_rx_latency_cycles,8
 lrf_strip_eco,bench_tx_latency_cycles,7
 lrf_strip_eco,bench_virus_end_ns,3099
 lrf_strip_eco,bench_virus_start_ns,1678
-lrf_strip_eco,cell_area_um2,2325.99
+lrf_strip_eco,cell_area_um2,2492.66
 lrf_strip_eco,core_area_um2,138316
 lrf_strip_eco,die_area_um2,142682
 lrf_strip_eco,excepted_endpoints,90
 lrf_strip_eco,exceptions,10
-lrf_strip_eco,hold_slack_ns,0.00765
+lrf_strip_eco,hold_slack_ns,0.007723
 lrf_strip_eco,max_delays_ns,2.8888
 lrf_strip_eco,period_ns,0.8888
 lrf_strip_eco,power_mw,285.491
-lrf_strip_eco,setup_slack_ns,0.080647
-lrf_strip_eco,synth_cells,7285
+lrf_strip_eco,setup_slack_ns,0.055179
+lrf_strip_eco,synth_cells,7284
 lrf_strip_eco,timed_endpoints,18930
-lrf_strip_eco,wire_length_um,163381
+lrf_strip_eco,wire_length_um,164539
 lrf_tile,bench_cycles,5423
 lrf_tile,bench_flits_per_cycle,2
 lrf_tile,bench_rx_latency_cycles,8
