@@ -535,10 +535,11 @@ hold cells of both tiles, and the scan and ring wires that cross the channel.
 
 .. image:: images/lrf_strip_routed_middle.png
 
-Revision 3 and 4 layouts
-------------------------
+Revision 3 to 5 layouts
+-----------------------
 
-Release 1.4 lays out revision 3 of both levels again, and release 1.6 revision 4, once for
+Release 1.4 lays out revision 3 of both levels again, release 1.6 revision 4 and release 1.7
+revision 5, once for
 release 1.2's 888.8 ps ``clk``
 (flow variant ``eco``, level folders ``build/LEVEL_eco``) and once for the 1.25 GHz grade's 800
 ps (variant ``1250``, see below). Each keeps release 1.1's outline, pins and pin order at the tile
@@ -546,7 +547,7 @@ and its outline, tile positions, ports and bumps at the strip, which releases 1.
 the floorplan scripts run unchanged. ``make signoff`` first builds release 1.1's layouts from the
 locked RTL, because the ``[frozen]`` tables of all four configurations compare with their final
 DEFs. The variant ``eco`` takes release 1.1's settings, and the grade's tile those of release 1.3,
-but for one setting of revision 4's tiles given below. Both strips change three settings
+but for the settings of revision 4's and 5's tiles given below. Both strips change three settings
 (``flow/lrf_strip_eco/``, ``flow/lrf_strip_1250/``):
 
 .. list-table::
@@ -554,7 +555,7 @@ but for one setting of revision 4's tiles given below. Both strips change three 
 
    * - setting
      - release 1.1
-     - revisions 3 and 4
+     - revisions 3 to 5
    * - port hold margin after the last balance
      - 5 ps (10 ps in the grade of release 1.3)
      - 10 ps
@@ -627,6 +628,16 @@ after their tiles on the global routes at every tile latency factor from 1.25 to
 net of spine 3 ran 60 um from the south band over tile 3 and took 104 ps. Those settings are not
 used.
 
+Revision 5's tiles take one step more after detailed routing (``flow/scripts/route_tile.tcl``,
+through ``POST_DETAIL_ROUTE_TCL`` in ``flow/lrf_tile_eco/`` and ``flow/lrf_tile_1250/``). The
+hold repair on the global routes leaves every end at least 10 ps over hold, but detailed routing
+took the ring input ports' paths to the node's input register up to 12 ps faster, below hold at
+FF. On parasitics extracted from the routed tile, each end under 6 ps of hold
+(``ROUTE_HOLD_MARGIN``) with at least 30 ps of setup takes a ``BUFx2`` of its own ahead of its
+register's pin; the cells in place stay put, only the new buffers are legalized, and each round
+is routed and extracted before it is judged again. An end without that much setup, or at a
+port, is left and listed in the layout log.
+
 Revision 2 ECO
 --------------
 
@@ -693,12 +704,13 @@ and GDS, and its clock report must count no target missed.
 --------------
 
 The 1.25 GHz grade lays out the tile's revision (revision 2 in release 1.3, revision 3 in
-releases 1.4 and 1.5, revision 4 in release 1.6) again for an 800 ps ``clk`` in release 1.2's
+releases 1.4 and 1.5, revision 4 in release 1.6, revision 5 in release 1.7) again for an 800 ps
+``clk`` in release 1.2's
 slot. The tile keeps its outline, pins and pin order, and the strip its outline, tile positions,
 ports and bumps, so both levels' floorplan scripts run unchanged. ``make signoff-1250`` builds
 each level in ``build/LEVEL_1250`` and the flow variant ``1250``, with the grade's functional
 constraints and the settings in ``flow/LEVEL_1250/``, which include release 1.2's and change the
-two below, and at the strip also the two clock settings given under Revision 3 and 4 layouts:
+two below, and at the strip also the two clock settings given under Revision 3 to 5 layouts:
 
 .. list-table::
    :header-rows: 1

@@ -292,21 +292,17 @@ once in the strip's file fails the check.
 Results on the routed levels
 ----------------------------
 
-On release 1.6's layouts of revision 4 at release 1.2's clock (*Runs*, release 1.6), scan shift
+On release 1.7's layouts of revision 5 at release 1.2's clock (*Runs*, release 1.7), scan shift
 passed for every chain at both levels, the four-state check passed, flat timing passed in both
-modes (setup +19.9 ps at SS, hold +7.4 ps at FF), clock skew was 23.8 ps in the tile and 56.4 ps
-in the strip with its tiles at SS, and cell mix failed on the tile's 56.02% of its rows (7,280.2
-of 12,994.6 um2), 0.02 points beyond 52% within 4 points, with 1.2% SLVT. Each tile's own map read 4.00 mV on ``VDD`` at 1.25 times the
-power against 4.20 mV, and the drop per instance in the strip 17.54 mV (2.51%) on ``VSS`` of tile
-4 against 21 mV. The window power check had not ended on these layouts; on release 1.5's layouts
-of revision 3 the virus drew at least 1.013 times the power of any 1,000-cycle window of the
-workload in each tile and 1.035 times in the strip. On the
-grade's layouts scan shift, the four-state check and flat timing passed (setup +13.1 ps at SS,
-hold +1.6 ps at FF), clock skew was 19.3 ps in the tile and 72.4 ps in the strip, and the tile
-filled 55.8% of its rows with 2.6% SLVT. Each tile's map read 2.61 mV at 1.25 times the power, and the
-drop per instance 17.55 mV (2.51%) on ``VSS`` of tile 4. The window power check had not ended
-either; on revision 3's grade layouts it read at least 1.006 times for each tile and 1.037 for the
-strip. The figures that follow are release 1.2's.
+modes (setup +36.5 ps at SS, hold +7.2 ps at FF), clock skew was 20.4 ps in the tile and 56.1 ps
+in the strip with its tiles at SS, and cell mix passed with the tile at 55.7% of its rows (7,240.7
+of 12,994.6 um2) and 1.3% SLVT. Each tile's own map read 4.17 mV on ``VSS`` at 1.25 times the
+power against 4.20 mV, and the drop per instance in the strip 17.69 mV (2.53%) on ``VSS`` of tile 4 against 21 mV. The window power check had not ended on these layouts; on release 1.5's layouts of revision 3 the virus drew at least 1.013 times the power of any 1,000-cycle window of the workload in each tile and 1.035 times in the strip. On the
+grade's layouts scan shift, the four-state check and flat timing passed (setup +6.6 ps at SS,
+hold +7.1 ps at FF), clock skew was 20.9 ps in the tile and 62.6 ps in the strip, and cell mix
+failed on the tile's 56.04% of its rows (7,281.7 of 12,994.6 um2), 0.04 points beyond 52% within
+4 points, with 2.2% SLVT. Each tile's map read 2.79 mV at 1.25 times the power, and the drop per
+instance was not run either. The window power check had not ended either; on revision 3's grade layouts it read at least 1.006 times for each tile and 1.037 for the strip. The figures that follow are release 1.2's.
 
 The release 1.2 run of ``make signoff`` on commit 8d5e262, on the ECO
 layouts of revision 2, passed every check: scan shift of every chain at both

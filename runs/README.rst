@@ -827,6 +827,50 @@ synthesis rows count the netlist.
      - 2,396.4
      - 21,187
      - ``release_1_6.rst``
+   * - revision 5 at 888.8 ps, hold pass after routing, release run (release 1.7, commit be11984)
+     - tile
+     - routed, GDS, release run, SIGNOFF PASS
+     - +47.3
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - 7,200.4
+     - 44,868
+     - ``release_1_7.rst``
+   * - revision 5 at 800 ps, hold pass after routing, release run (commit be11984)
+     - tile
+     - routed, GDS, release run, SIGNOFF FAIL on one planted fault's build
+     - +40.5
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - 7,241.4
+     - 45,281
+     - ``release_1_7.rst``
+   * - revision 5 at 888.8 ps, release 1.6's settings, release run (release 1.7, commit be11984)
+     - strip
+     - routed, GDS, records, every clock target met, release run, SIGNOFF PASS
+     - +55.2
+     - 0
+     - +7.7
+     - not read
+     - not read
+     - 2,492.7
+     - 22,439
+     - ``release_1_7.rst``
+   * - revision 5 at 800 ps, release 1.6's settings
+     - strip
+     - routed, GDS, records, every clock target met
+     - +1.6
+     - 0
+     - +6.4
+     - not read
+     - not read
+     - 2,486.1
+     - 22,532
+     - ``release_1_7.rst``
 
 The handed-over tile of depth 3 had 10,775 flip-flops in eight chains, 2.5% of its cells in
 SLVT and 54.2% utilization. Its worst path at placement ran through the transmit schedule
